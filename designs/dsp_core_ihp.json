@@ -1,0 +1,91 @@
+{
+  "top": "dsp_core",
+  "files": [
+    "rtl/dsp_pkg.sv",
+    "rtl/ihp/dsp_clock_gate.sv",
+    "rtl/dsp_sync.sv",
+    "rtl/dsp_regfile.sv",
+    "rtl/dsp_alu.sv",
+    "rtl/dsp_shf.sv",
+    "rtl/dsp_multiplier.sv",
+    "rtl/dsp_mac.sv",
+    "rtl/dsp_load_return.sv",
+    "rtl/dsp_lsu.sv",
+    "rtl/dsp_cluster.sv",
+    "rtl/dsp_inbuf.sv",
+    "rtl/dsp_control.sv",
+    "rtl/dsp_cfg_port.sv",
+    "rtl/dsp_cfg_core.sv",
+    "rtl/dsp_passthrough.sv",
+    "rtl/dsp_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 5.08626,
+      "target_ns": 5.08626
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dsp_core_tb",
+    "files": [
+      "tb/dsp_core_tb_memory.sv",
+      "tb/dsp_core_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cfg_period_ns=20",
+      "+test=alu_shifter +cfg_period_ns=20",
+      "+test=mac +cfg_period_ns=20",
+      "+test=lsu +cfg_period_ns=20",
+      "+test=collide +cfg_period_ns=20",
+      "+test=xread +cfg_period_ns=20",
+      "+test=stall_lsu +cfg_period_ns=20",
+      "+test=gaps_stalls +cfg_period_ns=20",
+      "+test=register_port +cfg_period_ns=20",
+      "+test=reset +cfg_period_ns=20",
+      "+test=random +cfg_period_ns=20"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsp_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ihp/config.mk",
+    "sdc": [
+      "constraints/ihp/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,71 @@
+include = "signoff/dsp_core_asap7.limits.toml"
+design = "designs/dsp_core_asap7.json"
+
+[files]
+synth = "build/asap7/synth/dsp_core.v"
+def = "build/asap7/final/dsp_core.def"
+gds = "build/asap7/final/dsp_core.gds"
+
+# modes
+# one file serves both: SIGNOFF_MODE holds scan_en at 0 in func and at 1 in shift
+[[mode]]
+name = "func"
+sdc = ["constraints/asap7/flow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asap7/flow.sdc"]
+
+# register port crossings (Specification, section 6; Architecture plan, section 3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.req_level"]
+reason = "request level from the cfg_clk side into the two-flop synchroniser u_cfg_core.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.ack_level"]
+reason = "acknowledge level from the clk side into the two-flop synchroniser u_cfg.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.core_hold"]
+reason = "reset state of the clk side into the two-flop synchroniser u_cfg.u_hold_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.hold_we", "u_cfg.hold_addr", "u_cfg.hold_wdata"]
+reason = "access words held stable from the request until the acknowledge; the clk side loads them through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.read_data"]
+reason = "read data held stable from the acknowledge until the next request; the cfg_clk side loads it through a clock gate enabled by the synchronised acknowledge or reset state"
+
+# structures that the specification asks for
+[[allow]]
+what = "constant_output"
+names = ["mem0_addr[0]", "mem0_addr[1]", "mem1_addr[0]", "mem1_addr[1]"]
+reason = "memory addresses are word addresses with the two low bits 0 (Specification, section 5)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]",
+  "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+  "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+  "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+  "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
+]
+reason = "no register of the map has a writable bit above bit 2 (Specification, section 6.1), so synthesis removes the held copies of these bits"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload,cfg_period_ns=10"
