@@ -416,25 +416,5 @@ clusters' memories are separate.
 6. Register port
 ----------------
 
-6.1. Register map (``cfg_addr`` is a word address).
-
-====== ======= ==== ===========================================================
-addr   name    acc  content
-====== ======= ==== ===========================================================
-0x000  ID      R    0xD5C0_0000 + NREGS
-0x001  MODE    RW   bit 0 FRAC (reset 1), bit 1 CNT_EN (reset 0)
-0x002  STATUS  RW1C bit 0 SAT0, bit 1 SAT1, bit 2 ERR (sticky, write 1 to
-                    clear); bit 8 FROZEN (read only, ``stall_q``)
-0x003  CYCLES  R    clk cycles counted while CNT_EN
-0x004  MACS    R    products accumulated (MPY, MAC, MSU halves) while CNT_EN
-0x100+r RF0    R    cluster 0 register r, r < NREGS
-0x200+r RF1    R    cluster 1 register r, r < NREGS
-others         R    read 0; writes are ignored
-====== ======= ==== ===========================================================
-
-6.2. MODE writes and register-file reads are served only while the global
-stall holds the core (FROZEN). Otherwise the access completes with read
-data 0, changes nothing and sets ERR. A MODE write applies to every bundle
-that reaches EX3 after it; it is meant to be made with the pipeline empty.
-
-6.3. A sticky flag that is set and written 1 in the same cycle stays set.
+6.1. The register port's protocol and register map are given in the
+*dsp_core interface* document.

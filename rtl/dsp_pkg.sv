@@ -23,10 +23,13 @@ package dsp_pkg;
   localparam logic [3:0] ALU_RSUB = 4'd15;
 
   // MAC operations, applied to both halves
+  // MAC_MAC is the default arm of the decode, so nothing names it
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [1:0] MAC_NONE = 2'd0;
   localparam logic [1:0] MAC_MPY = 2'd1;
   localparam logic [1:0] MAC_MAC = 2'd2;
   localparam logic [1:0] MAC_MSU = 2'd3;
+  /* verilator lint_on UNUSEDPARAM */
 
   // shifter operations
   localparam logic [1:0] SHF_LSL = 2'd0;

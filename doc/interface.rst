@@ -1,0 +1,393 @@
+dsp_core interface
+==================
+
+``dsp_core`` is seen from outside through two bundle ports with a common stall,
+two data-memory ports, a 128-bit pass-through bus, a register port on its own
+clock, two resets and the scan ports. This document gives what each port does,
+cycle by cycle, and the register map. The pipeline, the latencies and the
+operations are in the *dsp_core specification*.
+
+Figures are given as ASAP7 | IHP.
+
+1. Clocks
+---------
+
+1.1. ``clk`` runs the core and the pass-through. ``cfg_clk`` runs the
+register port. The two are asynchronous in every mode.
+
+======== ===================== =====================
+clock    func (ns)             shift (ns)
+======== ===================== =====================
+clk      1.01725 | 5.08626     10 | 40
+cfg_clk  10 | 20               10 | 40
+======== ===================== =====================
+
+1.2. Every input is taken by a flip-flop of its own clock, and every output
+comes from a flip-flop of its own clock. No path runs from an input to an
+output without a flip-flop.
+
+1.3. A cycle is one ``clk`` period. An edge is a rising edge of the clock
+named. A signal is sampled at an edge when it is captured by that edge.
+
+2. Ports
+--------
+
+2.1. Budgets are the external share of the clock period: the input delay for
+inputs and the output delay for outputs. In ``shift`` the same share applies
+to the shift clock. Minimum input and output delays are 0.
+
+============================== ===== ====== ==== ======== ===========
+port                           dir   width  edge clock    budget
+============================== ===== ====== ==== ======== ===========
+clk                            in    1      N    .        .
+cfg_clk                        in    1      N    .        .
+rst_n                          in    1      N    clk      40%
+cfg_rst_n                      in    1      N    cfg_clk  50%
+bnd0_valid, bnd1_valid         in    1      N    clk      40%
+bnd0_data, bnd1_data           in    BW     N    clk      40%
+bnd0_ready, bnd1_ready         out   1      N    clk      40%
+stall                          in    1      N    clk      40%
+mem0_req, mem1_req             out   1      S    clk      50%
+mem0_we, mem1_we               out   1      S    clk      50%
+mem0_be, mem1_be               out   4      S    clk      50%
+mem0_addr, mem1_addr           out   32     S    clk      50%
+mem0_wdata, mem1_wdata         out   32     S    clk      50%
+mem0_rdata, mem1_rdata         in    32     S    clk      50%
+pt_in_valid                    in    1      W    clk      55%
+pt_in_data                     in    128    W    clk      55%
+pt_out_valid                   out   1      E    clk      55%
+pt_out_data                    out   128    E    clk      55%
+cfg_req, cfg_we                in    1      N    cfg_clk  50%
+cfg_addr                       in    12     N    cfg_clk  50%
+cfg_wdata                      in    32     N    cfg_clk  50%
+cfg_ack                        out   1      N    cfg_clk  50%
+cfg_rdata                      out   32     N    cfg_clk  50%
+scan_en                        in    1      N    both     40%
+scan_in                        in    16     N    both     40%
+scan_out                       out   16     N    both     40%
+============================== ===== ====== ==== ======== ===========
+
+2.2. ``BW`` is the bundle width of ``dsp_pkg``, 97 bits at NREGS = 16
+(*dsp_core specification*, section 1.2). ``bndK_data`` carries a
+``bundle_t`` in the bit order of section 2.1 of that document.
+
+2.3. ``cfg_wdata[31:3]`` and ``scan_in`` are not read by the RTL. Only bits 2:0
+of a write carry information (section 8).
+
+3. Bundle ports
+---------------
+
+3.1. A bundle is taken from port K at every ``clk`` edge at which
+``bndK_valid`` and ``bndK_ready`` are both high. ``bndK_data`` must be valid
+at that edge. At every other edge ``bndK_data`` is ignored.
+
+3.2. ``bndK_ready`` is a register. It does not depend on ``bndK_valid`` in the
+same cycle, and the sequencer may raise or lower ``bndK_valid`` in any cycle.
+
+3.3. Each port has its own two-entry buffer. ``bndK_ready`` follows only its
+own buffer: after an edge it is high if the buffer holds at most one bundle
+after that edge, and low if it holds two. The other port's buffer has no
+effect on it.
+
+3.4. A pair leaves the buffers for RR at an edge at which both buffer heads
+hold a bundle and the core is not frozen (section 4). Bundle n taken from
+port 0 always runs in RR with bundle n taken from port 1, counted from the
+end of the last reset. The sequencer sends a no-op bundle to an idle cluster
+to keep the counts equal.
+
+3.5. Either port may run up to two bundles ahead of the other. Its ready then
+stays low until the other port delivers, and the pair leaves as soon as both
+heads are valid. No order of arrival can stop both ports.
+
+3.6. With both ports offered a bundle in every cycle and no freeze, both
+ready signals stay high and one pair enters RR in every cycle.
+
+3.7. A bundle taken at edge E0 enters RR in the cycle after E0 when its
+partner is already at the other head and the core is not frozen.
+
+4. Stall and freeze
+-------------------
+
+4.1. ``stall`` is sampled at every ``clk`` edge into ``stall_q``. A cycle is
+frozen when ``stall_q`` is high, or when it is a cross-read cycle (4.5).
+An edge at the end of a frozen cycle is a frozen edge.
+
+4.2. At a frozen edge no pair leaves the buffers, and no pipeline register,
+register-file entry or accumulator changes, with the exceptions of 4.3 and
+4.4. Latencies counted in bundles do not change.
+
+4.3. The input buffers keep taking bundles at frozen edges, up to two per
+port (section 3).
+
+4.4. The memory request registers load an idle request at every frozen edge,
+so ``memK_req`` is low in every cycle that follows a frozen edge, and each
+access appears on the pins exactly once. Read data of accesses already issued
+is taken at its own edge (section 6) and written back in its bundle's WB
+slot.
+
+4.5. Cross-cluster read. When the pair at the heads has ``xrd_en`` set in
+either bundle and ``stall_q`` is low, one cross-read cycle runs: the pair stays
+at the heads for one more cycle, and leaves at the next edge that is not
+frozen. Cross reads of both clusters in one pair share that one cycle.
+
+4.6. If ``stall_q`` is high when the pair reaches the heads, the cross-read
+cycle runs in the first cycle in which ``stall_q`` is low. If ``stall_q``
+rises after the cross-read cycle has run, the pair waits for ``stall_q`` to
+fall and then leaves without a second cross-read cycle.
+
+4.7. ``xrd_port`` codes 6 and 7 are reserved and must not be used.
+
+4.8. STATUS.FROZEN (section 8) shows ``stall_q``.
+
+5. Pass-through
+---------------
+
+5.1. ``pt_in_valid`` and ``pt_in_data`` pass through exactly two register
+stages on ``clk``: the values sampled at edge n are on ``pt_out_valid`` and
+``pt_out_data`` from edge n+1 until edge n+2. A value driven in cycle c is
+therefore seen on the outputs in cycle c+2.
+
+5.2. The stages have no reset, no enable and no clock gate. Stall, freeze,
+both resets and the register port have no effect on them. Their outputs are
+unknown for the first two cycles after power-up. In scan shift they are part
+of the chains.
+
+6. Memory ports
+---------------
+
+6.1. Each cluster has one port and makes at most one access per cycle. An
+access is one cycle with ``memK_req`` high. ``memK_we``, ``memK_be``,
+``memK_addr`` and ``memK_wdata`` are valid in that cycle. Their values outside
+a request cycle carry no meaning.
+
+6.2. The request cycle of a bundle is its cycle c3 (*dsp_core
+specification*, section 3.1). Addresses, byte enables and write data follow
+section 5.4 of that document.
+
+6.3. The memory has no ready. For a load, ``memK_rdata`` must hold the word at
+the edge that ends the second cycle after the request cycle (edge E6 of the
+bundle). ``memK_rdata`` is ignored at every other edge and for stores.
+
+6.4. In a frozen cycle no request is issued (4.4). A request issued before
+a freeze still returns its data two cycles later, and the word is kept.
+
+6.5. ``memK_req`` is low after every edge at which the retimed reset is
+active (section 10). Read data of a load issued before that edge is ignored.
+
+7. Register port protocol
+-------------------------
+
+7.1. The port uses a four-phase request and acknowledge on ``cfg_clk``. All
+its inputs are sampled at ``cfg_clk`` edges, and ``cfg_ack`` and
+``cfg_rdata`` change only after ``cfg_clk`` edges.
+
+7.2. To start an access, the host raises ``cfg_req`` with ``cfg_we``
+(1 for a write), ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four
+stable until it sees ``cfg_ack`` high.
+
+7.3. ``cfg_ack`` rises once per access. ``cfg_rdata`` is valid while
+``cfg_ack`` is high and keeps its value until the next access ends. A write
+returns read data 0.
+
+7.4. On seeing ``cfg_ack`` high, the host lowers ``cfg_req``. ``cfg_ack``
+falls one ``cfg_clk`` cycle after the edge at which ``cfg_req`` is first
+sampled low. The host must not raise ``cfg_req`` again before it sees
+``cfg_ack`` low.
+
+7.5. The port serves one access at a time. Accesses are performed in the
+order of the host's requests, each exactly once.
+
+7.6. Each access is performed on the ``clk`` side in one ``clk`` cycle, after
+the request has crossed a two-flop synchroniser. With the port idle,
+``cfg_ack`` rises at most 5 ``cfg_clk`` cycles plus 5 ``clk`` cycles after
+the edge at which ``cfg_req`` is first sampled high. This bound is derived
+from the register stages of the port and was not measured.
+
+7.7. After its own reset the port ignores ``cfg_req`` until it has sampled
+it low (section 10.4).
+
+8. Register map
+---------------
+
+8.1. ``cfg_addr`` is a word address. Access types: R read only, RW read and
+write, RW1C read, and write 1 to clear.
+
+======== ======= ===== ==========================================================
+addr     name    acc   content
+======== ======= ===== ==========================================================
+0x000    ID      R     0xD5C0_0000 + NREGS (0xD5C0_0010 at NREGS = 16)
+0x001    MODE    RW    bit 0 FRAC (reset 1), bit 1 CNT_EN (reset 0)
+0x002    STATUS  RW1C  bit 0 SAT0, bit 1 SAT1, bit 2 ERR (sticky, write 1 to
+                       clear); bit 8 FROZEN (read only, ``stall_q``)
+0x003    CYCLES  R     ``clk`` cycles counted while CNT_EN, 32 bits, wraps
+0x004    MACS    R     products accumulated (MPY, MAC, MSU halves) in both
+                       clusters while CNT_EN, 32 bits, wraps
+0x100+r  RF0     R     cluster 0 register r, r < NREGS
+0x200+r  RF1     R     cluster 1 register r, r < NREGS
+others           R     read 0, writes are ignored
+======== ======= ===== ==========================================================
+
+8.2. Bits not listed read 0. Write data bits other than those listed are
+ignored.
+
+8.3. MODE writes and register-file reads are served only while FROZEN is set
+in the cycle in which the access is performed. Otherwise the access
+completes with read data 0, changes nothing and sets ERR. The host raises
+``stall``, and keeps it high until the access has ended, to make such an
+access.
+
+8.4. A MODE write applies to every bundle that reaches EX3 after it. It is
+meant to be made with the pipeline empty.
+
+8.5. SAT0 and SAT1 are set in every cycle in which cluster 0 or 1 reports a
+saturation (*dsp_core specification*, section 5). ERR is set by a refused
+access (8.3).
+
+8.6. A register-file read returns the register as written, with no bypass.
+Results of bundles still in the frozen pipeline are not yet in the register
+file.
+
+8.7. CYCLES counts every ``clk`` cycle in which CNT_EN is set, frozen cycles
+included. MACS adds the products accumulated in each such cycle, up to four
+a cycle. Both are cleared only by ``rst_n``.
+
+8.8. Writes to ID, CYCLES, MACS, RF0, RF1 and unmapped addresses are ignored
+and do not set ERR.
+
+9. Requests that meet
+---------------------
+
+9.1. Where two requests can meet on one register, port or resource, the
+outcome is fixed as follows.
+
+========================= ========================= =================================
+resource                  requests                  outcome
+========================= ========================= =================================
+R5 of a cluster           register-port read and    ``stall_q`` decides: while it is
+                          cross read                high R5 belongs to the port and
+                                                    no cross-read cycle starts
+R5 of a cluster           own bundle and the other  no conflict: the own cluster is
+                          cluster's cross read      frozen in the cross-read cycle
+cross-read cycle          reads in both directions  one shared cycle
+cross-read cycle          ``stall_q`` rises in the  the stall wins; the cycle runs
+                          same cycle                after ``stall_q`` falls (4.6)
+input buffer              bundle taken and pair     both happen at the same edge
+                          leaves at one edge
+SAT0, SAT1, ERR           set and write 1 to clear  the flag stays set
+                          in one cycle
+ERR                       refused access and write  never meet: accesses are served
+                          1 to clear ERR            one at a time
+CYCLES, MACS              read and count in one     the read returns the value before
+                          cycle                     that cycle's count
+MODE                      write and bundles in      refused while running (8.3);
+                          flight                    applied from EX3 while frozen
+FROZEN                    ``stall`` changes during  the access uses ``stall_q`` of
+                          an access                 the cycle in which it is performed
+clock gates and valid     reset and freeze          the reset wins (10.2)
+bits
+register port             access and ``rst_n``      section 10.3
+register port             access and ``cfg_rst_n``  section 10.4
+========================= ========================= =================================
+
+10. Resets
+----------
+
+10.1. ``rst_n`` and ``cfg_rst_n`` are active low and arrive synchronous to
+``clk`` and ``cfg_clk``. Each is retimed by one flip-flop of its clock into
+an active-high internal reset, which resets every register of its domain at
+the next edge. ``rst_n`` also reaches the two ready registers directly, so
+that ready is already low in the first cycle of the retimed reset and no
+bundle is taken at a reset edge. The synchronisers of the register port have
+no reset: they always show the other side's present level.
+
+10.2. ``rst_n`` alone. From the first edge at which the retimed reset is
+active (the edge after the first edge at which ``rst_n`` is sampled low):
+
+- both input buffers are empty, and every valid bit of both clusters'
+  pipelines, the cross-read state and every memory request are cleared,
+  whatever ``stall`` and the cross-read cycle do, because the reset enables
+  every clock gate of resettable registers;
+- MODE is 0x1, SAT0, SAT1, ERR, CYCLES and MACS are 0, and the ``clk`` side of
+  the register port is idle;
+- register-file entries and accumulators keep no defined value
+  (*dsp_core specification*, section 3.3); address registers are 0;
+- ``bndK_ready`` is low after every edge at which ``rst_n`` is sampled low,
+  and rises at the first edge at which ``rst_n`` is sampled high. The first
+  bundle after the reset can be taken at the next edge. A bundle taken before
+  the reset is discarded by it;
+- the pass-through and the ``cfg_clk`` side of the register port keep
+  running.
+
+10.3. ``rst_n`` and a register-port access. The ``clk`` side holds a reset
+flag from the first reset edge until it has seen the port's request level low
+after the reset. The flag crosses to ``cfg_clk`` through a two-flop
+synchroniser. While the ``cfg_clk`` side sees it, the port starts no access,
+and ends a pending one by raising ``cfg_ack`` with read data 0 and lowering
+its request level. Each access that overlaps the reset therefore ends in one
+of two ways, and the host always receives ``cfg_ack``:
+
+- its acknowledge reached the ``cfg_clk`` side first: it ends normally, with
+  its read data; a write that it made is cleared by the reset if the reset
+  came after it;
+- otherwise it ends with read data 0, and it was either not performed or
+  performed before the reset and cleared by it.
+
+No access is performed after the reset for a request made before or during
+it. A request raised while the flag is seen waits, without an acknowledge,
+until the flag is gone, and is then served.
+
+10.4. ``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port:
+``cfg_ack`` is low, ``cfg_rdata`` is 0 and the request level is low. The core,
+MODE, STATUS and the counters are not affected. An access in progress is not
+acknowledged, and it is performed once or not at all. After the reset the port
+starts an access only after it has sampled ``cfg_req`` low and sees the
+``clk`` side's acknowledge level low, so the host must lower ``cfg_req`` and
+raise it again. A request held high across the reset is never served.
+
+10.5. Minimum lengths. Let Tclk and Tcfg be the periods of ``clk`` and
+``cfg_clk``. A synchroniser adds up to three cycles of its own clock when its
+first stage resolves late.
+
+- ``rst_n`` must be low for at least the smallest whole number of ``clk``
+  cycles greater than 4 + 3 Tcfg / Tclk. The core itself needs two edges
+  (retiming, then the gated reset edge). The larger figure makes the reset
+  flag last long enough for the ``cfg_clk`` side to see it (three
+  ``cfg_clk`` cycles) and for any request started before that to reach the
+  ``clk`` side (three ``clk`` cycles) while the reset is still active.
+- ``cfg_rst_n`` must be low for at least the smallest whole number of
+  ``cfg_clk`` cycles greater than 3 + 5 Tclk / Tcfg. This covers a request
+  that the ``clk`` side still sees after the reset has lowered it (three
+  ``clk`` cycles), the access and acknowledge that may follow (two ``clk``
+  cycles), and that acknowledge's passage to ``cfg_clk`` (three ``cfg_clk``
+  cycles), so that no stale acknowledge can end the next access.
+
+========== ============ ============== =======================
+reset      clock        func           shift
+========== ============ ============== =======================
+rst_n      clk          34 | 16        8 | 8
+cfg_rst_n  cfg_clk      4 | 5          9 | 9
+========== ============ ============== =======================
+
+10.6. Both resets together. Each must meet its own minimum length. They may
+overlap in any way and end in either order. After both have ended the port
+is idle, the core is empty, and the host starts with ``cfg_req`` low.
+
+10.7. At power-up both resets are asserted together for at least their minimum
+lengths with both clocks running, so that the synchronisers show the other
+side's levels before the resets end.
+
+11. Scan
+--------
+
+11.1. ``scan_en`` high selects scan shift: every clock gate passes its clock,
+and every flip-flop shifts from its scan input. ``scan_en`` must be low in
+functional operation.
+
+11.2. There are sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chain 15 holds the ``cfg_clk`` flip-flops, chains 0 to 14 the ``clk``
+flip-flops. The chains are stitched after placement. In the RTL
+``scan_out`` is tied low and ``scan_in`` is not read.
+
+11.3. Scan shift overwrites every register, including the synchronisers and
+the pass-through stages. Both resets are applied after scan before functional
+operation resumes.

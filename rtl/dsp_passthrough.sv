@@ -1,0 +1,22 @@
+module dsp_passthrough (
+  input  logic         clk,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  output logic         out_valid,
+  output logic [127:0] out_data
+);
+
+  logic         stage1_valid;
+  logic [127:0] stage1_data;
+
+  always_ff @(posedge clk) begin
+    stage1_valid <= in_valid;
+    stage1_data <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= stage1_valid;
+    out_data <= stage1_data;
+  end
+
+endmodule
