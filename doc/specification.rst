@@ -16,11 +16,33 @@ Figures are given as ASAP7 | IHP.
 -------------
 
 1.1. ``NREGS`` is the number of register-file entries per cluster. It is a
-localparam of the package ``dsp_pkg`` and is set once for both kits
-(see the sizing section of the README).
+localparam of the package ``dsp_pkg`` and is set once for both kits. It is
+24.
 
 1.2. ``RB`` = ceil(log2(NREGS)) is the width of a register index. The bundle
-width is ``BW`` = 61 + 9 x RB, 97 bits at NREGS = 16.
+width is ``BW`` = 61 + 9 x RB: 106 bits at NREGS = 24 (RB = 5), and 97 bits
+at RB = 4, for which section 2 gives the bit positions.
+
+1.3. NREGS was set by the rule of the architecture plan (section 4, sizing):
+trial synthesis at 12, 16, 20 and 24 on both kits, with scan flops and clock
+gates, and the value whose logic-cell counts lie nearest the planned 46,000 |
+34,000 cells (smallest maximum of the two relative errors). Logic cells
+exclude buffers, inverters used as buffers and ties. Run: ``make
+synth-sizing NREGS_VALUES="12 16 20 24"`` on the RTL of commit 9345ef1.
+
+====== ============== ============== ==============
+NREGS  ASAP7          IHP            larger error
+====== ============== ============== ==============
+12     23,260         32,716         49.4%
+16     25,045         35,488         45.6%
+20     26,557         38,227         42.3%
+24     28,206         40,786         38.7%
+====== ============== ============== ==============
+
+1.4. No allowed value comes near the ASAP7 plan: the ASAP7 netlist maps to
+far fewer, larger cells than the plan assumed. The planned size is
+therefore corrected to about 28,000 | 41,000 logic cells at NREGS = 24.
+Nothing was added or removed to approach the old figures.
 
 2. Bundle format
 ----------------

@@ -1,7 +1,7 @@
 package dsp_pkg;
 
   // register-file entries per cluster (sizing parameter, 12 to 24)
-  localparam int NREGS = 16;
+  localparam int NREGS = 24;
   localparam int RB = $clog2(NREGS);
 
   // ALU operations
