@@ -1,0 +1,91 @@
+include tools/tools.mk
+include tools/layout.mk
+
+KITS = asap7 ihp
+BUILD = build
+STAGES = floorplan place cts route_global route_detail fill final eco
+
+# constraints by kit; give SDC_<kit>=FILE to use another file
+SDC_asap7 ?= constraints/asap7/flow.sdc
+SDC_ihp ?= constraints/ihp/flow.sdc
+
+# views that the pictures are drawn with
+LEFS_asap7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+LEFS_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+RESOLUTION_asap7 = 0.1
+RESOLUTION_ihp = 1.0
+
+# views that the GDS is merged from
+LYT_asap7 = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+LYT_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+CELL_GDS_asap7 = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+
+FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+
+.PHONY: all layout place eco pictures clean-layout FORCE
+.DEFAULT_GOAL := all
+all: layout
+
+layout: $(foreach kit,$(KITS),$(BUILD)/$(kit)/final/dsp_core.odb $(BUILD)/$(kit)/final/dsp_core.gds)
+eco: $(foreach kit,$(KITS),$(BUILD)/$(kit)/eco/dsp_core.odb)
+place: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.odb $(BUILD)/$(kit)/place/dsp_core.png)
+
+FORCE:
+
+# a stage runs again only when the content of its inputs changes: the hash file is
+# rewritten only when the sums differ, so its date moves only then
+define stage_rules
+$(1)-$(2): $(BUILD)/$(1)/$(2)/dsp_core.odb
+.PHONY: $(1)-$(2)
+
+$(BUILD)/$(1)/$(2)/inputs.sha256: $(3) $(SDC_$(1)) $(FLOW_LIBRARY) $(wildcard flow/$(1)/*.tcl) flow/stages/$(2).tcl FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@$$(LAYOUT_TOOL_VERSION) >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(2)/dsp_core.odb: $(BUILD)/$(1)/$(2)/inputs.sha256
+	KIT=$(1) \
+	NETLIST=$(BUILD)/$(1)/synth/dsp_core.v \
+	PREVIOUS=$(3) \
+	SDC=$(SDC_$(1)) \
+	REPORTS=$(BUILD)/$(1)/$(2) \
+	RESULTS=$(BUILD)/$(1)/$(2) \
+	NET_LAYERS_COMMAND="$$(LAYOUT_NET_LAYERS)" \
+	$$(LAYOUT_RUN) flow/stages/$(2).tcl > $(BUILD)/$(1)/$(2)/stage.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/$(1)/$(2)/stage.log; exit 1)
+
+$(BUILD)/$(1)/$(2)/dsp_core.png: $(BUILD)/$(1)/$(2)/dsp_core.odb flow/stages/image.tcl
+	LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)/$(2)/dsp_core.def IMAGE=$$@ RESOLUTION=$(RESOLUTION_$(1)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/stages/image.tcl > $(BUILD)/$(1)/$(2)/image.log 2>&1
+endef
+
+# the netlist of the kit that tools.mk is not set to comes from a make of its own
+$(foreach kit,$(filter-out $(KIT),$(KITS)),$(eval $(BUILD)/$(kit)/synth/dsp_core.v: FORCE ; $$(MAKE) KIT=$(kit) $$@))
+
+# each stage restarts from the database of the stage before it
+previous_floorplan = $(BUILD)/$(1)/synth/dsp_core.v
+previous_place = $(BUILD)/$(1)/floorplan/dsp_core.odb
+previous_cts = $(BUILD)/$(1)/place/dsp_core.odb
+previous_route_global = $(BUILD)/$(1)/cts/dsp_core.odb
+previous_route_detail = $(BUILD)/$(1)/route_global/dsp_core.odb
+previous_fill = $(BUILD)/$(1)/route_detail/dsp_core.odb
+previous_final = $(BUILD)/$(1)/fill/dsp_core.odb
+previous_eco = $(BUILD)/$(1)/final/dsp_core.odb
+
+$(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(kit),$(stage),$(call previous_$(stage),$(kit))))))
+
+# the GDS merge is made by KLayout from the final DEF
+define gds_rules
+$(BUILD)/$(1)/final/dsp_core.gds: $(BUILD)/$(1)/final/dsp_core.odb flow/stages/gds.py
+	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" CELL_GDS="$(CELL_GDS_$(1))" DEF=$(BUILD)/$(1)/final/dsp_core.def GDS=$$@ \
+	klayout -zz -r flow/stages/gds.py > $(BUILD)/$(1)/final/gds.log 2>&1 || (tail -n 5 $(BUILD)/$(1)/final/gds.log; exit 1)
+endef
+
+$(foreach kit,$(KITS),$(eval $(call gds_rules,$(kit))))
+
+pictures: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.png $(BUILD)/$(kit)/final/dsp_core.png)
+
+clean-layout:
+	rm -rf $(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(BUILD)/$(kit)/$(stage)))
