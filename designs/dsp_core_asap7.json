@@ -67,6 +67,7 @@
       "+test=gaps_stalls +cfg_period_ns=10",
       "+test=register_port +cfg_period_ns=10",
       "+test=reset +cfg_period_ns=10",
+      "+test=port_reset +cfg_period_ns=10",
       "+test=random +cfg_period_ns=10"
     ]
   },
@@ -75,7 +76,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/asap7/config.mk",
+    "config": "flow/asap7/setup.tcl",
     "sdc": [
       "constraints/asap7/flow.sdc"
     ]

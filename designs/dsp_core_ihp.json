@@ -67,6 +67,7 @@
       "+test=gaps_stalls +cfg_period_ns=20",
       "+test=register_port +cfg_period_ns=20",
       "+test=reset +cfg_period_ns=20",
+      "+test=port_reset +cfg_period_ns=20",
       "+test=random +cfg_period_ns=20"
     ]
   },
@@ -75,7 +76,7 @@
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/ihp/config.mk",
+    "config": "flow/ihp/setup.tcl",
     "sdc": [
       "constraints/ihp/flow.sdc"
     ]

@@ -157,8 +157,9 @@ of the chains.
 
 6.1. Each cluster has one port and makes at most one access per cycle. An
 access is one cycle with ``memK_req`` high. ``memK_we``, ``memK_be``,
-``memK_addr`` and ``memK_wdata`` are valid in that cycle. Their values outside
-a request cycle carry no meaning.
+``memK_addr`` and ``memK_wdata`` are valid in that cycle. Outside a request
+cycle ``memK_we`` is 0 and ``memK_be`` is 0000, and ``memK_addr`` and
+``memK_wdata`` carry no meaning.
 
 6.2. The request cycle of a bundle is its cycle c3 (*dsp_core
 specification*, section 3.1). Addresses, byte enables and write data follow

@@ -177,7 +177,15 @@ module dsp_lsu
     end
   end
 
-  assign write_data = half ? {ex1_r5[15:0], ex1_r5[15:0]} : ex1_r5;
+  always_comb begin
+    if (!store) begin
+      write_data = 32'd0;
+    end else if (half) begin
+      write_data = {ex1_r5[15:0], ex1_r5[15:0]};
+    end else begin
+      write_data = ex1_r5;
+    end
+  end
 
   // request registers, at E3
   // they are clocked on every edge: a frozen edge loads an idle request, so that
