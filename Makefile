@@ -1,5 +1,7 @@
 include tools/tools.mk
 include tools/layout.mk
+include checks/checks.mk
+include ci.mk
 
 KITS = asap7 ihp
 BUILD = build

@@ -1,0 +1,2 @@
+# the project's own checks on built results
+.PHONY: check-floorplan

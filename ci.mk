@@ -1,0 +1,33 @@
+# continuous integration: the test command named in README.md
+.PHONY: ci lint lint-asap7 lint-ihp
+
+ci:
+	bash tests/ci_steps.sh
+
+# cell models for lint, copied at run time: the kit ships RVT models only, and
+# the LVT clock gate has the same function
+MODELS = build/models
+ASAP7_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+IHP_CELL_MODEL = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+
+$(MODELS)/asap7_seq_lvt.v: $(ASAP7_SEQ_MODEL)
+	mkdir -p $(MODELS)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# the kit's models are not the project's code: their warnings are switched off by file
+$(MODELS)/models.vlt:
+	mkdir -p $(MODELS)
+	printf '`verilator_config\nlint_off -file "*/build/models/*"\nlint_off -file "*/platforms/*"\n' > $@
+
+# specify blocks appear only in the kit models
+LINT_FLAGS = --lint-only -Wall -Wno-SPECIFYIGN --timing --top-module dsp_core
+
+lint: lint-asap7 lint-ihp
+
+lint-asap7: $(MODELS)/asap7_seq_lvt.v $(MODELS)/models.vlt
+	verilator $(LINT_FLAGS) $(abspath $(MODELS)/models.vlt) $(abspath $(MODELS)/asap7_seq_lvt.v) \
+		$(shell $(PYTHON) tools/design_files.py designs/dsp_core_asap7.json)
+
+lint-ihp: $(MODELS)/models.vlt
+	verilator $(LINT_FLAGS) $(abspath $(MODELS)/models.vlt) $(IHP_CELL_MODEL) \
+		$(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp.json)

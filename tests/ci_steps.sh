@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# the integration steps, each run to its end; a summary line counts them
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failed_names=""
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "=== $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL (last lines of build/ci/$name.log follow)"
+    tail -n 30 "build/ci/$name.log"
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+  fi
+}
+
+# model and own checks
+step pytest python3 -m pytest -q model/tests tests/checks
+
+# RTL lint on both kits
+step lint make lint
+
+# sign-off's function checks on the RTL
+step function_asap7 signoff run signoff/dsp_core_asap7.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_asap7
+step function_ihp signoff run signoff/dsp_core_ihp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_ihp
+
+# the flow through global placement, then its checks
+step place make place
+step floorplan_checks make check-floorplan
+step early_asap7 signoff run signoff/dsp_core_asap7.toml --early build/asap7/place/dsp_core.def --out build/ci/early_asap7
+step early_ihp signoff run signoff/dsp_core_ihp.toml --early build/ihp/place/dsp_core.def --out build/ci/early_ihp
+
+# the placed netlist against the RTL
+step equivalence_asap7 make eqcheck-place KIT=asap7
+step equivalence_ihp make eqcheck-place KIT=ihp
+
+echo "failed steps:${failed_names:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
