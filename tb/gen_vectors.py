@@ -952,6 +952,18 @@ def build_collide(rng):
         bundles.append(store(reader, 1))
     program.segment(mirror(bundles), back_to_back=True, checks=True)
 
+    # a younger shifter write to an accumulator leaves an older bundle's extract alone
+    bundles = [model.mac(model.MAC_MPY, 6, 7, acc0=0, acc1=1),
+               model.mac(model.MAC_MAC, 7, 8, acc0=0, acc1=1, ext=True, dst=READERS[0]),
+               model.shf(model.SHF_LSL, 0, 6, amount=0, dst_acc=True),
+               model.mac(model.MAC_MAC, 6, 8, acc0=0, acc1=1),
+               model.extract(READERS[1], acc0=0, acc1=1),
+               model.shf(model.SHF_LSR, 0, 7, amount=3, dst_acc=True)]
+    bundles += [nop()] * 6
+    for reader in READERS[:2]:
+        bundles.append(store(reader, 1))
+    program.segment(mirror(bundles), back_to_back=True, checks=True)
+
     # address register: SETA, then the next bundle uses it
     bundles = [alu(model.ALU_MOV, 8, 0, 0, imm=0x0520), nop(),
                model.lsu(model.LSU_SETA, reg=8, areg=2), store(9, 2, inc=-8), store(10, 2, inc=8), store(11, 2)]
