@@ -27,6 +27,8 @@ set kit(scan_map) [dict create \
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+# every scan flop, so that the stitch also finds flops that repair has resized
+set kit(scan_masters) {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set kit(clock_gate_masters) {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set kit(repeater_masters) {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set kit(scan_out_buffer) sg13g2_buf_2

@@ -120,7 +120,7 @@ proc connect_scan_output {port net_in} {
 proc stitch_scan_chains {chain_count report_file} {
   global kit
   set block [ord::get_db_block]
-  set flops [instances_by_master [dict values $kit(scan_map)]]
+  set flops [instances_by_master $kit(scan_masters)]
 
   set core_flops {}
   set port_flops {}
