@@ -37,6 +37,14 @@ step floorplan_checks make check-floorplan
 step early_asap7 signoff run signoff/dsp_core_asap7.toml --early build/asap7/place/dsp_core.def --out build/ci/early_asap7
 step early_ihp signoff run signoff/dsp_core_ihp.toml --early build/ihp/place/dsp_core.def --out build/ci/early_ihp
 
+# scan, reset and loop checks on the placed design
+step scan_flush_asap7 make scan-flush KIT=asap7
+step scan_flush_ihp make scan-flush KIT=ihp
+step reset_x_asap7 make reset-x KIT=asap7
+step reset_x_ihp make reset-x KIT=ihp
+step loop_corners_asap7 make loop-corners KIT=asap7
+step loop_corners_ihp make loop-corners KIT=ihp
+
 # the placed netlist against the RTL
 step equivalence_asap7 make eqcheck-place KIT=asap7
 step equivalence_ihp make eqcheck-place KIT=ihp
