@@ -1,9 +1,25 @@
+# margins of the repairs, in ps: sign-off times the extracted layout flat, one corner a
+# session, and its hold has read 4 to 6 ps worse than the flow's own timing
+set hold_margin 12
+set setup_margin 10
+
+# hold margin of paths from input ports, in ps: sign-off read 15 ps less hold on them
+# than the global routes gave, where its register nearest the mean arrival differed
+set port_hold_margin 22
+
+# hold pads for the ends that the repair leaves: the smallest buffer, on ends whose
+# setup slack is at least the reserve, in ps
+set hold_pad_cell BUFx2_ASAP7_75t_L
+set hold_pad_reserve 60
+
 # clock wires on M5 and above: the platform's clock wire value is for M1 to M3
 set_wire_rc -clock -layer M5
 
 # tree of low-Vt buffers, with skew bounded so that it is not spent on timing
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -max_skew 30
+proc build_clock_trees {} {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -max_skew 30
+}

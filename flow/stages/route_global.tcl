@@ -11,9 +11,18 @@ foreach {layer share} $kit(route_adjustments) {
 {*}[flow_setting NET_LAYERS_COMMAND] $kit(bus_layers) [get_nets [passthrough_bus_nets]]
 
 global_route -congestion_report_file $reports/congestion.rpt
+
+# setup, then hold, each at both corners, on the global routes with the kit's margins
+source $flow_root/$kit_name/clock.tcl
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $kit(hold_margin)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+# pads where the repair found no room, again after legalisation has moved them
+pad_hold_ends $hold_margin $port_hold_margin $hold_pad_cell $hold_pad_reserve 8 -global_routing
+detailed_placement
+pad_hold_ends $hold_margin $port_hold_margin $hold_pad_cell $hold_pad_reserve 8 -global_routing
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -21,4 +30,6 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_stage_timing $reports $loops
+report_clock_trees $reports/clock_trees.txt
+report_port_tree $kit(scan_enable_port) $reports/clock_trees.txt
 save_stage $results
