@@ -50,3 +50,17 @@ own-checks-final:
 	$(MAKE) loop-corners KIT=asap7 LOOP_STAGE=final
 	$(MAKE) loop-corners KIT=ihp LOOP_STAGE=final
 	$(PYTHON) checks/slvt_share.py build/asap7/final/dsp_core.v
+
+# small copies of the layout pictures for the README and the documents
+.PHONY: doc-images
+DOC_IMAGE_WIDTH = 640
+
+doc-images:
+	mkdir -p doc/images
+	for kit in $(KITS); do \
+	  for stage in place final; do \
+	    if [ -f build/$$kit/$$stage/dsp_core.png ]; then \
+	      convert build/$$kit/$$stage/dsp_core.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/$${kit}_$$stage.png; \
+	    fi; \
+	  done; \
+	done
