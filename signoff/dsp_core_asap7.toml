@@ -3,8 +3,8 @@ design = "designs/dsp_core_asap7.json"
 
 [files]
 synth = "build/asap7/synth/dsp_core.v"
-def = "build/asap7/final/dsp_core.def"
-gds = "build/asap7/final/dsp_core.gds"
+def = "build/asap7/eco/dsp_core.def"
+gds = "build/asap7/eco/dsp_core.gds"
 
 # modes
 # one file serves both: SIGNOFF_MODE holds scan_en at 0 in func and at 1 in shift
@@ -69,3 +69,82 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 
 [power]
 workload = "test=workload,cfg_period_ns=10"
+# the chip feeds each supply pin at both ends, on the north and south edges (Floorplan
+# and clocking, section 5); these points are the floorplan stage's supply_feeds.txt, half a
+# pin width inside the ends of the M9 pins, and follow the die and the grid's pitch
+sources.VDD = [
+  ["M9", 5.940, 1.000],
+  ["M9", 5.940, 78.650],
+  ["M9", 12.420, 1.000],
+  ["M9", 12.420, 78.650],
+  ["M9", 18.900, 1.000],
+  ["M9", 18.900, 78.650],
+  ["M9", 25.380, 1.000],
+  ["M9", 25.380, 78.650],
+  ["M9", 31.860, 1.000],
+  ["M9", 31.860, 78.650],
+  ["M9", 38.340, 1.000],
+  ["M9", 38.340, 78.650],
+  ["M9", 44.820, 1.000],
+  ["M9", 44.820, 78.650],
+  ["M9", 51.300, 1.000],
+  ["M9", 51.300, 78.650],
+  ["M9", 57.780, 1.000],
+  ["M9", 57.780, 78.650],
+  ["M9", 64.260, 1.000],
+  ["M9", 64.260, 78.650],
+  ["M9", 70.740, 1.000],
+  ["M9", 70.740, 78.650],
+  ["M9", 77.220, 1.000],
+  ["M9", 77.220, 78.650],
+  ["M9", 83.700, 1.000],
+  ["M9", 83.700, 78.650],
+  ["M9", 90.180, 1.000],
+  ["M9", 90.180, 78.650],
+  ["M9", 96.660, 1.000],
+  ["M9", 96.660, 78.650],
+  ["M9", 103.140, 1.000],
+  ["M9", 103.140, 78.650],
+  ["M9", 109.620, 1.000],
+  ["M9", 109.620, 78.650],
+  ["M9", 116.100, 1.000],
+  ["M9", 116.100, 78.650]
+]
+sources.VSS = [
+  ["M9", 2.700, 1.000],
+  ["M9", 2.700, 78.650],
+  ["M9", 9.180, 1.000],
+  ["M9", 9.180, 78.650],
+  ["M9", 15.660, 1.000],
+  ["M9", 15.660, 78.650],
+  ["M9", 22.140, 1.000],
+  ["M9", 22.140, 78.650],
+  ["M9", 28.620, 1.000],
+  ["M9", 28.620, 78.650],
+  ["M9", 35.100, 1.000],
+  ["M9", 35.100, 78.650],
+  ["M9", 41.580, 1.000],
+  ["M9", 41.580, 78.650],
+  ["M9", 48.060, 1.000],
+  ["M9", 48.060, 78.650],
+  ["M9", 54.540, 1.000],
+  ["M9", 54.540, 78.650],
+  ["M9", 61.020, 1.000],
+  ["M9", 61.020, 78.650],
+  ["M9", 67.500, 1.000],
+  ["M9", 67.500, 78.650],
+  ["M9", 73.980, 1.000],
+  ["M9", 73.980, 78.650],
+  ["M9", 80.460, 1.000],
+  ["M9", 80.460, 78.650],
+  ["M9", 86.940, 1.000],
+  ["M9", 86.940, 78.650],
+  ["M9", 93.420, 1.000],
+  ["M9", 93.420, 78.650],
+  ["M9", 99.900, 1.000],
+  ["M9", 99.900, 78.650],
+  ["M9", 106.380, 1.000],
+  ["M9", 106.380, 78.650],
+  ["M9", 112.860, 1.000],
+  ["M9", 112.860, 78.650]
+]

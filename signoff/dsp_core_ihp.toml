@@ -3,8 +3,8 @@ design = "designs/dsp_core_ihp.json"
 
 [files]
 synth = "build/ihp/synth/dsp_core.v"
-def = "build/ihp/final/dsp_core.def"
-gds = "build/ihp/final/dsp_core.gds"
+def = "build/ihp/eco/dsp_core.def"
+gds = "build/ihp/eco/dsp_core.gds"
 
 # modes
 # one file serves both: SIGNOFF_MODE holds scan_en at 0 in func and at 1 in shift
@@ -69,3 +69,93 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 
 [power]
 workload = "test=workload,cfg_period_ns=20"
+# the chip feeds each supply pin at both ends, on the north and south edges (Floorplan
+# and clocking, section 5); these points are the floorplan stage's supply_feeds.txt, half a
+# pin width inside the ends of the TopMetal1 pins, and follow the die and the grid's pitch
+sources.VDD = [
+  ["TopMetal1", 59.080, 2.000],
+  ["TopMetal1", 59.080, 977.020],
+  ["TopMetal1", 134.680, 2.000],
+  ["TopMetal1", 134.680, 977.020],
+  ["TopMetal1", 210.280, 2.000],
+  ["TopMetal1", 210.280, 977.020],
+  ["TopMetal1", 285.880, 2.000],
+  ["TopMetal1", 285.880, 977.020],
+  ["TopMetal1", 361.480, 2.000],
+  ["TopMetal1", 361.480, 977.020],
+  ["TopMetal1", 437.080, 2.000],
+  ["TopMetal1", 437.080, 977.020],
+  ["TopMetal1", 512.680, 2.000],
+  ["TopMetal1", 512.680, 977.020],
+  ["TopMetal1", 588.280, 2.000],
+  ["TopMetal1", 588.280, 977.020],
+  ["TopMetal1", 663.880, 2.000],
+  ["TopMetal1", 663.880, 977.020],
+  ["TopMetal1", 739.480, 2.000],
+  ["TopMetal1", 739.480, 977.020],
+  ["TopMetal1", 815.080, 2.000],
+  ["TopMetal1", 815.080, 977.020],
+  ["TopMetal1", 890.680, 2.000],
+  ["TopMetal1", 890.680, 977.020],
+  ["TopMetal1", 966.280, 2.000],
+  ["TopMetal1", 966.280, 977.020],
+  ["TopMetal1", 1041.880, 2.000],
+  ["TopMetal1", 1041.880, 977.020],
+  ["TopMetal1", 1117.480, 2.000],
+  ["TopMetal1", 1117.480, 977.020],
+  ["TopMetal1", 1193.080, 2.000],
+  ["TopMetal1", 1193.080, 977.020],
+  ["TopMetal1", 1268.680, 2.000],
+  ["TopMetal1", 1268.680, 977.020],
+  ["TopMetal1", 1344.280, 2.000],
+  ["TopMetal1", 1344.280, 977.020],
+  ["TopMetal1", 1419.880, 2.000],
+  ["TopMetal1", 1419.880, 977.020]
+]
+sources.VSS = [
+  ["TopMetal1", 21.280, 2.000],
+  ["TopMetal1", 21.280, 977.020],
+  ["TopMetal1", 96.880, 2.000],
+  ["TopMetal1", 96.880, 977.020],
+  ["TopMetal1", 172.480, 2.000],
+  ["TopMetal1", 172.480, 977.020],
+  ["TopMetal1", 248.080, 2.000],
+  ["TopMetal1", 248.080, 977.020],
+  ["TopMetal1", 323.680, 2.000],
+  ["TopMetal1", 323.680, 977.020],
+  ["TopMetal1", 399.280, 2.000],
+  ["TopMetal1", 399.280, 977.020],
+  ["TopMetal1", 474.880, 2.000],
+  ["TopMetal1", 474.880, 977.020],
+  ["TopMetal1", 550.480, 2.000],
+  ["TopMetal1", 550.480, 977.020],
+  ["TopMetal1", 626.080, 2.000],
+  ["TopMetal1", 626.080, 977.020],
+  ["TopMetal1", 701.680, 2.000],
+  ["TopMetal1", 701.680, 977.020],
+  ["TopMetal1", 777.280, 2.000],
+  ["TopMetal1", 777.280, 977.020],
+  ["TopMetal1", 852.880, 2.000],
+  ["TopMetal1", 852.880, 977.020],
+  ["TopMetal1", 928.480, 2.000],
+  ["TopMetal1", 928.480, 977.020],
+  ["TopMetal1", 1004.080, 2.000],
+  ["TopMetal1", 1004.080, 977.020],
+  ["TopMetal1", 1079.680, 2.000],
+  ["TopMetal1", 1079.680, 977.020],
+  ["TopMetal1", 1155.280, 2.000],
+  ["TopMetal1", 1155.280, 977.020],
+  ["TopMetal1", 1230.880, 2.000],
+  ["TopMetal1", 1230.880, 977.020],
+  ["TopMetal1", 1306.480, 2.000],
+  ["TopMetal1", 1306.480, 977.020],
+  ["TopMetal1", 1382.080, 2.000],
+  ["TopMetal1", 1382.080, 977.020],
+  ["TopMetal1", 1457.680, 2.000],
+  ["TopMetal1", 1457.680, 977.020]
+]
+
+[decks]
+# the kit's main rules; the extra rules are left out as at a release, since the block
+# has over 10,000 cells (Floorplan and clocking, section 5)
+extra_rules = false
