@@ -32,11 +32,11 @@ lint-ihp: $(MODELS)/models.vlt
 	verilator $(LINT_FLAGS) $(abspath $(MODELS)/models.vlt) $(IHP_CELL_MODEL) \
 		$(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp.json)
 
-# the whole sign-off: both kits to GDS, then the sign-off command one level at
+# the whole sign-off: both kits to the ECO stage and its GDS, then the sign-off command one level at
 # a time, then the project's own checks on the routed netlists
 .PHONY: signoff signoff-asap7 signoff-ihp own-checks-final
 
-signoff: layout
+signoff: eco
 	$(MAKE) signoff-asap7
 	$(MAKE) signoff-ihp
 	$(MAKE) own-checks-final
@@ -45,11 +45,11 @@ signoff-asap7 signoff-ihp: signoff-%:
 	signoff run signoff/dsp_core_$*.toml -j 8
 
 own-checks-final:
-	$(MAKE) scan-flush KIT=asap7 FLUSH_STAGE=final
-	$(MAKE) scan-flush KIT=ihp FLUSH_STAGE=final
-	$(MAKE) loop-corners KIT=asap7 LOOP_STAGE=final
-	$(MAKE) loop-corners KIT=ihp LOOP_STAGE=final
-	$(PYTHON) checks/slvt_share.py build/asap7/final/dsp_core.v
+	$(MAKE) scan-flush KIT=asap7 FLUSH_STAGE=eco
+	$(MAKE) scan-flush KIT=ihp FLUSH_STAGE=eco
+	$(MAKE) loop-corners KIT=asap7 LOOP_STAGE=eco
+	$(MAKE) loop-corners KIT=ihp LOOP_STAGE=eco
+	$(PYTHON) checks/slvt_share.py build/asap7/eco/dsp_core.v
 
 # small copies of the layout pictures for the README and the documents
 .PHONY: doc-images
