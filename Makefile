@@ -11,11 +11,11 @@ STAGES = floorplan place cts route_global route_detail fill final eco
 SDC_asap7 ?= constraints/asap7/flow.sdc
 SDC_ihp ?= constraints/ihp/flow.sdc
 
-# views that the pictures are drawn with
+# views that the pictures are drawn with, and the length of their scale bars in um
 LEFS_asap7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 LEFS_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-RESOLUTION_asap7 = 0.1
-RESOLUTION_ihp = 1.0
+SCALE_asap7 = 20
+SCALE_ihp = 200
 
 # views that the GDS is merged from
 LYT_asap7 = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -29,19 +29,20 @@ FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
 .DEFAULT_GOAL := all
 all: layout
 
-layout: $(foreach kit,$(KITS),$(BUILD)/$(kit)/final/dsp_core.odb $(BUILD)/$(kit)/final/dsp_core.gds)
-eco: $(foreach kit,$(KITS),$(BUILD)/$(kit)/eco/dsp_core.odb)
+layout: $(foreach kit,$(KITS),$(BUILD)/$(kit)/eco/dsp_core.odb $(BUILD)/$(kit)/eco/dsp_core.gds $(BUILD)/$(kit)/eco/dsp_core.png)
+eco: $(foreach kit,$(KITS),$(BUILD)/$(kit)/eco/dsp_core.odb $(BUILD)/$(kit)/eco/dsp_core.gds)
 place: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.odb $(BUILD)/$(kit)/place/dsp_core.png)
 
 FORCE:
 
 # a stage runs again only when the content of its inputs changes: the hash file is
-# rewritten only when the sums differ, so its date moves only then
+# rewritten only when the sums differ, so its date moves only then; the kit's ECO file
+# counts for the ECO stage alone
 define stage_rules
 $(1)-$(2): $(BUILD)/$(1)/$(2)/dsp_core.odb
 .PHONY: $(1)-$(2)
 
-$(BUILD)/$(1)/$(2)/inputs.sha256: $(3) $(SDC_$(1)) $(FLOW_LIBRARY) $(wildcard flow/$(1)/*.tcl) flow/stages/$(2).tcl FORCE
+$(BUILD)/$(1)/$(2)/inputs.sha256: $(3) $(SDC_$(1)) $(FLOW_LIBRARY) $(foreach name,setup clock floorplan $(filter eco,$(2)),flow/$(1)/$(name).tcl) flow/stages/$(2).tcl FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@$$(LAYOUT_TOOL_VERSION) >> $$@.new
@@ -58,9 +59,9 @@ $(BUILD)/$(1)/$(2)/dsp_core.odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(LAYOUT_RUN) flow/stages/$(2).tcl > $(BUILD)/$(1)/$(2)/stage.log 2>&1 \
 	  || (tail -n 20 $(BUILD)/$(1)/$(2)/stage.log; exit 1)
 
-$(BUILD)/$(1)/$(2)/dsp_core.png: $(BUILD)/$(1)/$(2)/dsp_core.odb flow/stages/image.tcl
-	LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)/$(2)/dsp_core.def IMAGE=$$@ RESOLUTION=$(RESOLUTION_$(1)) \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/stages/image.tcl > $(BUILD)/$(1)/$(2)/image.log 2>&1
+$(BUILD)/$(1)/$(2)/dsp_core.png: $(BUILD)/$(1)/$(2)/dsp_core.odb flow/stages/image.py
+	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)/$(2)/dsp_core.def IMAGE=$$@ SCALE=$(SCALE_$(1)) \
+	klayout -zz -r flow/stages/image.py > $(BUILD)/$(1)/$(2)/image.log 2>&1 || (tail -n 5 $(BUILD)/$(1)/$(2)/image.log; exit 1)
 endef
 
 # the netlist of the kit that tools.mk is not set to comes from a make of its own
@@ -78,16 +79,17 @@ previous_eco = $(BUILD)/$(1)/final/dsp_core.odb
 
 $(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(kit),$(stage),$(call previous_$(stage),$(kit))))))
 
-# the GDS merge is made by KLayout from the final DEF
+# the GDS merge is made by KLayout from a stage's DEF: the final stage, and the ECO stage
+# after it, whose layout is the one that sign-off reads
 define gds_rules
-$(BUILD)/$(1)/final/dsp_core.gds: $(BUILD)/$(1)/final/dsp_core.odb flow/stages/gds.py
-	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" CELL_GDS="$(CELL_GDS_$(1))" DEF=$(BUILD)/$(1)/final/dsp_core.def GDS=$$@ \
-	klayout -zz -r flow/stages/gds.py > $(BUILD)/$(1)/final/gds.log 2>&1 || (tail -n 5 $(BUILD)/$(1)/final/gds.log; exit 1)
+$(BUILD)/$(1)/$(2)/dsp_core.gds: $(BUILD)/$(1)/$(2)/dsp_core.odb flow/stages/gds.py
+	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" CELL_GDS="$(CELL_GDS_$(1))" DEF=$(BUILD)/$(1)/$(2)/dsp_core.def GDS=$$@ \
+	klayout -zz -r flow/stages/gds.py > $(BUILD)/$(1)/$(2)/gds.log 2>&1 || (tail -n 5 $(BUILD)/$(1)/$(2)/gds.log; exit 1)
 endef
 
-$(foreach kit,$(KITS),$(eval $(call gds_rules,$(kit))))
+$(foreach kit,$(KITS),$(foreach stage,final eco,$(eval $(call gds_rules,$(kit),$(stage)))))
 
-pictures: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.png $(BUILD)/$(kit)/final/dsp_core.png)
+pictures: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.png $(BUILD)/$(kit)/eco/dsp_core.png)
 
 clean-layout:
 	rm -rf $(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(BUILD)/$(kit)/$(stage)))

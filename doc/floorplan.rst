@@ -130,49 +130,95 @@ where the space between the bundle groups allows it.
 5. Supply grid
 --------------
 
-5.1. The cells' rails are on M1 and M2 | Metal1. The mesh is on M8 and M9 |
-TopMetal1, and the supply pins are the straps of M9 | TopMetal1. TopMetal2
-carries nothing.
+5.1. The cells' rails are on M1 and M2 | Metal1. The straps are vertical, on M9 |
+TopMetal1, with VDD and VSS in turn at half the pitch of each net, and run from
+the south edge of the die to the north edge. The straps are the supply pins. On
+ASAP7 nothing of the grid is drawn on M7 or M8 but the pads of its via stacks.
+TopMetal2 carries nothing.
 
-5.2. On ASAP7 the grid tool joins horizontal rails only through a vertical
-strap layer below the mesh, so narrow M7 straps (0.544 um, at the mesh pitch)
-carry the via stacks from M2 to M8. They take 8.4% of the M7 tracks.
+5.2. Each rail joins each strap of its net where they cross, by a via stack
+through every layer between them. On ASAP7 the stacks run from M2 to M9. The
+grid has no M8 straps, because a horizontal M8 strap would cover rails of the
+other net and cut their stacks off. The stacks are three cuts wide | five cuts
+wide, so that their pads block few of the vertical tracks under the wide
+straps: about 8% of the M3, M5 and M7 tracks | 5% of the Metal2 and Metal4
+tracks.
 
-5.3. The static drop is budgeted at one third of the limit, 1% of 0.7 V | 0.67%
-of 1.2 V, and the rest is left to the chip's grid, since the drops of the two
-levels add.
+5.3. On ASAP7 every cut of a stack is 0.114 um from the next, so that V6 and V7
+keep the deck's 45 nm and V8 its 57 nm. The default of the grid tool (34 nm on
+V6) breaks rule V6.S.1-2-3.
 
-5.4. The current density is taken from the vectorless power estimate at the
-fast corner after placement, 34.5 mW | 139 mW, over the core: 5.4 uA/um2 |
-0.083 uA/um2.
+5.4. The block's share of the static drop is one third of the limit, 1% of
+0.7 V (7.0 mV) | 0.67% of 1.2 V (8.0 mV) on each rail. The chip keeps the rest,
+2% | 1.33%, since the drops of the two levels add.
 
-5.5. A rail fed from both ends at a strap pitch L drops I'R'L^2/8, where I' is
-the current per micron of rail (density times row height) and R' is the rail's
-resistance per micron. The same holds for each strap between the straps of the
-layer above.
+5.5. The chip feeds each supply pin at both of its ends, on the north and south
+edges of the die. The sign-off drop check is fed at exactly those points, half a
+pin width inside each end, which the floorplan stage writes out. Any feed that
+the chip adds along a pin lowers the drop.
+
+5.6. With the load spread evenly at a density J, a strap of width W, pitch P for
+each net and length H, fed at both ends, drops J Rs P H^2 / (8 W), where Rs is
+the strap's sheet resistance. A rail between two straps of its net drops
+I' R' P^2 / 8, where I' = 2 J h is the current per micron of a rail that serves
+the rows of height h on both of its sides and R' is the rail's resistance per
+micron. A stack carries I' P.
+
+5.7. The grid is sized for the vectorless power at the fast corner after
+placement, 34.5 mW | 139 mW (5.4 uA/um2 | 0.083 uA/um2 over the core), which
+is above the power of the workload by a factor of 5.7 | 3.2. The strap width
+is set first: 2.0 um, the widest that rule M9.W.5 allows | 4.0 um. The pitch
+then follows from the strap's part of the share, P = 8 W dV / (J Rs H^2):
 
 =============================== ========================== ============================
 Figure                          ASAP7                      IHP
 =============================== ========================== ============================
+strap sheet resistance Rs       0.401 ohm/sq (M9)          0.021 ohm/sq (TopMetal1)
+strap length H                  79.65 um                   979.02 um
+strap width W                   2.0 um                     4.0 um
+strap part of the share dV      5.5 mV                     4.0 mV
+pitch for that part             6.4 um                     77 um
+pitch chosen, each net          6.48 um (81 M9 tracks)     75.6 um
+drop along the straps           5.6 mV                     3.9 mV
 rail width                      0.018 um (M1 and M2)       0.44 um (Metal1)
-rail current I'                 1.46 uA/um                 0.31 uA/um
+rail current I'                 2.9 uA/um                  0.63 uA/um
 rail resistance R'              27.9 ohm/um                0.31 ohm/um
-strap width                     1.6 um (M8, M9)            2.2 um (TopMetal1)
-strap pitch, each net           12.96 um                   75.6 um
-drop along the rails            0.9 mV                     0.07 mV
-drop in the via stacks          0.2 mV                     0.2 mV
-drop along the straps           1.5 mV (M7 and M8)         fed along the pins
-total                           2.5 mV, 0.4%               0.3 mV, 0.03%
+drop along the rails            0.4 mV                     0.14 mV
+stack resistance                34.8 ohm                   17 ohm
+drop in a stack                 0.7 mV                     0.8 mV
+total at that power             6.7 mV, 0.96%              4.8 mV, 0.40%
 =============================== ========================== ============================
 
-5.6. The drop grows with the square of the pitch: twice the ASAP7 pitch gives
-about 1.4%, over the block's share, so 12.96 um (48 rows) stands. The IHP pitch
-could be wider for drop alone, and is kept at 75.6 um (20 rows) so that the
-chip's TopMetal2 straps meet a supply pin every 75.6 um.
-
-5.7. ASAP7 resistances are those of the kit's wire values for M1 to M7 and
-0.4 ohm per square for M8 and M9. IHP resistances are those of the kit's
+5.8. The stack resistance counts three cuts on each cut layer but V5, which the
+kit's via rule makes a single cut | five cuts on Via1 to Via4 and four on
+TopVia1. Resistances are those of the sign-off drop check: the kit's sheet
+values and 0.401 ohm per square for M8 and M9, and for vias 17.2, 11.8, 8.2 and
+6.3 ohm a cut on V1 to V3, V4 and V5, V6 and V7, and V8 | those of the kit's
 technology LEF.
+
+5.9. The sign-off drop check at the power of the workload (section 9) reads:
+
+=============================== ========================== ============================
+Figure                          ASAP7                      IHP
+=============================== ========================== ============================
+power, typical corner           6.03 mW                    43.2 mW
+drop on VDD                     4.48 mV, 0.64%             3.38 mV, 0.28%
+drop on VSS                     3.38 mV, 0.48%             2.48 mV, 0.21%
+worst place                     sample bus flops, west     sample bus flops, west
+=============================== ========================== ============================
+
+5.10. At the power of the workload an even load would drop 1.2 mV | 1.5 mV. The
+check reads up to four times | twice that, in the columns of the sample bus's
+flops at the west and east edges, which switch in every cycle and lie outside
+the outermost strap of one net. Every rail stays inside the block's share. The
+sizing of 5.7 assumes an even load, so at the vectorless power of the fast
+corner the peak would lie over the share: the layout tool's own analysis read
+23.8 mV (1.8%) on IHP there, at 160 mW.
+
+5.11. The drop check ran on copies of the final layouts in which the port
+buffers and their nets were renamed (run records of 9.3), since the flow's names
+stop the power check. The figures of 5.9 hold only until the flow names them so
+itself and the check is run again.
 
 6. Tracks and taps
 ------------------
@@ -252,7 +298,7 @@ inversions along a chain        one a flop                 none
 
 9.1. The figures of sections 1 to 4 and 8 are from the floorplan and placement
 stages of the last run of 2026-12-23 on the netlists synthesized that day, made
-by ``make asap7-place`` and ``make ihp-place``. The power of 5.4 is from a
+by ``make asap7-place`` and ``make ihp-place``. The power of 5.7 is from a
 vectorless estimate (the timer's default activity) on the same placements.
 
 9.2. Timing at placement (slow corner, functional mode, 5% derate, the
@@ -267,6 +313,9 @@ loop L1 slack                   +112.2 ps                  +0.388 ns
 loop L2 slack                   +108.9 ps                  +0.424 ns
 =============================== ========================== ============================
 
-9.3. The drop figures of 5.5 are computed by hand from those inputs with the
-formula given there. The grid has not yet been analysed by the sign-off drop
-check.
+9.3. The figures of section 5 are from layout runs on netlists synthesized at
+05:54 on 2026-12-23 from the RTL of that time, with the grid of section 5, and
+from the sign-off's placement, grid, routing, antenna, power, ir, drc and lvs
+checks on them (run records 'ASAP7 supply grid, routing layers and decks' and
+'IHP supply grid, routing layers and decks'). The figures of 5.7 are computed
+by hand with the formulas of 5.6.

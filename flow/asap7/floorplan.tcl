@@ -15,9 +15,9 @@ tapcell \
   -tapcell_master $kit(tap_cell) \
   -endcap_master $kit(tap_cell)
 
-# supply grid: rails on M1 and M2, mesh on M8 and M9 with pins on M9
-# the grid tool joins horizontal rails only through a vertical strap layer below M8,
-# so narrow M7 straps under each M8 crossing carry the via stacks
+# supply grid: rails on M1 and M2, straps and pins on M9, nothing on M7 or M8
+# the rails join the M9 straps by via stacks three cuts wide, so that a stack blocks
+# few vertical tracks under the wide straps; the cut pitch keeps the V6 and V8 spacing
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -25,18 +25,15 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains Core -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 12.96 -offset 3.24 -spacing 5.936
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -pitch 12.96 -offset 3.24 -spacing 4.88
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -pitch 12.96 -offset 3.24 -spacing 4.88
+add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -pitch 6.48 -offset 1.62 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M7}
-add_pdn_connect -grid core_grid -layers {M7 M8}
-add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
 pdngen
 
 # every rail joined to the grid, before any cell is placed
 check_power_grid -net VDD
 check_power_grid -net VSS
+report_supply_feeds $reports/supply_feeds.txt M9
 
 # units, edge columns and pins
 # the bus crosses on M4 and M6; north and south pins on M5 at four tracks

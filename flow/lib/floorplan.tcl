@@ -204,3 +204,35 @@ proc report_floorplan {file outline areas} {
   }
   close $report
 }
+
+# both ends of every supply pin on the given layer, as feed points in the form of the
+# sign-off configuration; each point lies half a pin width inside the pin's end, and
+# the short boxes that the grid tool adds at the die edge are passed over
+proc report_supply_feeds {file layer_name} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  foreach net_name {VDD VSS} {
+    set points {}
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          if {[$box getDY] < [$box getDX]} {
+            continue
+          }
+          set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+          set half [expr {([microns [$box xMax]] - [microns [$box xMin]]) / 2.0}]
+          lappend points [format {["%s", %.3f, %.3f]} $layer_name $x [expr {[microns [$box yMin]] + $half}]]
+          lappend points [format {["%s", %.3f, %.3f]} $layer_name $x [expr {[microns [$box yMax]] - $half}]]
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      error "floorplan: no pin of $net_name on $layer_name"
+    }
+    puts $report "sources.$net_name = \[\n  [join [lsort -dictionary $points] ",\n  "]\n\]"
+  }
+  close $report
+}

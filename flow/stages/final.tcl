@@ -8,4 +8,7 @@ save_stage $results
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $results/dsp_core.spef
+
+# the timer counts the extracted wires only once they are read back
+read_spef $results/dsp_core.spef
 report_stage_timing $reports $loops
