@@ -150,8 +150,11 @@ def read_net(words):
             net["layers"].add(words[index + 1])
             index += 2
             continue
+        # a patch after a point is on the layer already named; a rectangle that
+        # stands alone names its layer
         if in_wiring and word == "RECT":
-            net["layers"].add(words[index + 1])
+            if words[index + 1] != "(":
+                net["layers"].add(words[index + 1])
             index += 2
             continue
         if in_wiring and word == ")" and index + 1 < len(words):

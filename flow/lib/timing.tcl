@@ -302,21 +302,23 @@ proc buffer_bare_ports {master_name} {
     if {![port_is_bare $bterm $tie_masters]} {
       continue
     }
+    # the port keeps its own net, so that its name stays on the port side; the cells
+    # move to a new net. Brackets of bus bits are left out of the new names, because
+    # the power analysis of the workload cannot read them there
+    set plain_name [string map {[ _ ] {}} $name]
     set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
-    set new_net [odb::dbNet_create $block "port_net_$name"]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$plain_name"]
+    set new_net [odb::dbNet_create $block "port_net_$plain_name"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
       [$buffer findITerm $kit(buffer_input_pin)] connect $net
       [$buffer findITerm $kit(buffer_output_pin)] connect $new_net
     } else {
-      $bterm disconnect
-      $bterm connect $new_net
-      [$buffer findITerm $kit(buffer_input_pin)] connect $net
-      [$buffer findITerm $kit(buffer_output_pin)] connect $new_net
+      [$buffer findITerm $kit(buffer_input_pin)] connect $new_net
+      [$buffer findITerm $kit(buffer_output_pin)] connect $net
     }
 
     # next to the pin, inside the core; legalisation finds the site

@@ -50,3 +50,22 @@ def test_pin_on_asap7_layer_fails_on_ihp(tmp_path):
 def test_unrouted_design_fails(tmp_path):
     result = run(write_def(tmp_path / "bare.def", nets=[]), "asap7")
     assert result.returncode == 2
+
+
+def test_router_patch_takes_the_layer_of_its_point(tmp_path):
+    patched = (
+        "    - net_e ( cell_0 Y ) ( cell_1 A ) + USE SIGNAL\n"
+        "      + ROUTED M2 ( 22761 1125 ) RECT ( 5 -9 23 9 )\n"
+        "      NEW M2 ( 22977 1305 ) RECT ( 5 -9 23 9 ) ;"
+    )
+    result = run(write_def(tmp_path / "patched.def", nets=[patched]), "asap7")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_router_patch_on_a_high_layer_fails(tmp_path):
+    patched = (
+        "    - net_f ( cell_0 Y ) ( cell_1 A ) + USE SIGNAL\n"
+        "      + ROUTED M8 ( 22761 1125 ) RECT ( 5 -9 23 9 ) ;"
+    )
+    result = run(write_def(tmp_path / "patched.def", nets=[patched]), "asap7")
+    assert result.returncode == 1
