@@ -431,11 +431,13 @@ module dsp_core_tb;
     request_count[cluster] = index + 1;
   endtask
 
+  // outputs are judged only once the retimed reset has acted: before it the
+  // request registers hold their power-up state
   always @(negedge clk) begin
-    if (mem0_req === 1'b1) begin
+    if (core_reset_acted && mem0_req === 1'b1) begin
       check_request(0, mem0_we, mem0_be, mem0_addr, mem0_wdata);
     end
-    if (mem1_req === 1'b1) begin
+    if (core_reset_acted && mem1_req === 1'b1) begin
       check_request(1, mem1_we, mem1_be, mem1_addr, mem1_wdata);
     end
   end

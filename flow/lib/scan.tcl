@@ -109,7 +109,10 @@ proc connect_scan_output {port net_in} {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kit(scan_out_buffer)] "scan_out_buffer_$port"]
+  # brackets of the port's bit are left out of the name: extraction and power read them
+  # as a bus index of the instance
+  set plain_name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kit(scan_out_buffer)] "scan_out_buffer_$plain_name"]
   [$buffer findITerm $kit(buffer_input_pin)] connect $net_in
   [$buffer findITerm $kit(buffer_output_pin)] connect $port_net
   return $buffer
