@@ -24,6 +24,9 @@ step() {
 # model and own checks
 step pytest python3 -m pytest -q model/tests tests/checks
 
+# no timing exception touches loops L1 or L2 in any committed SDC
+step loop_exceptions python3 checks/loop_exceptions.py constraints/asap7/flow.sdc constraints/ihp/flow.sdc
+
 # RTL lint on both kits
 step lint make lint
 
