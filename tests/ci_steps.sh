@@ -37,6 +37,7 @@ step function_ihp signoff run signoff/dsp_core_ihp.toml --only lock,design,bench
 # the flow through global placement, then its checks
 step place make place
 step floorplan_checks make check-floorplan
+step slvt_share python3 checks/slvt_share.py build/asap7/place/dsp_core.v
 step early_asap7 signoff run signoff/dsp_core_asap7.toml --early build/asap7/place/dsp_core.def --out build/ci/early_asap7
 step early_ihp signoff run signoff/dsp_core_ihp.toml --early build/ihp/place/dsp_core.def --out build/ci/early_ihp
 
