@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/layout.mk
 include checks/checks.mk
 include ci.mk
+include handoff.mk
 
 KITS = asap7 ihp
 BUILD = build

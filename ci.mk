@@ -40,6 +40,8 @@ signoff: eco
 	$(MAKE) signoff-asap7
 	$(MAKE) signoff-ihp
 	$(MAKE) own-checks-final
+	$(MAKE) handoff
+	$(MAKE) check-handoff
 
 signoff-asap7 signoff-ihp: signoff-%:
 	signoff run signoff/dsp_core_$*.toml -j 8
@@ -58,7 +60,7 @@ DOC_IMAGE_WIDTH = 640
 doc-images:
 	mkdir -p doc/images
 	for kit in $(KITS); do \
-	  for stage in place final; do \
+	  for stage in place eco; do \
 	    if [ -f build/$$kit/$$stage/dsp_core.png ]; then \
 	      convert build/$$kit/$$stage/dsp_core.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/$${kit}_$$stage.png; \
 	    fi; \
