@@ -251,17 +251,21 @@ and hold at both corners.
 7.5. ``scan_en`` is left free in the flow's constraints. Its buffer tree is built
 by the repair of slew, capacitance and fanout at placement.
 
-7.6. The first trees (run of section 9, not yet tuned) have 7 | 21 levels and
-375 | 1,855 buffers on ``clk``, and reach 201 ps | 2.55 ns of insertion delay
-at the latest flop. Port delays count from the mean arrival at the registers,
-so the delay itself costs the port budgets nothing, but the IHP tree is far
-deeper than its fanout limit needs and is the next work on the clock.
+7.6. The trees of the signed-off layouts (runs signoff-asap7-2 and
+signoff-ihp-1) reach the registers at a mean of 171 ps | 1.557 ns at the slow
+corner, with 20 ps | 202 ps of skew and a clock-pin slew of 23.6 ps on ASAP7
+at the typical corner. Registers at the ports lie within 7.6 ps of the mean
+on ASAP7. Port delays count from the mean arrival at the registers, so the
+insertion delay costs the port budgets nothing. The first IHP tree, with 21
+levels, 1,855 buffers and 2.55 ns, was rebuilt with shorter buffer distances
+(``runs/ihp_timing.rst``).
 
-7.7. Hold at the fast corner is still open. On ASAP7 it is missed by 34 ps on
-input ports whose first flop is clocked late (``pt_in_data`` into stage 1 and
-``cfg_addr`` into the register port), which the hold repair of the tree stage
-leaves. On IHP it is met on estimated wires and missed by 41 ps on the
-extracted wires of the final stage, on paths not yet examined.
+7.7. Hold is met at every corner in both modes: +10.6 ps | +64.3 ps at the
+fast corner in the same runs. Hold is repaired after the tree to a margin of
+12 ps | 0.03 ns (22 ps | 0.06 ns on paths from input ports), and ends that
+the repair cannot reach get a pad buffer (``runs/asap7_timing.rst``); the
+ECO stage repairs again on the extracted wires (``runs/asap7_eco.rst``,
+``runs/ihp_eco.rst``).
 
 8. Scan chains
 --------------

@@ -16,7 +16,7 @@ sdc = ["constraints/asap7/flow.sdc"]
 name = "shift"
 sdc = ["constraints/asap7/flow.sdc"]
 
-# register port crossings (Specification, section 6; Architecture plan, section 3)
+# register port crossings (dsp_core interface, section 7; Architecture plan, section 3)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.req_level"]
@@ -46,7 +46,7 @@ reason = "read data held stable from the acknowledge until the next request; the
 [[allow]]
 what = "constant_output"
 names = ["mem0_addr[0]", "mem0_addr[1]", "mem1_addr[0]", "mem1_addr[1]"]
-reason = "memory addresses are word addresses with the two low bits 0 (Specification, section 5)"
+reason = "memory addresses are word addresses with the two low bits 0 (dsp_core specification, section 5.6)"
 
 [[allow]]
 what = "unread_input"
@@ -58,7 +58,7 @@ names = [
   "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
   "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
 ]
-reason = "no register of the map has a writable bit above bit 2 (Specification, section 6.1), so synthesis removes the held copies of these bits"
+reason = "no register of the map has a writable bit above bit 2 (dsp_core interface, section 8), so synthesis removes the held copies of these bits"
 
 # scan is stitched after placement
 [[inserted]]
