@@ -61,7 +61,7 @@ corner and 0.88 at the fast one; the typical SPEF is the unscaled extraction.
 1.7. ``dsp_core.sdc`` is written from the block's constraints as the flow reads
 them, on the routed clock tree at the slow corner. The reference pin of each
 port budget, the register nearest the mean clock arrival, is written out by name,
-so the file stands without the helper that the source constraints call.
+so the file stands without the sign-off procedures that the source constraints read.
 
 2. Pass-through bus
 -------------------
