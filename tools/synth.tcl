@@ -84,7 +84,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# constraints; the flow's file sources the sign-off helper
+# constraints; the flow's file sources the sign-off procedures
 read_sdc -read_dir /opt/signoff $sdc
 
 # the scan flops that replace the mapped ones after synthesis need more setup
