@@ -42,10 +42,20 @@ records, `runs/excerpts/` the report excerpts.
 | full scan, sixteen chains (7) | 16 chains, flush passes on the routed netlist | 16 chains, flush passes on the routed netlist | `make scan-flush FLUSH_STAGE=eco` |
 | coverage 90% of lines and branches; mutants 26 of 30, 14 of 20 | 100%, 100%; 30/30, 20/20 | 100%, 100%; 30/30, 20/20 | ci-1 function steps |
 
-The planned sizes cannot be met by the sizing rule of the plan: at every
-allowed NREGS the ASAP7 netlist has far fewer cells than 46,000 (38.7% below
-at NREGS = 24), so the specification (section 1.4) corrects the planned size
-to about 28,000 | 41,000 logic cells. `runs/sizing.rst` has the trials.
+Sizing: NREGS was set by the plan's rule from trial synthesis on both kits
+(run `sizing-1`: `make synth-sizing NREGS_VALUES="12 16 20 24"` on commit
+9345ef1; logic cells, buffers and ties aside; `runs/sizing.rst`):
+
+| NREGS | ASAP7 | IHP | larger error against 46,000 and 34,000 |
+|---|---|---|---|
+| 12 | 23,260 | 32,716 | 49.4% |
+| 16 | 25,045 | 35,488 | 45.6% |
+| 20 | 26,557 | 38,227 | 42.3% |
+| 24 | 28,206 | 40,786 | 38.7% (chosen) |
+
+At every allowed value the ASAP7 netlist has far fewer cells than planned,
+so the specification (section 1.4) corrects the planned size to about
+28,000 and 41,000 logic cells. Nothing was padded or cut.
 
 ## What is closed and what is open
 
