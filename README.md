@@ -11,12 +11,14 @@ hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit](doc/images/asap7_eco.png)
 
-**State.** Both macros pass sign-off. `dsp_core_asap7`: SIGNOFF PASS in run
-`signoff-asap7-2` on commit e3ee14e, with its pending rows already removed
-from the working tree (committed in 0a0fd94). `dsp_core_ihp` is signed off: SIGNOFF PASS in run `signoff-ihp-1` on commit 0a0fd94. The figures below come from those runs and from
-run `ci-1` (`make ci` in a clean clone of commit 424196b). RTL freeze is
-declared at commit 8029501: every later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+**State.** Both macros pass sign-off. `dsp_core_asap7`: SIGNOFF PASS in
+run `signoff-asap7-2` on commit e3ee14e, with its pending rows already
+removed from the working tree (committed in 0a0fd94). `dsp_core_ihp`:
+SIGNOFF PASS in run `signoff-ihp-1` on commit 0a0fd94. The figures below
+come from those runs and from run `ci-1` (`make ci` in a clean clone of
+commit 424196b). RTL freeze is declared at commit 8029501: every later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and results
 
