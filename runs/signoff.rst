@@ -43,5 +43,14 @@ DRC beyond stock classes           0                0 (main rules)
 
 4. Not run in these: IHP's extra and density DRC rules (``[decks]
 extra_rules = false``); ASAP7's DRC deck on the 60 windows that sign-off
-did not draw. The runs judged one build each; a single ``make signoff``
-from a clean checkout is recorded separately.
+did not draw. The runs above judged the working build.
+
+5. Run ``release-1``: ``make signoff`` in a clean clone of commit 0f14bda,
+which rebuilds both kits from synthesis to the ECO stage's GDS, runs
+``signoff run`` on each level in turn, then the own checks on the routed
+netlists and the hand-off views. SIGNOFF PASS on both levels (27 | 28 checks;
+lock is not applicable in a clone that has no locked copy beside it), and
+every own check passed. Its recorded figures equal those of
+``signoff-asap7-2`` and ``signoff-ihp-1`` to the last digit (setup +51.3 ps |
++43.0 ps, hold +10.6 ps | +64.3 ps, drop 0.64% | 0.26%, power 6.03 mW |
+42.8 mW), so the flow repeats exactly from committed files.

@@ -11,14 +11,17 @@ hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit](doc/images/asap7_eco.png)
 
-**State.** Both macros pass sign-off. `dsp_core_asap7`: SIGNOFF PASS in
-run `signoff-asap7-2` on commit e3ee14e, with its pending rows already
-removed from the working tree (committed in 0a0fd94). `dsp_core_ihp`:
-SIGNOFF PASS in run `signoff-ihp-1` on commit 0a0fd94. The figures below
-come from those runs and from run `ci-1` (`make ci` in a clean clone of
-commit 424196b). RTL freeze is declared at commit 8029501: every later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+**State: signed off.** One `make signoff` from a clean clone of commit
+0f14bda (run `release-1`) rebuilt both kits from synthesis to GDS and gave
+SIGNOFF PASS for `dsp_core_asap7` (27 checks) and `dsp_core_ihp` (28
+checks); the project's own checks on the routed netlists (scan flush, loop
+slack at every corner, SLVT share) and the hand-off views' checks passed.
+Its figures equal those of the runs `signoff-asap7-2` and `signoff-ihp-1`
+on the working build, which the excerpts in `runs/excerpts/` come from. The
+placement figures come from run `ci-1` (`make ci` in a clean clone of commit
+424196b). RTL freeze is declared at commit 8029501: every later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and results
 
@@ -71,13 +74,9 @@ Closed:
   database; the project's own checks (floorplan targets, scan flush,
   four-state reset run, loop slack at every corner, no exception on the
   loops, SLVT share, routing layers), each with a test that sees it fail.
-- `dsp_core_asap7`: SIGNOFF PASS.
+- Both macros: SIGNOFF PASS from one clean `make signoff` (run `release-1`).
 
 Open:
-- One `make signoff` from a clean checkout, which the requirements name as
-  the sign-off of the job, has not finished yet: the two passes above come
-  from sign-off runs on the working build, rebuilt stage by stage from the
-  committed files.
 - IHP setup holds by only +43.0 ps at the slow corner, although the flow's
   own extraction reads +100 ps: sign-off's extraction gives some nets up to
   6% more capacitance (`runs/ihp_eco.rst`).
