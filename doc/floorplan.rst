@@ -32,8 +32,16 @@ die (width x height)            119.475 x 79.650 um        1,468.530 x 979.020 u
 core (width x height)           117.288 x 77.490 um        1,452.960 x 963.900 um
 rows x sites                    287 x 2,172                255 x 3,027
 utilization at the floorplan    52.00%                     52.02%
-utilization after placement     54.2%                      55.5%
+utilization, start of placement 52.45%                     51.95%
+utilization, end of placement   54.27%                     55.44%
+utilization, routed and ECO     60.8%                      61.5%
 =============================== ========================== ============================
+
+The floorplan's figure counts the netlist's cells alone. The start and end
+of placement are ``checks/placed_core.py`` on the floorplan's and the
+placement's DEF in run ``ci-1`` (taps and tie cells counted); the routed
+figure is sign-off's placement check in run ``release-1``, after the hold
+repair and its pads.
 
 1.4. The utilization after placement includes the buffers and resized cells
 of the repairs at placement and the scan output buffers.
@@ -301,20 +309,21 @@ inversions along a chain        one a flop                 none
 -------
 
 9.1. The figures of sections 1 to 4 and 8 are from the floorplan and placement
-stages of the last run of 2026-12-23 on the netlists synthesized that day, made
-by ``make asap7-place`` and ``make ihp-place``. The power of 5.7 is from a
-vectorless estimate (the timer's default activity) on the same placements.
+stages of run ``ci-1`` (``make ci`` in a clean clone of commit 424196b, which
+runs ``make place``), except where a figure names another run. The power of
+5.7 is from a vectorless estimate (the timer's default activity) on the
+placements of the same day.
 
 9.2. Timing at placement (slow corner, functional mode, 5% derate, the
-constraints' uncertainty, ideal clocks, estimated wires), from the same run:
+constraints' uncertainty, ideal clocks, estimated wires), run ``ci-1``:
 
 =============================== ========================== ============================
 Figure                          ASAP7                      IHP
 =============================== ========================== ============================
 clock period                    1,017.25 ps                5.08626 ns
-worst setup slack               +81.5 ps                   +0.353 ns
-loop L1 slack                   +112.2 ps                  +0.388 ns
-loop L2 slack                   +108.9 ps                  +0.424 ns
+worst setup slack               +89.2 ps                   +0.312 ns
+loop L1 slack                   +129.0 ps                  +0.370 ns
+loop L2 slack                   +120.2 ps                  +0.519 ns
 =============================== ========================== ============================
 
 9.3. The figures of section 5 are from layout runs on netlists synthesized at

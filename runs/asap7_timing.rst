@@ -1,5 +1,5 @@
 ASAP7 timing closure: clock trees, hold at both corners, ports and scan enable
-=============================================================================
+==============================================================================
 
 The runs below are layout runs of ``dsp_core`` at NREGS = 24 on 2026-12-23,
 judged by the sign-off's slack, clocks and electrical groups on the routed DEF.

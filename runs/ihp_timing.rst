@@ -1,5 +1,5 @@
 IHP timing closure: clock trees, setup on routed wires, ports and tie cells
-==========================================================================
+===========================================================================
 
 The runs below are layout runs of ``dsp_core`` at NREGS = 24 on 2026-12-23,
 judged by the sign-off's slack, clocks and electrical groups on the routed DEF.
