@@ -2,7 +2,7 @@
 # Corners are the kit's defaults: SS 0.63 V 100 C (slow), TT, FF (hold), in the Vt flavours used.
 kind = "block"
 kit = "asap7"
-cells = 92000                      # ceiling: twice the planned size of about 46,000 cells
+cells = 56000                      # ceiling: twice the corrected size of about 28,000 logic cells (specification, section 1.4)
 
 [limits]
 derate_percent = 5                 # 5% OCV, early and late
@@ -81,3 +81,10 @@ max = 1.0
 [[goal]]
 figure = "bench_mac_rf_latency_cycles"  # bundle to its MAC result in the register file
 max = 7
+
+# Outline, fixed at RTL freeze: 3:2, 52% starting utilization of the core (119.475 x 79.650 um),
+# within 1% for the rounding to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+min = 9422.0
+max = 9612.0

@@ -2,7 +2,8 @@
 # Corners are the kit's defaults: slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (hold).
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 68000                      # ceiling: twice the planned size of about 34,000 cells
+cells = 68000                      # ceiling: twice the required size of about 34,000 cells; the corrected
+                                   # size of about 41,000 logic cells (specification, section 1.4) lies within it
 
 [limits]
 derate_percent = 5                 # 5% OCV, early and late
@@ -81,3 +82,10 @@ max = 1.0
 [[goal]]
 figure = "bench_mac_rf_latency_cycles"  # bundle to its MAC result in the register file
 max = 7
+
+# Outline, fixed at RTL freeze: 3:2, 52% starting utilization of the core (1,468.530 x 979.020 um),
+# within 1% for the rounding to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+min = 1423400.0
+max = 1452100.0
