@@ -50,8 +50,8 @@ step loop_corners_asap7 make loop-corners KIT=asap7
 step loop_corners_ihp make loop-corners KIT=ihp
 
 # the placed netlist against the RTL
-step equivalence_asap7 make eqcheck-place KIT=asap7
-step equivalence_ihp make eqcheck-place KIT=ihp
+step equivalence_asap7 make equivalence-place KIT=asap7
+step equivalence_ihp make equivalence-place KIT=ihp
 
 echo "failed steps:${failed_names:- none}"
 echo "$passed passed, $failed failed"

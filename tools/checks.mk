@@ -1,5 +1,5 @@
 # simulator and equivalence commands of the project's own checks (checks/checks.mk)
-.PHONY: scan-flush reset-x eqcheck-place eqcheck-place-job
+.PHONY: scan-flush reset-x equivalence-place equivalence-place-job
 
 CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
@@ -66,7 +66,7 @@ space := $(subst ,, )
 comma := ,
 
 # the synthesis folder is only read, for its hints: this check never starts synthesis
-eqcheck-place-job:
+equivalence-place-job:
 	rm -rf $(EQ_PLACE_DIR)
 	mkdir -p $(EQ_PLACE_DIR)/eqcheck
 	cp $(EQ_PLACE_NETLIST) $(EQ_PLACE_DIR)/dsp_core.v
@@ -80,9 +80,9 @@ eqcheck-place-job:
 	echo "ignored_cells: [$(EQ_IGNORED_LIST)]" >> $(EQ_PLACE_DIR)/eqcheck/job.yaml
 
 # eqcheck refuses paths through links and inputs in its working folder; only exit 0 passes
-eqcheck-place: eqcheck-place-job
+equivalence-place: equivalence-place-job
 	cd $(realpath $(EQ_PLACE_DIR)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
 		status=$$?; \
 		tail -3 eqcheck/eqcheck.out; \
-		echo "eqcheck-place: exit $$status"; \
+		echo "equivalence-place: exit $$status"; \
 		exit $$status

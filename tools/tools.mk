@@ -57,7 +57,7 @@ SYNTH_ENV = TMPDIR=/tmp \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_THREADS=$(SYNTH_THREADS)
 
-.PHONY: synth synth-both synth-sizing synth-excerpt eqcheck-synth eqcheck-synth-job
+.PHONY: synth synth-both synth-sizing synth-excerpt equivalence-synth equivalence-synth-job
 
 synth: $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt $(SYNTH_DIR)/loops.txt
@@ -112,7 +112,7 @@ synth-sizing: $(foreach value,$(NREGS_VALUES),$(SIZING_DIR)/nregs_$(value)/dsp_p
 EQCHECK_DIR = $(SYNTH_DIR)/eqcheck
 EQCHECK_SOURCES = $(if $(SYNTH_PACKAGE),$(subst rtl/dsp_pkg.sv,$(SYNTH_PACKAGE),$(SYNTH_FILES)),$(SYNTH_FILES))
 
-eqcheck-synth-job: $(SYNTH_NETLIST)
+equivalence-synth-job: $(SYNTH_NETLIST)
 	mkdir -p $(EQCHECK_DIR)
 	$(GATESYN) ref --top dsp_core $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/ref.findings \
@@ -121,7 +121,7 @@ eqcheck-synth-job: $(SYNTH_NETLIST)
 		--threads $(SYNTH_THREADS)
 
 # eqcheck refuses paths through links and inputs in its working folder
-eqcheck-synth: eqcheck-synth-job
+equivalence-synth: equivalence-synth-job
 	cd $(realpath $(SYNTH_DIR)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck/eqcheck.out; exit $$status
 
