@@ -1,4 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/load.tcl
+source $flow_root/lib/extraction.tcl
 
 # the pins of each signal net, with the cell, place and orientation behind each pin,
 # so that a net whose pins changed or moved can be told from one that stayed
@@ -87,57 +88,6 @@ proc destroy_changed_wires {before} {
   return [expr {$changed + $new}]
 }
 
-# extraction of the routed wires, read by the timer at each corner. The kit has one set
-# of rules; each corner's file is that extraction with its capacitance unit scaled by
-# the corner's factor, as the kit's parasitic corners are
-proc read_extracted_wires {file} {
-  global kit
-  global eco_capacitance_scale
-  if {![info exists ::eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $kit(rcx_rules)
-  write_spef $file
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  foreach {corner scale} $eco_capacitance_scale {
-    set corner_file [file rootname $file]_$corner.spef
-    set corner_text $text
-    if {[regsub {\*C_UNIT 1 PF} $corner_text "*C_UNIT $scale PF" corner_text] != 1} {
-      error "eco: no capacitance unit of 1 PF in $file"
-    }
-    set channel [open $corner_file w]
-    puts -nonewline $channel $corner_text
-    close $channel
-    read_spef -corner $corner $corner_file
-  }
-}
-
-# resistance of each cut layer of the technology
-proc cut_resistances {} {
-  set resistances [dict create]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      dict set resistances [$layer getName] [$layer getResistance]
-    }
-  }
-  return $resistances
-}
-
-# cut layers take the technology LEF's resistance where it gives one: on IHP the
-# platform's wire values set the database's cuts ten times below the LEF's (2 ohms
-# against 20 for Via1 to Via4), which the extraction would otherwise take
-proc restore_cut_resistances {resistances} {
-  set tech [ord::get_db_tech]
-  dict for {name ohms} $resistances {
-    if {$ohms > 0} {
-      [$tech findLayer $name] setResistance $ohms
-    }
-  }
-}
-
 proc count_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -158,9 +108,9 @@ set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
 # margins of the kit's round
 source $flow_root/$kit_name/eco.tcl
 
-# timing of the routed layout on its extracted wires
+# timing of the routed layout on its extracted wires, extracted as sign-off extracts
 restore_cut_resistances $lef_cut_resistances
-read_extracted_wires $results/before.spef
+read_extracted_wires $results/before.spef [dict get $extraction_capacitance_scale $kit_name]
 file mkdir $reports/before
 report_stage_timing $reports/before $loops
 puts "eco: [count_cells] cells before the repair"
@@ -204,5 +154,5 @@ check_placement -verbose
 save_stage $results
 
 # timing of the repaired layout on its extracted wires
-read_extracted_wires $results/dsp_core.spef
+read_extracted_wires $results/dsp_core.spef [dict get $extraction_capacitance_scale $kit_name]
 report_stage_timing $reports $loops
