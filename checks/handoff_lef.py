@@ -85,7 +85,8 @@ def read_def_pins(path):
 
 
 def read_lef_macro(path, macro_name):
-    # size, origin, pins with their shapes in microns, and obstruction layers of one macro.
+    # size, origin, pins with their shapes in microns, and the layers and shapes of the
+    # obstructions of one macro.
     # MACRO, PIN, PORT, OBS and END lines have no semicolon, so each comes joined to the
     # statement after it and is taken off its front
     with open(path, encoding="utf-8") as handle:
@@ -112,7 +113,8 @@ def read_lef_macro(path, macro_name):
                     statement = statement[1:]
             elif head == "MACRO" and len(statement) > 1:
                 if statement[1] == macro_name:
-                    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": set()}
+                    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": set(),
+                             "obstruction_shapes": []}
                 statement = statement[2:]
             elif head == "PIN" and macro is not None and len(statement) > 1:
                 pin = {"name": unescape(statement[1]), "direction": None, "use": "SIGNAL", "shapes": []}
@@ -146,9 +148,11 @@ def read_lef_macro(path, macro_name):
             values = [float(word) for word in statement[1:] if word != "MASK"][-4:]
             if layer is None or len(values) != 4:
                 raise LefError(f"{path}: a RECT without a layer or four numbers")
+            box = (min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]), max(values[1], values[3]))
             if pin is not None and not in_obs:
-                pin["shapes"].append((layer, (min(values[0], values[2]), min(values[1], values[3]),
-                                              max(values[0], values[2]), max(values[1], values[3]))))
+                pin["shapes"].append((layer, box))
+            elif in_obs:
+                macro["obstruction_shapes"].append((layer, box))
     if macro is None:
         raise LefError(f"{path}: no MACRO {macro_name}")
     raise LefError(f"{path}: MACRO {macro_name} has no END")

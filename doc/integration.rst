@@ -4,7 +4,13 @@ Integration of the macros
 
 Figures are given as ASAP7 | IHP. Each figure names the run that it comes from:
 the ECO stage is ``make eco``, which writes ``build/<kit>/eco/``; the views are
-``make handoff``; their checks are ``make check-handoff``.
+``make handoff``; their checks are ``make check-handoff``. The figures of the views
+and their checks come from the present build (``build/<kit>/eco`` and
+``build/<kit>/handoff``), produced at commit 8b2bb95, whose layouts equal those of
+run ``release-1``; the run ``present build`` below names it. The tables that a
+script writes (sections 1.8, 2.3 and 4.4, files ``doc/integration_*.rst``) name
+their generator and run in their first lines, and ``make integration-tables
+HANDOFF_RUN="name"`` writes them again from the present views.
 
 1. Views
 --------
@@ -31,17 +37,73 @@ dsp_core.sdc         constraints                ``flow/stages/constraints.tcl``
 1.2. The abstract has the die as its size, 119.475 x 79.65 um | 1468.53 x
 979.02 um, every port as a pin on the layer of the layout, and each layer that
 the block uses blocked over the whole die: LVTN, LVTP and M1 to M9 | Metal1 to
-Metal5 and TopMetal1. The top routes over the block only on layers above these
-(run: ``make handoff``; ``make check-handoff`` compares the abstract's size, pins,
-layers and shapes with the ECO stage's DEF: 797 pins and 903 | 912 shapes, all
-equal).
+Metal5 and TopMetal1. The top routes over the block only on layers above these.
+``make check-handoff`` compares the abstract with the ECO stage's DEF
+(``checks/handoff_lef.py``: size, pins, direction, use, layers and shapes) and
+with the GDS (``checks/handoff_gds.py``, reading the GDS's pin and label layers
+from the kit's KLayout technology): the same size as the GDS's die box with
+nothing drawn outside it, every pin shape of the LEF a pin shape of the GDS's top
+cell on the same layer with the same corners and the other way round, every GDS
+label inside a shape of the pin that it names, and every shape that the GDS draws
+on a routing layer (its cells' included) covered by the LEF's obstructions and
+pins of that layer. Run ``present build``: 797 pins and 903 | 912 shapes equal in
+the DEF, the LEF and the GDS, 797 labels, the die equal, and the GDS draws on M1
+to M9 | Metal1 to Metal5 and TopMetal1, all covered.
 
 1.3. Each timing model is written in a session of its own with one corner
 loaded, on that corner's extraction. With several corners in one session the
 fast model took the slow corner's clock-to-output. From ``clk`` to
 ``pt_out_valid``, at the least slew and load, the late rising delay is 236.38 ps
 at the slow corner and 136.62 ps at the fast one | 1.969 ns and 0.838 ns (run:
-``make check-handoff``, which also reads every model in OpenSTA).
+``present build``).
+
+1.3.1. ``make check-handoff`` reads every model in OpenSTA and compares every
+port of the slow and fast models with the block's own timing of that port at the
+same driver, load and corner (``checks/timing_views.py``). The block is timed in
+an OpenSTA session of its own per corner: ``dsp_core.v``, the corner's SPEF and
+cell libraries, and ``dsp_core.sdc`` with its 5% OCV derates, without its port
+budgets, drivers, loads and clock uncertainty, which the models do not carry;
+paths between the two clocks are cut, as the models' arcs are per clock. Each
+input arrives at its clock's edge with no external delay, and each port is
+driven and loaded as the table entry compared (the clock pin's slew, the input's
+slew, the output's load), at two entries of every table: the first of each axis,
+and one in its middle. Compared are: the ``setup_rising`` arcs (rising and
+falling input) with the clock's period less the input's latest required time;
+the ``hold_rising`` arcs with its earliest required time; the ``rising_edge``
+arcs (late: the group without ``sdf_cond``; early: the group with it) with the
+late and early arrival at the output; and each pin's capacitance with its net's
+load in the block (wire and cell pins). A figure agrees within 5 ps or 2% of the
+block's, whichever is larger; a missing arc on either side, or a port that cannot
+be read, fails. Every figure is in ``build/handoff_check/<kit>/timing_views_<corner>.txt``.
+
+1.3.2. Run ``present build``: 760 ports with timing arcs and 795 pin
+capacitances per corner, 6883 figures.
+
+=========================================== ==================================== =============================
+figure (worst difference, model less block) ASAP7 slow | fast                    IHP slow | fast
+=========================================== ==================================== =============================
+setup, 1780 figures                         +0.15 | -0.11 ps, all agree          +0.94 | -0.45 ps, all agree
+hold, 1780 figures                          +0.74 | +0.28 ps, all agree          -0.98 | +0.45 ps, all agree
+pin capacitance, 795 pins                   +0.0001 | +0.0001 fF, all agree      -0.05 | +0.05 fF, all agree
+clock to output, late, 1264 figures         -17.96 | -10.07 ps, 1264 | 1128 fail -170.91 | -68.52 ps, all fail
+clock to output, early, 1264 figures        +20.43 | +12.62 ps, 1264 | 1150 fail +173.96 | +71.08 ps, all fail
+clock to output, block without OCV          +3.39 | +3.14 ps, all agree          +3.92 | +9.96 ps, all agree
+=========================================== ==================================== =============================
+
+The check fails on both kits: the clock-to-output arcs are the block's timing
+without its 5% OCV derate, the late ones about 5% short of the block's late
+arrival and the early ones about 5% above its early one, while the setup and hold
+arcs carry the derate. The cause lies in the model writer: its session sets the
+derates (``flow/stages/timing_model.tcl`` reads the constraints through
+``read_timing_setup``), the setup and hold arcs of ``write_timing_model`` carry
+them, and its clock-to-output and clock-tree arcs do not. Until the views are written again,
+a chip that times the macro with these models must derate its clock-to-output
+arcs by the block's own 5% (late 1.05, early 0.95) and leave its setup and hold
+arcs underated. Ports without timing arcs: ``clk`` and ``cfg_clk``, clock ports
+(their arcs are the clock's tree, period and pulse width); ``cfg_wdata[3]`` to
+``cfg_wdata[31]``, inputs whose nets reach no cell; ``mem0_addr[0..1]`` and
+``mem1_addr[0..1]``, outputs held at 0 (word addresses). Their capacitance is
+compared all the same.
 
 1.4. The models are written from a copy of the block's constraints without the
 ``set_driving_cell`` line. The copy is made at run time into
@@ -49,9 +111,20 @@ at the slow corner and 136.62 ps at the fast one | 1.969 ns and 0.838 ns (run:
 clock ports into every arc, and the top gives its own drivers.
 
 1.5. The models hold every arc of the scan ports: the constraints are read as the
-flow reads them, with ``scan_en`` free. The model writer leaves out the two false
-paths that name ``-through scan_en`` (warning LPN-0006), so the model is tighter
-than the block there.
+flow reads them, with ``scan_en`` free. ``scan_en`` has setup and hold arcs to
+both clocks, each as the block times it against that clock alone (section 1.3.2).
+The block's constraints cut the two pairings of ``scan_en`` across the clocks,
+which the model writer cannot carry (warning LPN-0006: a Liberty arc has no
+``-through``); the chip adds them, with its own clocks that feed ``clk`` and
+``cfg_clk`` and the macro's instance in place of ``u_dsp``::
+
+    # scan_en as launched on clk is not timed into cfg_clk registers
+    set_false_path -from [get_clocks clk] -through [get_pins u_dsp/scan_en] -to [get_clocks cfg_clk]
+    # scan_en as launched on cfg_clk is not timed into clk registers
+    set_false_path -from [get_clocks cfg_clk] -through [get_pins u_dsp/scan_en] -to [get_clocks clk]
+
+Without them the chip times ``scan_en`` from one clock into the other clock's
+registers, which the block does not: the model is tighter than the block there.
 
 1.6. The corners are the kit's slow, fast and typical libraries: SS, FF and TT
 LVT at 0.63 V 100 C, 0.77 V 0 C and 0.7 V 25 C | 1.08 V 125 C, 1.32 V -40 C and 1.2 V 25 C. The
@@ -62,6 +135,14 @@ corner and 0.88 at the fast one; the typical SPEF is the unscaled extraction.
 them, on the routed clock tree at the slow corner. The reference pin of each
 port budget, the register nearest the mean clock arrival, is written out by name,
 so the file stands without the sign-off procedures that the source constraints read.
+It carries the block's 5% OCV derates and its drivers and loads.
+
+1.8. Pin capacitance of each port at each corner, from the models (the check of
+section 1.3.1 compares each with the block's net load):
+
+.. include:: integration_capacitance_asap7.rst
+
+.. include:: integration_capacitance_ihp.rst
 
 2. Pass-through bus
 -------------------
@@ -69,8 +150,9 @@ so the file stands without the sign-off procedures that the source constraints r
 2.1. ``pt_in_data[0]`` to ``pt_in_data[127]`` and then ``pt_in_valid`` lie on
 the west edge, from south to north. ``pt_out_data`` and ``pt_out_valid`` lie on
 the east edge, each bit at the same y as its input bit. Both neighbours of the
-block must place their bus pins in this order and at these heights (run: the ECO
-stage's DEF).
+block must place their bus pins in this order and at these heights: the tables of
+section 2.3 give every pin, and the summary below comes from them (run:
+``present build``, the ECO stage's DEF).
 
 ====================== ================================ ===========================
 figure                 ASAP7                            IHP
@@ -86,7 +168,20 @@ east pins, centre x    119.433 to 119.44 um             1468.17 um
 ====================== ================================ ===========================
 
 2.2. On ASAP7 the pitch is not even: a neighbour reads the heights of each bit
-from ``dsp_core.lef``, not from a formula.
+from the table below or from ``dsp_core.lef``, not from a formula.
+
+2.3. The pin tables, one per kit, are written from the routed DEF
+(``build/<kit>/eco/dsp_core.def``) by ``checks/pin_table.py`` (``make pin-tables``).
+``make check-handoff`` checks that each pin of the tables lies in the GDS and the
+LEF on the layer and at the centre that its row gives, that the tables hold every
+pin of the west and east edges in the pin order of ``checks/pin_order.py`` (bit 0
+southmost, each east pin at its west pin's height), and that every signal pin of
+the GDS lies on the edge that the pin order plans for it (run: ``present build``:
+258 pins placed as the tables say, on both kits).
+
+.. include:: integration_pins_asap7.rst
+
+.. include:: integration_pins_ihp.rst
 
 3. Supplies
 -----------
@@ -103,7 +198,17 @@ clocking, section 5.5).
 
 3.3. The block's share of the static drop is one third of the limit, 1% of
 0.7 V (7.0 mV) | 0.67% of 1.2 V (8.0 mV) on each rail. The chip keeps the rest,
-2% | 1.33%, for its own grid (Floorplan and clocking, section 5.4).
+2% | 1.33% (14.0 mV | 16.0 mV), for its own grid up to the block's supply pins
+(Floorplan and clocking, section 5.4).
+
+3.4. The block's own drop, fed at the ends of its straps alone, from sign-off's
+``ir`` check on the workload's power (6.03 mW | 42.8 mW at the typical corner): VDD
+0.64% (4.48 mV) and VSS 0.48% (3.38 mV) | VDD 0.26% (3.13 mV) and VSS 0.21%
+(2.57 mV), within its share of 1% | 0.67% (runs ``signoff-asap7-2`` and
+``signoff-ihp-1``, whose figures run ``release-1`` repeats; ``runs/signoff.rst``,
+``runs/excerpts/signoff_asap7.txt`` and ``signoff_ihp.txt``). Sign-off judges the
+block against the whole limit, 3% | 2%; the chip's grid keeps to its 2% | 1.33%
+so that the two together stay within it.
 
 4. Clocks and budgets
 ---------------------
@@ -122,11 +227,23 @@ top's paths to and from a port keep the rest of the period.
 slack of 29.05 ps | 0.100 ns at the slow corner and a worst hold slack of 11.35 ps
 | 0.060 ns at the fast corner (run: ``make eco``, ``timing.txt``).
 
+4.4. Clock latency and skew at each corner, from the clock pin of the macro to
+the clock pins of its registers, with the block's own driver on the clock pin
+(BUFx4 | sg13g2_buf_4, as ``dsp_core.sdc`` sets it) and its 5% OCV derates. The
+port budgets of section 4.2 count from the mean. The models' clock-tree arcs
+(``min_clock_tree_path``, ``max_clock_tree_path``) give the least and largest
+latency without the derates, at the clock pin's slew of each table entry. The
+tables are written by ``checks/clock_latency.py`` (``make clock-tables``):
+
+.. include:: integration_clocks_asap7.rst
+
+.. include:: integration_clocks_ihp.rst
+
 5. What the integrator does
 ---------------------------
 
 5.1. Place each neighbour of the pass-through bus so that its pins meet the
-heights and layers of section 2.
+heights and layers of the tables of section 2.3.
 
 5.2. Feed ``VDD`` and ``VSS`` at both ends of every strap, on the north and south
 edges.
@@ -134,7 +251,11 @@ edges.
 5.3. Keep the chip's own drop to its part of the limit (section 3.3).
 
 5.4. Time the block with the model of each corner in a session of its own, or
-flat with ``dsp_core.v``, ``dsp_core_<corner>.spef`` and ``dsp_core.sdc``.
+flat with ``dsp_core.v``, ``dsp_core_<corner>.spef`` and ``dsp_core.sdc``. With
+the models of the present build, derate the macro's clock-to-output arcs by 5%
+(late 1.05, early 0.95) and not its setup and hold arcs (section 1.3.2).
+
+5.4.1. Add the two false paths of ``scan_en`` across the clocks (section 1.5).
 
 5.5. Hold ``scan_en`` at 0 for the functional mode: the constraints leave it
 free.
