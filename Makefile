@@ -92,5 +92,27 @@ $(foreach kit,$(KITS),$(foreach stage,final eco,$(eval $(call gds_rules,$(kit),$
 
 pictures: $(foreach kit,$(KITS),$(BUILD)/$(kit)/place/dsp_core.png $(BUILD)/$(kit)/eco/dsp_core.png)
 
+# congestion map and summary of the global route that detailed routing starts from,
+# drawn over the floorplan's bands, columns and straps (width of the straps in um)
+STRAP_WIDTH_asap7 = 2.0
+STRAP_WIDTH_ihp = 4.0
+
+define congestion_rules
+$(BUILD)/$(1)/route_global/congestion.png: $(BUILD)/$(1)/route_global/dsp_core.odb flow/stages/congestion_map.py
+	$(PYTHON) flow/stages/congestion_map.py \
+	  --report $(BUILD)/$(1)/route_global/congestion.rpt \
+	  --plan $(BUILD)/$(1)/floorplan/plan.txt \
+	  --floorplan $(BUILD)/$(1)/floorplan/floorplan.txt \
+	  --feeds $(BUILD)/$(1)/floorplan/supply_feeds.txt \
+	  --strap-width $(STRAP_WIDTH_$(1)) \
+	  --png $$@ \
+	  --summary $(BUILD)/$(1)/route_global/congestion_summary.txt
+endef
+
+$(foreach kit,$(KITS),$(eval $(call congestion_rules,$(kit))))
+
+congestion-maps: $(foreach kit,$(KITS),$(BUILD)/$(kit)/route_global/congestion.png)
+.PHONY: congestion-maps
+
 clean-layout:
 	rm -rf $(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(BUILD)/$(kit)/$(stage)))

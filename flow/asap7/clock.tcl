@@ -12,8 +12,11 @@ set port_hold_margin 22
 set hold_pad_cell BUFx2_ASAP7_75t_L
 set hold_pad_reserve 60
 
-# clock wires on M5 and above: the platform's clock wire value is for M1 to M3
+# clock wires on M5 and above: the platform's clock wire value is for M1 to M3. A
+# wire value given here ends the estimates from the extraction rules, which are then
+# read again, so that other wires keep foretelling the extraction
 set_wire_rc -clock -layer M5
+set_extraction_rules_file -flow $kit(rcx_rules)
 
 # tree of low-Vt buffers, with skew bounded so that it is not spent on timing
 proc build_clock_trees {} {

@@ -30,6 +30,11 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
 pdngen
 
+# each rail joins every second strap of its net, the rails of a net taking turns, so
+# that a strap's column loses half as many horizontal tracks on M4 and M6 to the
+# stacks' pads (Floorplan and clocking, section 5.2)
+thin_via_stacks {M1 M2} 2
+
 # every rail joined to the grid, before any cell is placed
 check_power_grid -net VDD
 check_power_grid -net VSS

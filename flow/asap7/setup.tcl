@@ -63,3 +63,9 @@ set kit(bus_layers) M4-M6
 # routing resources kept back for the router, by layer
 set kit(route_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set kit(hold_margin) 0.0
+
+# padding of the cells where the first placement's global routes are over capacity:
+# gcells of halo around each crowded one, empty sites on each side of a cell, and
+# rounds. None here: the routes crowd across the straps' via stacks, not among the
+# cells, and padding raised the overflow (runs/congestion.rst)
+set kit(congestion_padding) {0 0 0}

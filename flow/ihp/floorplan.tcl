@@ -16,8 +16,9 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # supply grid: rails on Metal1, straps and pins on TopMetal1, nothing on TopMetal2
-# the via stacks from the rails are five cuts wide, so that they block few vertical
-# tracks on Metal2 and Metal4 under the wide straps
+# the via stacks from the rails are three cuts wide, so that they block few vertical
+# tracks on Metal2 and Metal4 under the wide straps: at five cuts, global routes were
+# over capacity along the straps (runs/congestion.rst)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -25,8 +26,13 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 5
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 3
 pdngen
+
+# each rail joins every second strap of its net, the rails of a net taking turns, so
+# that a strap's column loses half as many horizontal tracks on Metal3 and Metal5 to
+# the stacks' pads (Floorplan and clocking, section 5.2)
+thin_via_stacks {Metal1} 2
 
 # every rail joined to the grid, before any cell is placed
 check_power_grid -net VDD

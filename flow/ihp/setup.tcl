@@ -54,3 +54,8 @@ set kit(bus_layers) Metal3-Metal5
 # routing resources kept back for the router, by layer: crowding Metal2 slows detailed routing
 set kit(route_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set kit(hold_margin) 0.0
+
+# padding of the cells where the first placement's global routes are over capacity:
+# gcells of halo around each crowded one, empty sites on each side of a cell, and
+# rounds, each judged on the placement that the round before left (runs/congestion.rst)
+set kit(congestion_padding) {1 2 3}

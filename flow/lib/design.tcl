@@ -35,6 +35,10 @@ proc read_timing_setup {sdc {tree_built 0}} {
     set_propagated_clock [all_clocks]
   }
   source $kit(rc_script)
+  # estimates of unrouted wires then foretell the extraction of the routed ones: with
+  # the platform's wire values alone, global-route timing read 0.7 ns better than the
+  # extraction on IHP
+  set_extraction_rules_file -flow $kit(rcx_rules)
   set_dont_use $kit(dont_use)
   set_timing_derate -early [expr {1.0 - $kit(derate)}]
   set_timing_derate -late [expr {1.0 + $kit(derate)}]
@@ -76,4 +80,97 @@ proc microns {value} {
 proc dbu {value} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {round($value * $dbu)}]
+}
+
+# routing layers, the capacity kept back on each layer, and the layers of the sample
+# bus: the same for the placer, which judges congestion on global routes, and for
+# global routing itself
+proc set_routing_resources {net_layers_command} {
+  global kit
+  set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
+  foreach {layer share} $kit(route_adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  {*}$net_layers_command $kit(bus_layers) [get_nets [passthrough_bus_nets]]
+}
+
+# gcells of a congestion report whose edges are over the adjusted capacity, as a dict
+# of "column,row" keys, each widened by a halo of gcells on every side; the gcell size
+# is the width of the report's boxes. A report without a box is an error
+proc congested_gcells {report_file halo} {
+  set channel [open $report_file r]
+  set text [read $channel]
+  close $channel
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  set cells [dict create]
+  set size 0.0
+  foreach {whole x0 y0 x1 y1} $boxes {
+    if {$size == 0.0} {
+      set size [expr {$x1 - $x0}]
+    }
+    set column [expr {int(floor(($x0 + $x1) / 2.0 / $size))}]
+    set row [expr {int(floor(($y0 + $y1) / 2.0 / $size))}]
+    for {set dx -$halo} {$dx <= $halo} {incr dx} {
+      for {set dy -$halo} {$dy <= $halo} {incr dy} {
+        dict set cells "[expr {$column + $dx}],[expr {$row + $dy}]" 1
+      }
+    }
+  }
+  # a report that names violations must give their boxes
+  set violations [regexp -all {violation type:} $text]
+  if {$violations != [llength $boxes] / 5} {
+    error "congestion: $violations violations but [expr {[llength $boxes] / 5}] boxes in $report_file"
+  }
+  return [list $size $cells]
+}
+
+# movable core cells whose middle lies in one of the given gcells
+proc cells_in_gcells {size gcells} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_core_cell $inst] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set key "[expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]"
+    if {[dict exists $gcells $key]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# empty sites beside the cells where global routes are over capacity: the placement is
+# routed globally, the cells in and around the crowded gcells get padding on both sides,
+# and the placer spreads them from where they stand. Returns the number of cells padded
+proc pad_congested_cells {report_file halo sites} {
+  global_route -allow_congestion -congestion_report_file $report_file
+  return [pad_cells_in_report $report_file $halo $sites]
+}
+
+# the same padding from the report of a global route that has been made; the cells
+# move at the next legalisation or placement
+proc pad_cells_in_report {report_file halo sites} {
+  if {![file exists $report_file] || [file size $report_file] == 0} {
+    puts "congestion: no gcell over capacity, no padding"
+    return 0
+  }
+  lassign [congested_gcells $report_file $halo] size gcells
+  if {[dict size $gcells] == 0} {
+    puts "congestion: no gcell over capacity, no padding"
+    return 0
+  }
+  set cells [cells_in_gcells $size $gcells]
+  # the timer's instances, found by their full names, which hold brackets
+  set instances {}
+  foreach inst $cells {
+    lappend instances [sta::find_instance [$inst getName]]
+  }
+  puts "congestion: [dict size $gcells] gcells of $size um, [llength $cells] cells padded by $sites sites"
+  if {[llength $instances] > 0} {
+    set_placement_padding -instances $instances -left $sites -right $sites
+  }
+  return [llength $cells]
 }

@@ -1,6 +1,6 @@
 # the library, then the kit's settings
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
-foreach part {design query floorplan plan scan timing} {
+foreach part {design query floorplan grid plan scan timing} {
   source $flow_root/lib/$part.tcl
 }
 set kit_name [flow_setting KIT]

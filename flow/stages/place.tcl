@@ -1,7 +1,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/load.tcl
 
 load_stage [flow_setting PREVIOUS] [flow_setting SDC]
-set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
+set_routing_resources [flow_setting NET_LAYERS_COMMAND]
 
 # tie cells: each tied pin gets a tie cell of its own before the first placement, whose
 # timing repair would otherwise buffer the one tie cell that holds the resets of every flop
@@ -14,6 +14,18 @@ stitch_scan_chains 16 $reports/scan_chains.txt
 
 # timing-driven placement of the stitched design
 global_placement -skip_initial_place -timing_driven -density 0.65
+
+# room for wires where the global routes of that placement are over capacity: the
+# cells in and around those gcells get empty sites beside them, and the placer spreads
+# them again; the register files' read muxes are where the routes crowd
+# in rounds, each judged on the placement that the one before left
+lassign $kit(congestion_padding) halo sites rounds
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[pad_congested_cells $reports/congestion_placed_$round.rpt $halo $sites] == 0} {
+    break
+  }
+  global_placement -skip_initial_place -timing_driven -density 0.65
+}
 estimate_parasitics -placement
 file mkdir $reports/global
 report_stage_timing $reports/global $loops
