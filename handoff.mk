@@ -122,14 +122,16 @@ capacitance-table-$(1): $$(HANDOFF_VIEWS_$(1)) checks/pin_capacitance.py checks/
 endef
 
 # one corner of one kit: its extracted wires, copied, and its timing model, written in a
-# session with that corner alone
+# session with that corner alone; flow/stages/derate_model.py then scales the model's
+# clock-to-output and clock-tree arcs by the session's derates, which the writer leaves
+# out of them, and writes the hand-off model
 define handoff_corner_rules
 $(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).spef: $(HANDOFF_BUILD)/$(1)/eco/dsp_core.def
 	@mkdir -p $$(@D)
 	@$$(call handoff_fresh,$$<,$(call handoff_spef_$(2),$(1)))
 	cp $(call handoff_spef_$(2),$(1)) $$@
 
-$(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).lib: $(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).spef $(HANDOFF_SDC_$(1)) $(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl
+$(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).lib: $(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).spef $(HANDOFF_SDC_$(1)) $(HANDOFF_SCRIPTS) flow/stages/derate_model.py flow/$(1)/setup.tcl
 	@mkdir -p $$(@D)/logs
 	KIT=$(1) \
 	CORNER=$(2) \
@@ -141,6 +143,8 @@ $(HANDOFF_BUILD)/$(1)/handoff/dsp_core_$(2).lib: $(HANDOFF_BUILD)/$(1)/handoff/d
 	RESULTS=$$(@D) \
 	$$(LAYOUT_RUN) flow/stages/timing_model.tcl > $$(@D)/logs/timing_model_$(2).log 2>&1 \
 	  || (tail -n 20 $$(@D)/logs/timing_model_$(2).log; exit 1)
+	$(PYTHON) flow/stages/derate_model.py --derates $$(@D)/logs/timing_model_$(2).derates \
+	  $$(@D)/logs/dsp_core_$(2)_written.lib $$@
 endef
 
 $(foreach kit,$(HANDOFF_KITS),$(eval $(call handoff_rules,$(kit))))

@@ -76,8 +76,34 @@ load in the block (wire and cell pins). A figure agrees within 5 ps or 2% of the
 block's, whichever is larger; a missing arc on either side, or a port that cannot
 be read, fails. Every figure is in ``build/handoff_check/<kit>/timing_views_<corner>.txt``.
 
-1.3.2. Run ``present build``: 760 ports with timing arcs and 795 pin
-capacitances per corner, 6883 figures.
+1.3.2. The models carry the block's 5% OCV derate in every arc.
+``write_timing_model`` (laypnr 0.25.0) writes the setup, hold, pulse-width and
+period arcs with the derates of its session, but the clock-to-output arcs
+(``rising_edge``) and the clock-tree arcs (``min_clock_tree_path``,
+``max_clock_tree_path``) without them, and has no option for it: on a small ASAP7
+block these arcs came out the same with ``set_timing_derate`` on the design, on
+cell and net delays, on instances and nets or on library cells as without it. The
+timing model stage therefore writes the model into
+``build/<kit>/handoff/logs/dsp_core_<corner>_written.lib`` with the session's
+derates beside it (``timing_model_<corner>.derates``, from the kit's derate
+setting), and ``flow/stages/derate_model.py`` writes the hand-off model from it,
+at all three corners: the ``cell_rise`` and ``cell_fall`` tables of the late
+clock-to-output groups (without ``sdf_cond``) and of ``max_clock_tree_path`` times
+1.05, those of the early groups (with ``sdf_cond``) and of ``min_clock_tree_path``
+times 0.95. Transition tables, the other arcs and the capacitances stay as
+written, and a comment at the head of each model says what was scaled. Every cell
+and wire delay of the block is derated, clock paths included, so each of these
+arcs is the underated one times the derate. A chip that times the macro with
+these models does not derate its arcs again. The models of the present build
+(``build/<kit>/handoff``) were written before this step and still lack the derate
+in their clock-to-output and clock-tree arcs (section 5.4).
+
+Run ``derate`` (``build/derate/``): the ECO stage's files of the present build
+copied into ``build/derate/<kit>/eco/``, the views written from them by the
+hand-off rules at commit fc3b31d with ``flow/stages/derate_model.py`` added, and
+``checks/timing_views.py`` run on the models as written (before) and as handed off
+(after); 760 ports with timing arcs and 795 pin capacitances per corner, 6883
+figures. The models as written equal those of the present build byte for byte.
 
 =========================================== ==================================== =============================
 figure (worst difference, model less block) ASAP7 slow | fast                    IHP slow | fast
@@ -85,25 +111,29 @@ figure (worst difference, model less block) ASAP7 slow | fast                   
 setup, 1780 figures                         +0.15 | -0.11 ps, all agree          +0.94 | -0.45 ps, all agree
 hold, 1780 figures                          +0.74 | +0.28 ps, all agree          -0.98 | +0.45 ps, all agree
 pin capacitance, 795 pins                   +0.0001 | +0.0001 fF, all agree      -0.05 | +0.05 fF, all agree
-clock to output, late, 1264 figures         -17.96 | -10.07 ps, 1264 | 1128 fail -170.91 | -68.52 ps, all fail
-clock to output, early, 1264 figures        +20.43 | +12.62 ps, 1264 | 1150 fail +173.96 | +71.08 ps, all fail
-clock to output, block without OCV          +3.39 | +3.14 ps, all agree          +3.92 | +9.96 ps, all agree
+clock to output, late, as written           -17.96 | -10.07 ps, 1264 | 1128 fail -170.91 | -68.52 ps, all fail
+clock to output, early, as written          +20.43 | +12.62 ps, 1264 | 1150 fail +173.96 | +71.08 ps, all fail
+ports failing, as written                   316 | 293 of 760                     316 | 316 of 760
+clock to output, late, 1264 figures         +3.56 | +3.29 ps, all agree          +4.12 | +10.46 ps, all agree
+clock to output, early, 1264 figures        +2.94 | +2.75 ps, all agree          +2.37 | +8.52 ps, all agree
+ports failing, as handed off                0 | 0                                0 | 0
 =========================================== ==================================== =============================
 
-The check fails on both kits: the clock-to-output arcs are the block's timing
-without its 5% OCV derate, the late ones about 5% short of the block's late
-arrival and the early ones about 5% above its early one, while the setup and hold
-arcs carry the derate. The cause lies in the model writer: its session sets the
-derates (``flow/stages/timing_model.tcl`` reads the constraints through
-``read_timing_setup``), the setup and hold arcs of ``write_timing_model`` carry
-them, and its clock-to-output and clock-tree arcs do not. Until the views are written again,
-a chip that times the macro with these models must derate its clock-to-output
-arcs by the block's own 5% (late 1.05, early 0.95) and leave its setup and hold
-arcs underated. Ports without timing arcs: ``clk`` and ``cfg_clk``, clock ports
-(their arcs are the clock's tree, period and pulse width); ``cfg_wdata[3]`` to
-``cfg_wdata[31]``, inputs whose nets reach no cell; ``mem0_addr[0..1]`` and
-``mem1_addr[0..1]``, outputs held at 0 (word addresses). Their capacitance is
-compared all the same.
+The setup, hold and capacitance figures are the same before and after. The
+largest clock-to-output differences, at IHP's fast corner (limit 23.86 | 21.59
+ps there), are those of the written arcs against the block without its derate
+(+9.96 ps) times 1.05. The check does not compare the clock-tree arcs; a one-off
+OpenSTA session of run ``derate``, not part of ``make check-handoff``, timed the
+latest late and earliest early rising clock arrival at the registers' clock pins
+at zero clock slew, and the first entries of the ``max_clock_tree_path`` and
+``min_clock_tree_path`` ``cell_rise`` tables agree with them within 0.25 ps at
+the slow and fast corners of both kits, for ``clk`` and ``cfg_clk``; as written,
+the ``clk`` arcs differed from them by -8.65 | -78.0 ps (late) and +7.04 | +67.7
+ps (early) at the slow corner. Ports without
+timing arcs: ``clk`` and ``cfg_clk``, clock ports (their arcs are the clock's
+tree, period and pulse width); ``cfg_wdata[3]`` to ``cfg_wdata[31]``, inputs whose
+nets reach no cell; ``mem0_addr[0..1]`` and ``mem1_addr[0..1]``, outputs held at 0
+(word addresses). Their capacitance is compared all the same.
 
 1.4. The models are written from a copy of the block's constraints without the
 ``set_driving_cell`` line. The copy is made at run time into

@@ -51,6 +51,15 @@ set model_sdc $reports/timing_model_$corner.sdc
 constraints_without_drivers [flow_setting SDC] $model_sdc
 read_timing_setup $model_sdc 1
 
-# the model
-write_timing_model -corner $corner -library_name dsp_core_$corner -cell_name dsp_core $results/dsp_core_$corner.lib
+# the model as the writer gives it, and the derates of this session beside it. The writer
+# puts the session's derates into the setup, hold and pulse-width arcs but not into the
+# clock-to-output and clock-tree arcs, with no option for it; flow/stages/derate_model.py,
+# which handoff.mk runs next, scales those arcs and writes the hand-off model
+write_timing_model -corner $corner -library_name dsp_core_$corner -cell_name dsp_core $reports/dsp_core_${corner}_written.lib
+# the factors as read_timing_setup sets them from the kit's setting
+set derates [open $reports/timing_model_$corner.derates w]
+puts $derates "late [expr {1.0 + $kit(derate)}]"
+puts $derates "early [expr {1.0 - $kit(derate)}]"
+puts $derates "source kit(derate) $kit(derate) of flow/$kit_name/setup.tcl, as read_timing_setup sets it"
+close $derates
 report_checks -path_delay max -corner $corner -group_path_count 1 -digits 3
