@@ -1573,6 +1573,8 @@ module dsp_core_tb;
     if (zero_endings > 0 || abandoned_accesses > 0) begin
       $display("register port: %0d accesses ended with read data 0 by a core reset, %0d cut by a register-port reset", zero_endings, abandoned_accesses);
     end
+    // the pass-through check above runs in every cycle; its count shows that it ran
+    $display("pass-through: %0d cycles compared, each output the input of two cycles before", pass_cycles - 2);
     if (failed == 0) begin
       $display("BENCH PASS");
     end

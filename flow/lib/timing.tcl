@@ -306,9 +306,17 @@ proc buffer_bare_ports {master_name} {
     # move to a new net. Brackets of bus bits are left out of the new names, because
     # the power analysis of the workload cannot read them there
     set plain_name [string map {[ _ ] {}} $name]
+    # a later call, after a repair took the first buffer out, may find the names taken:
+    # a number is added until both are free
+    set suffix ""
+    set number 0
+    while {[$block findInst "port_buffer_$plain_name$suffix"] ne "NULL" || [$block findNet "port_net_$plain_name$suffix"] ne "NULL"} {
+      incr number
+      set suffix "_$number"
+    }
     set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $master "port_buffer_$plain_name"]
-    set new_net [odb::dbNet_create $block "port_net_$plain_name"]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$plain_name$suffix"]
+    set new_net [odb::dbNet_create $block "port_net_$plain_name$suffix"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $new_net

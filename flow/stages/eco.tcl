@@ -88,6 +88,24 @@ proc destroy_changed_wires {before} {
   return [expr {$changed + $new}]
 }
 
+# signal nets that join two or more pins and have no wire
+proc count_unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc count_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -125,6 +143,10 @@ set places_before [cell_places]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# the repair may take out a port's buffer where the path gains by it; each port that
+# switches gets one again
+buffer_bare_ports $kit(scan_out_buffer)
 puts "eco: [count_cells] cells after the repair"
 
 # legalise new and resized cells only
@@ -133,10 +155,13 @@ detailed_placement
 unlock_cells $locked
 check_placement -verbose
 
-# route again what changed
+# route again what changed, and the nets whose wires the repair itself took out
+# (GRT-1347), which keep their pins and are found by having no wire
 set touched [destroy_changed_wires $pins_before]
 global_route -end_incremental
-if {$touched > 0} {
+set unwired [count_unwired_nets]
+puts "eco: $unwired nets without wires after the repair"
+if {$touched > 0 || $unwired > 0} {
   lassign [split $kit(signal_layers) -] bottom top
   detailed_route \
     -bottom_routing_layer $bottom \
@@ -152,6 +177,8 @@ check_placement -verbose
 
 # the database and its DEF are written before extraction, which drops the router's patches
 save_stage $results
+
+report_port_buffers $reports/port_buffers.txt
 
 # timing of the repaired layout on its extracted wires
 read_extracted_wires $results/dsp_core.spef [dict get $extraction_capacitance_scale $kit_name]

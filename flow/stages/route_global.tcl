@@ -14,6 +14,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
+# the repair may take out a port's buffer where the path gains by it; each port that
+# switches gets one again
+buffer_bare_ports $kit(scan_out_buffer)
+
 # pads where the repair found no room, again after legalisation has moved them
 pad_hold_ends $hold_margin $port_hold_margin $hold_pad_cell $hold_pad_reserve 8 -global_routing
 detailed_placement
@@ -27,4 +31,5 @@ estimate_parasitics -global_routing
 report_stage_timing $reports $loops
 report_clock_trees $reports/clock_trees.txt
 report_port_tree $kit(scan_enable_port) $reports/clock_trees.txt
+report_port_buffers $reports/port_buffers.txt
 save_stage $results
