@@ -7,3 +7,13 @@ signoff-asap7-2,2026-12-23,e3ee14e,asap7,eco,0.0513,0.0,0.0106,547 edges (adjust
 signoff-ihp-1,2026-12-23,0a0fd94,ihp,eco,0.0430,0.0,0.0643,1900 edges (adjusted),0,860715,runs/signoff.rst
 release-1,2026-12-23,0f14bda,asap7,eco,0.0513,0.0,0.0106,547 edges (adjusted),0,5493.7,runs/signoff.rst
 release-1,2026-12-23,0f14bda,ihp,eco,0.0430,0.0,0.0643,1900 edges (adjusted),0,860715,runs/signoff.rst
+cong-1,2026-12-23,8b2bb95+,both,route_global,0.0420|0.389,,,696 edges 789 tracks|2444 edges 3166 tracks,,,runs/congestion.rst
+cong-2,2026-12-23,8b2bb95+,both,route_global,0.0403|0.484,,,1092 edges 1257 tracks|807 edges 982 tracks,,,runs/congestion.rst
+cong-3,2026-12-23,8b2bb95+,both,route_global,0.0186|0.256,,,503 edges 533 tracks|983 edges 1121 tracks,,,runs/congestion.rst
+cong-4,2026-12-23,8b2bb95+,both,route_global,0.0710|0.291,,,13 edges 13 tracks|504 edges 580 tracks,,,runs/congestion.rst
+cong-5,2026-12-23,8b2bb95+,both,route_global,0.0321|0.396,,,43 edges 43 tracks|116 edges 126 tracks,,,runs/congestion.rst
+cong-6,2026-12-23,8b2bb95+,both,route_global,0.0708|0.531,,,12 edges 12 tracks|177 edges 188 tracks,,,runs/congestion.rst
+closure-1,2026-12-23,fc3b31d,asap7,eco,0.0763,0.0,0.0049,13 edges 13 tracks,0,,runs/margins.rst
+closure-1,2026-12-23,fc3b31d,ihp,eco,0.2823,0.0,0.0593,116 edges 126 tracks,0,,runs/margins.rst
+closure-2,2026-12-23,34f128c,asap7,eco,0.0763,0.0,0.0114,13 edges 13 tracks,0,,runs/margins.rst
+closure-2,2026-12-23,34f128c,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866230,runs/margins.rst

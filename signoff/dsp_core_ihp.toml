@@ -1,5 +1,10 @@
-include = "signoff/dsp_core_ihp.limits.toml"
+include = ["signoff/dsp_core_ihp.limits.toml", "signoff/dsp_core_ihp.decks_$decks.toml"]
 design = "designs/dsp_core_ihp.json"
+
+# the deck set: main (the kit's main rules, as at a release) or, with -D decks=extra, the
+# main and the extra rules
+[vars]
+decks = "main"
 
 [files]
 synth = "build/ihp/synth/dsp_core.v"
@@ -154,8 +159,3 @@ sources.VSS = [
   ["TopMetal1", 1457.680, 2.000],
   ["TopMetal1", 1457.680, 977.020]
 ]
-
-[decks]
-# the kit's main rules; the extra rules are left out as at a release, since the block
-# has over 10,000 cells (Floorplan and clocking, section 5)
-extra_rules = false
