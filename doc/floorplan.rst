@@ -76,6 +76,15 @@ The guides hold less on ASAP7, whose bands are short enough in wire delay that
 timing pulls registers across their edges. Stronger guides are to be weighed
 against the slack that they cost.
 
+2.6. On IHP the placement is routed globally once placed, and each cell in or
+next to a gcell whose edges are over the adjusted capacity gets two empty sites
+on each side; the placer then spreads the padded cells from where they stand.
+This runs three times, each round on the placement that the round before left.
+The crowded gcells are those of the register files' read muxes. ASAP7 gets no
+padding: its overflow lay across the supply straps, not among the cells, and
+padding there lengthened the wires and raised the overflow (runs record
+"Global-route overflow", section 2).
+
 =============================== ========================== ============================
 Band (y range of the core)      ASAP7                      IHP
 =============================== ========================== ============================
