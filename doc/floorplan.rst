@@ -150,20 +150,50 @@ where the space between the bundle groups allows it.
 5.1. The cells' rails are on M1 and M2 | Metal1. The straps are vertical, on M9 |
 TopMetal1, with VDD and VSS in turn at half the pitch of each net, and run from
 the south edge of the die to the north edge. The straps are the supply pins. On
-ASAP7 nothing of the grid is drawn on M7 or M8 but the pads of its via stacks.
-TopMetal2 carries nothing.
+ASAP7 a horizontal strap on M8 lies over each rail of either net, as long as the
+rail (the width of the core) and centred on it, 0.144 um wide: narrower than the
+row (0.27 um), so that it covers no rail of the other net and none of the other
+net's via stacks. M7 carries nothing of the grid but the pads of its stacks.
+TopMetal2 carries nothing, and IHP has no layer of horizontal straps.
 
 5.2. Each rail joins each strap of its net where they cross, by a via stack
-through every layer between them. On ASAP7 the stacks run from M2 to M9. The
-grid has no M8 straps, because a horizontal M8 strap would cover rails of the
-other net and cut their stacks off. The stacks are three cuts wide | five cuts
-wide, so that their pads block few of the vertical tracks under the wide
-straps: about 8% of the M3, M5 and M7 tracks | 5% of the Metal2 and Metal4
-tracks.
+through every layer between them. On ASAP7 the stacks run from M2 to M9 and pass
+through the M8 strap over their rail, so that each stack's V8 also joins the M8
+strap to the M9 strap above it: each M8 strap meets the 18 M9 straps of its net.
+Where a crossing has no stack, the flow adds the V8 alone, which takes no track of
+a signal layer. The stacks are three cuts wide on both kits (IHP: five before run
+closure-1), so that their pads block few of the vertical tracks under the wide
+straps.
 
-5.3. On ASAP7 every cut of a stack is 0.114 um from the next, so that V6 and V7
-keep the deck's 45 nm and V8 its 57 nm. The default of the grid tool (34 nm on
-V6) breaks rule V6.S.1-2-3.
+5.2.1. Each stack's pads also take the track at the rail's height on every layer
+that the stack passes, and horizontal routes across a strap's column must find
+the tracks between them. With a stack on every rail under every strap, 90% |
+72% of the global route's overflow lay in those columns (run record
+"Global-route overflow", sections 1.3 and 2.4). So each rail joins only every
+second strap of its net, the rails of a net taking turns, and one strap of each
+net nearest the middle of the die keeps the stacks of all its rails, which joins
+the two sets of rails and straps into one network (``thin_via_stacks``,
+``flow/lib/grid.tcl``). On ASAP7 the M8 strap over each rail still meets every
+M9 strap of its net, by a V8 alone where the stack was taken out.
+
+5.2.2. The price is in the rails: a rail's stacks are two pitches apart, so by
+5.6 its drop is four times and each stack's current twice that of a stack at
+every strap. At the power of 5.7 that gives 1.6 mV along the rails and 1.4 mV
+in a stack | 0.56 mV and 2.7 mV (three cuts), a total of 8.6 mV, 1.23% | 7.1 mV,
+0.59%: ASAP7 lies over its share of 1% at the vectorless power, with an even
+load. The sign-off check at the workload's power is the measure (5.9).
+
+5.3. On ASAP7 the VDD rails run on 4.86 um west of the first VDD strap (from
+x = 5.94 um to the core's edge at 1.08 um) and the VSS rails 5.51 um east of the
+last VSS strap (from 112.86 um to 118.368 um), more than half the pitch of a net
+(3.24 um). Those ends hold the columns of the sample bus's flops (section 3.2).
+Each of those rails gets one more stack, from M2 up to its M8 strap, one row
+height (0.27 um) from its end: at x = 1.35 um for VDD and 118.098 um for VSS, 144
+stacks at each end. It is the grid's own stack without its V8, with the same cuts
+and pads. The rails that run on less than half a pitch past their last strap
+(VSS in the west, 1.62 um; VDD in the east, 2.27 um) get none. The two columns
+of end stacks take 0.3% to 0.9% of the global router's resources on M3 to M7
+(run ``asap7-grid-m8``).
 
 5.4. The block's share of the static drop is one third of the limit, 1% of
 0.7 V (7.0 mV) | 0.67% of 1.2 V (8.0 mV) on each rail. The chip keeps the rest,
@@ -179,7 +209,11 @@ each net and length H, fed at both ends, drops J Rs P H^2 / (8 W), where Rs is
 the strap's sheet resistance. A rail between two straps of its net drops
 I' R' P^2 / 8, where I' = 2 J h is the current per micron of a rail that serves
 the rows of height h on both of its sides and R' is the rail's resistance per
-micron. A stack carries I' P.
+micron. A stack carries I' P. A rail that runs on a length L past its last stack
+drops I' R' L^2 / 2. Under an even load the M8 straps carry no current between
+the straps of a net, which all drop alike; they share the load of the outermost
+straps, which serve more than a pitch of rails, and of any column that draws more
+than the mean, with the straps next to them.
 
 5.7. The grid is sized for the vectorless power at the fast corner after
 placement, 34.5 mW | 139 mW (5.4 uA/um2 | 0.083 uA/um2 over the core), which
@@ -206,36 +240,83 @@ drop in a stack                 0.7 mV                     0.8 mV
 total at that power             6.7 mV, 0.96%              4.8 mV, 0.40%
 =============================== ========================== ============================
 
+The M8 straps are 0.144 um wide, 6 nm under the widest that rule M8.S.6 lets lie
+between the rails (0.150 um, 5.11): 0.401 ohm/sq over 0.144 um is 2.78 ohm/um,
+against 27.9 ohm/um for a rail. At the ends of 5.3, at the same power and an
+even load:
+
+=================================== ====================== ======================
+ASAP7, rails past their last strap  VDD, west              VSS, east
+=================================== ====================== ======================
+length past the last strap L        4.86 um                5.51 um
+its drop, M9 straps alone           0.96 mV                1.23 mV
+width served by the outermost strap 8.10 um, 1.25 pitches  8.75 um, 1.35 pitches
+drop of that strap, alone           7.0 mV                 7.6 mV
+end stack to last strap, span       4.59 um                5.24 um
+drop along that span                0.21 mV                0.28 mV
+end stack and M8 strap, resistance  45.5 ohm               47.3 ohm
+current up the end stack            7.4 uA                 8.4 uA
+drop up the end stack and along M8  0.34 mV                0.40 mV
+=================================== ====================== ======================
+
+With M9 straps alone the ends exceed the share: 7.0 + 0.96 + 0.7 = 8.7 mV on
+VDD and 9.5 mV on VSS. With the M8 layer the rail's part is at most
+0.21 + 0.34 = 0.55 mV on VDD and 0.68 mV on VSS, and the outermost strap shares
+its excess with the next straps of its net.
+
 5.8. The stack resistance counts three cuts on each cut layer but V5, which the
 kit's via rule makes a single cut | five cuts on Via1 to Via4 and four on
-TopVia1. Resistances are those of the sign-off drop check: the kit's sheet
-values and 0.401 ohm per square for M8 and M9, and for vias 17.2, 11.8, 8.2 and
-6.3 ohm a cut on V1 to V3, V4 and V5, V6 and V7, and V8 | those of the kit's
-technology LEF.
+TopVia1. An end stack of 5.3 has no V8 and counts 32.7 ohm. Resistances are those
+of the sign-off drop check: the kit's sheet values and 0.401 ohm per square for
+M8 and M9, and for vias 17.2, 11.8, 8.2 and 6.3 ohm a cut on V1 to V3, V4 and V5,
+V6 and V7, and V8 | those of the kit's technology LEF.
 
-5.9. The sign-off drop check at the power of the workload (section 9) reads:
+5.9. The sign-off drop check at the power of the workload reads (ASAP7: run
+``asap7-grid-m8``, ``signoff run signoff/dsp_core_asap7.toml --only
+layout,decks,slack,electrical`` into ``/var/cache/aylsham/m8build/so_after``, on the
+ECO layout of commit 8b2bb95 with the M8 layer of ``runs/asap7_grid_m8.rst``;
+IHP: run ``signoff-ihp-1``, commit 0a0fd94, ``/var/cache/aylsham/so_ihp_run1``):
 
 =============================== ========================== ============================
 Figure                          ASAP7                      IHP
 =============================== ========================== ============================
-power, typical corner           6.03 mW                    43.2 mW
-drop on VDD                     4.48 mV, 0.64%             3.38 mV, 0.28%
-drop on VSS                     3.38 mV, 0.48%             2.48 mV, 0.21%
-worst place                     sample bus flops, west     sample bus flops, west
+power, typical corner           6.04 mW                    42.8 mW
+drop on VDD                     2.66 mV, 0.38%             3.13 mV, 0.26%
+drop on VSS                     3.23 mV, 0.46%             2.57 mV, 0.21%
+worst place, VDD                clock leaf buffer at       sample bus port buffer,
+                                (106.38, 18.63) um         west edge
+worst place, VSS                clock leaf buffer at       clock leaf buffer
+                                (5.67, 23.22) um
 =============================== ========================== ============================
 
-5.10. At the power of the workload an even load would drop 1.2 mV | 1.5 mV. The
-check reads up to four times | twice that, in the columns of the sample bus's
-flops at the west and east edges, which switch in every cycle and lie outside
-the outermost strap of one net. Every rail stays inside the block's share. The
-sizing of 5.7 assumes an even load, so at the vectorless power of the fast
-corner the peak would lie over the share: the layout tool's own analysis read
-23.8 mV (1.8%) on IHP there, at 160 mW.
+5.10. On ASAP7 with M9 straps alone (run ``signoff-asap7-2``, commit e3ee14e,
+whose layout equals that of commit 8b2bb95; ``/var/cache/aylsham/so_asap7_run2``)
+the check read 4.48 mV (0.64%) on VDD and 3.38 mV (0.48%) on VSS, both in the
+columns of the sample bus's flops, which switch in every cycle and lie past the
+outermost strap of one net. With the M8 layer the worst VDD pin of the west
+column drops 2.61 mV instead of 4.48 mV, and the worst VSS pin of the east column
+1.99 mV instead of 3.38 mV; the largest current in a segment of an M9 strap falls
+from 0.80 mA to 0.55 mA on VDD and from 0.66 mA to 0.48 mA on VSS, and M8
+segments carry up to 17 uA. The worst places are now clock leaf buffers midway
+between two straps of their net, where a rail is farthest from a stack; an M8 strap
+meets its rail only at the stacks, so it does not shorten that span. A stack from
+M8 to the rail midway between the straps would halve it, at the cost of one more
+column of pads a strap pitch. The sizing of 5.7 assumes an even load, so at the
+vectorless power of the fast corner the peak would lie over the share: the layout
+tool's own analysis read 23.8 mV (1.8%) on IHP there, at 160 mW.
 
-5.11. The drop check ran on copies of the final layouts in which the port
-buffers and their nets were renamed (run records of 9.3), since the flow's names
-stop the power check. The figures of 5.9 hold only until the flow names them so
-itself and the check is run again.
+5.11. The deck's rules for M8 are held as follows. A strap of 0.144 um is over the
+0.120 um that rule M8.W.4 asks of a wire 1.8 um long or more, and lies 0.126 um
+from the straps of the other net, over the 0.120 um of M8.S.6 for a wire 120 nm
+to 500 nm wide. The design rule manual's figure gives the W1 of rules M8.S.4 to
+M8.S.8 as the wire's width, and the technology LEF gives a wire under 0.5 um wide
+0.040 um of spacing. The deck reads M8.S.8 as 1 um of spacing beside any edge
+1 um long or more, and marks each of the 287 gaps between adjacent M8 straps;
+sign-off counts M8.S.8 among the rules that stock blocks break and does not judge
+it. By that reading no horizontal M8 strap could pass within 1 um of the other
+net's stacks, which stand on every rail under every strap of that net. The M8.W.2
+markers that the stacks' M8 pads (0.040 um tall) gave before lie inside the
+straps now and are gone.
 
 6. Tracks and taps
 ------------------
@@ -335,9 +416,10 @@ loop L1 slack                   +129.0 ps                  +0.370 ns
 loop L2 slack                   +120.2 ps                  +0.519 ns
 =============================== ========================== ============================
 
-9.3. The figures of section 5 are from layout runs on netlists synthesized at
-05:54 on 2026-12-23 from the RTL of that time, with the grid of section 5, and
-from the sign-off's placement, grid, routing, antenna, power, ir, drc and lvs
-checks on them (run records 'ASAP7 supply grid, routing layers and decks' and
-'IHP supply grid, routing layers and decks'). The figures of 5.7 are computed
-by hand with the formulas of 5.6.
+9.3. The sizing of the M9 | TopMetal1 straps in section 5 comes from layout runs
+on netlists synthesized at 05:54 on 2026-12-23 (run records 'ASAP7 supply grid,
+routing layers and decks' and 'IHP supply grid, routing layers and decks'). The
+M8 layer of ASAP7, and the figures of 5.3, 5.9 to 5.11 for ASAP7, are from run
+``asap7-grid-m8`` (run record 'ASAP7 supply grid on M8'), on commit 8b2bb95 with
+that change; those of IHP from run ``signoff-ihp-1``. The figures of 5.7 are
+computed by hand with the formulas of 5.6.

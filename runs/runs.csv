@@ -17,3 +17,4 @@ closure-1,2026-12-23,fc3b31d,asap7,eco,0.0763,0.0,0.0049,13 edges 13 tracks,0,,r
 closure-1,2026-12-23,fc3b31d,ihp,eco,0.2823,0.0,0.0593,116 edges 126 tracks,0,,runs/margins.rst
 closure-2,2026-12-23,34f128c,asap7,eco,0.0763,0.0,0.0114,13 edges 13 tracks,0,,runs/margins.rst
 closure-2,2026-12-23,34f128c,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866230,runs/margins.rst
+asap7-grid-m8,2026-12-23,8b2bb95 with the M8 grid,asap7,eco,0.0732,0.0,0.0121,529 edges (adjusted),0,5562.1,runs/asap7_grid_m8.rst

@@ -1,6 +1,8 @@
 # margins of the repairs, in ps: sign-off times the extracted layout flat, one corner a
-# session, and its hold has read 4 to 6 ps worse than the flow's own timing
-set hold_margin 12
+# session, and its hold has read 4 to 6 ps worse than the flow's own timing. With the M8
+# straps routing took the fast corner's hold from 12.1 to 9.5 ps, and the ECO stage
+# found no room in the rows for more hold cells, so the margin before routing is 15 ps
+set hold_margin 15
 set setup_margin 10
 
 # hold margin of paths from input ports, in ps: sign-off read 15 ps less hold on them

@@ -15,7 +15,8 @@ tapcell \
   -tapcell_master $kit(tap_cell) \
   -endcap_master $kit(tap_cell)
 
-# supply grid: rails on M1 and M2, straps and pins on M9, nothing on M7 or M8
+# supply grid: rails on M1 and M2, straps on M8 over the rails, straps and pins on M9,
+# nothing on M7 but the pads of the stacks
 # the rails join the M9 straps by via stacks three cuts wide, so that a stack blocks
 # few vertical tracks under the wide straps; the cut pitch keeps the V6 and V8 spacing
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -34,6 +35,15 @@ pdngen
 # that a strap's column loses half as many horizontal tracks on M4 and M6 to the
 # stacks' pads (Floorplan and clocking, section 5.2)
 thin_via_stacks {M1 M2} 2
+
+# an M8 strap over each rail, 0.144 um wide: at least the 0.120 um of rule M8.W.4 for a
+# long wire, and 0.126 um from the straps of the other net, 0.27 um away, against the
+# 0.120 um of rule M8.S.6; the V8 of each stack joins it to the M9 strap above, and a V8
+# of its own where thinning took the stack out. Rails that run past their outermost M9
+# strap by over half its pitch (VDD in the west, VSS in the east) get a stack up to M8
+# one row height from their end
+add_rail_straps M2 M8 0.144
+feed_rail_ends M2 M8 0.27
 
 # every rail joined to the grid, before any cell is placed
 check_power_grid -net VDD

@@ -236,3 +236,181 @@ proc report_supply_feeds {file layer_name} {
   }
   close $report
 }
+
+# the rails of a supply wire on the given layer, as {x0 x1 y} in database units
+proc supply_rails {swire rail_layer} {
+  set rails {}
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getWireShapeType] ne "FOLLOWPIN"} {
+      continue
+    }
+    if {[[$box getTechLayer] getName] eq $rail_layer} {
+      lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $rails
+}
+
+# the x of the middle of each vertical strap of a supply wire on the given layer, west to east
+proc supply_straps {swire layer_name} {
+  set xs {}
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || [$box getDY] <= [$box getDX]} {
+      continue
+    }
+    if {[[$box getTechLayer] getName] eq $layer_name} {
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  return [lsort -integer -unique $xs]
+}
+
+# the parts of the grid tool's via stacks of a supply wire between two layers, by the
+# place "x y" of the stack: {via VIA LEVEL} for each via whose layers lie between them
+# (LEVEL: the routing level of its bottom layer), and
+# {fill LAYER dx0 dy0 dx1 dy1} for each pad that it drew for the least metal area (a
+# wire of shape DRCFILL centred on the stack) on a layer above the lower one
+proc supply_stack_parts {swire low_layer high_layer} {
+  set tech [[ord::get_db] getTech]
+  set low [[$tech findLayer $low_layer] getRoutingLevel]
+  set high [[$tech findLayer $high_layer] getRoutingLevel]
+  set stacks [dict create]
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getRoutingLevel] < $low || [[$via getTopLayer] getRoutingLevel] > $high} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      dict lappend stacks "$x $y" [list via $via [[$via getBottomLayer] getRoutingLevel]]
+    } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] <= $low || [$layer getRoutingLevel] > $high} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend stacks "$x $y" [list fill $layer \
+        [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+    }
+  }
+  return $stacks
+}
+
+# copies the parts of a stack to another place
+proc copy_stack_parts {swire parts x y} {
+  foreach part $parts {
+    if {[lindex $part 0] eq "via"} {
+      odb::dbSBox_create $swire [lindex $part 1] $x $y STRIPE
+    } else {
+      lassign $part kind layer dx0 dy0 dx1 dy1
+      odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] DRCFILL
+    }
+  }
+}
+
+# a strap on the given layer over each rail of either supply net, as long as the rail and
+# centred on it; narrower than the row, so that it covers no rail of the other net and
+# none of their via stacks. The top via of the stack at each crossing of its rail with a
+# vertical strap of its net on the layer above joins it to that strap; where a crossing
+# has no stack, a copy of that via is added, which takes no track of any signal layer
+proc add_rail_straps {rail_layer strap_layer width} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer $strap_layer]
+  set upper [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set half [expr {[dbu $width] / 2}]
+  set count 0
+  set joins 0
+  set added 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set straps [supply_straps $swire [$upper getName]]
+      set vias [supply_stack_parts $swire $strap_layer [$upper getName]]
+      set template {}
+      dict for {place parts} $vias {
+        foreach part $parts {
+          if {[lindex $part 0] eq "via"} {
+            set template [list $part]
+          }
+        }
+      }
+      foreach rail [supply_rails $swire $rail_layer] {
+        lassign $rail x0 x1 y
+        odb::dbSBox_create $swire $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+        incr count
+        foreach x $straps {
+          if {$x < $x0 || $x > $x1} {
+            continue
+          }
+          incr joins
+          if {![dict exists $vias "$x $y"]} {
+            if {$template eq ""} {
+              error "floorplan: no via of $net_name from $strap_layer to [$upper getName] to copy"
+            }
+            copy_stack_parts $swire $template $x $y
+            incr added
+          }
+        }
+      }
+    }
+  }
+  puts [format "rail straps: %d on %s, %.3f um wide; %d joins to the %s straps, %d of them added" \
+    $count $strap_layer $width $joins [$upper getName] $added]
+}
+
+# a rail that runs on past the outermost vertical strap of its net (on the layer above the
+# strap layer) by more than half the straps' pitch gets a copy of its nearest stack, from
+# the rail up to the strap layer with the pads' fill, at the given distance from its end;
+# so the cells beyond the outermost vertical strap of their net are fed from the strap
+# over their rail
+proc feed_rail_ends {rail_layer strap_layer inset} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set low [[$tech findLayer $rail_layer] getRoutingLevel]
+  set upper [$tech findRoutingLayer [expr {[[$tech findLayer $strap_layer] getRoutingLevel] + 1}]]
+  set step [dbu $inset]
+  foreach net_name {VDD VSS} {
+    set added {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set straps [supply_straps $swire [$upper getName]]
+      if {[llength $straps] < 2} {
+        continue
+      }
+      set pitch [expr {[lindex $straps 1] - [lindex $straps 0]}]
+      # the stacks of each rail that start on it, by the rail's height
+      set stacks [supply_stack_parts $swire $rail_layer $strap_layer]
+      set by_rail [dict create]
+      dict for {place parts} $stacks {
+        lassign $place x y
+        foreach part $parts {
+          if {[lindex $part 0] eq "via" && [lindex $part 2] == $low} {
+            dict lappend by_rail $y $x
+          }
+        }
+      }
+      foreach rail [supply_rails $swire $rail_layer] {
+        lassign $rail x0 x1 y
+        if {![dict exists $by_rail $y]} {
+          continue
+        }
+        set xs [lsort -integer [dict get $by_rail $y]]
+        set ends {}
+        if {[lindex $straps 0] - $x0 > $pitch / 2} {
+          lappend ends [lindex $xs 0] [expr {$x0 + $step}]
+        }
+        if {$x1 - [lindex $straps end] > $pitch / 2} {
+          lappend ends [lindex $xs end] [expr {$x1 - $step}]
+        }
+        foreach {from to} $ends {
+          copy_stack_parts $swire [dict get $stacks "$from $y"] $to $y
+          lappend added [format %.3f [microns $to]]
+        }
+      }
+    }
+    puts "rail ends fed: [llength $added] stacks of $net_name up to $strap_layer, at x = [lsort -unique $added] um"
+  }
+}
