@@ -18,16 +18,16 @@ dsp_core_asap7,wire_length_um,286277
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
-dsp_core_ihp,cell_area_um2,860715
+dsp_core_ihp,cell_area_um2,866225
 dsp_core_ihp,core_area_um2,1.40051e+06
 dsp_core_ihp,die_area_um2,1.43772e+06
 dsp_core_ihp,excepted_endpoints,204
 dsp_core_ihp,exceptions,12
-dsp_core_ihp,hold_slack_ns,0.064348
+dsp_core_ihp,hold_slack_ns,0.059082
 dsp_core_ihp,max_delays_ns,5.08626
 dsp_core_ihp,period_ns,5.08626
-dsp_core_ihp,power_mw,42.7728
-dsp_core_ihp,setup_slack_ns,0.042985
+dsp_core_ihp,power_mw,43.1007
+dsp_core_ihp,setup_slack_ns,0.276643
 dsp_core_ihp,synth_cells,44293
 dsp_core_ihp,timed_endpoints,22766
-dsp_core_ihp,wire_length_um,3.92854e+06
+dsp_core_ihp,wire_length_um,3.97577e+06
