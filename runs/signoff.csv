@@ -2,19 +2,19 @@ name,figure,value
 dsp_core_asap7,bench_mac_rf_latency_cycles,6
 dsp_core_asap7,bench_macs_per_cycle,4
 dsp_core_asap7,bench_xread_stall_cycles,1
-dsp_core_asap7,cell_area_um2,5493.73
+dsp_core_asap7,cell_area_um2,5451.65
 dsp_core_asap7,core_area_um2,9088.65
 dsp_core_asap7,die_area_um2,9516.18
 dsp_core_asap7,excepted_endpoints,204
 dsp_core_asap7,exceptions,12
-dsp_core_asap7,hold_slack_ns,0.010597
+dsp_core_asap7,hold_slack_ns,0.0112
 dsp_core_asap7,max_delays_ns,1.01725
 dsp_core_asap7,period_ns,1.01725
-dsp_core_asap7,power_mw,6.02789
-dsp_core_asap7,setup_slack_ns,0.051321
+dsp_core_asap7,power_mw,5.83665
+dsp_core_asap7,setup_slack_ns,0.064531
 dsp_core_asap7,synth_cells,28320
 dsp_core_asap7,timed_endpoints,22766
-dsp_core_asap7,wire_length_um,286277
+dsp_core_asap7,wire_length_um,296305
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
