@@ -318,6 +318,17 @@ net's stacks, which stand on every rail under every strap of that net. The M8.W.
 markers that the stacks' M8 pads (0.040 um tall) gave before lie inside the
 straps now and are gone.
 
+5.12. With the stacks thinned (5.2.1) and the M8 straps, the sign-off drop check
+at the workload's power reads (runs signoff-asap7-3 and signoff-ihp-2, layouts
+of commit 771ea39): VDD 5.74 mV, 0.82%, at a sample-bus flop of the east edge,
+and VSS 8.30 mV, 1.19%, at a hold buffer by the west edge | VDD 8.01 mV, 0.668%,
+and VSS 6.90 mV, 0.575%, at repair buffers by the west edge. Within the limit
+of 3% | 2%, but ASAP7's VSS and IHP's VDD lie over the block's share of 5.4
+(1% | 0.667%): the price of 5.2.2, at the rails' ends by the edges where a rail
+is farthest from its kept stacks. This stands open; a stack from M8 to the rail
+midway between straps (5.10), or keeping every stack in the edge columns, are the
+next steps.
+
 6. Tracks and taps
 ------------------
 

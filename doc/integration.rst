@@ -5,9 +5,9 @@ Integration of the macros
 Figures are given as ASAP7 | IHP. Each figure names the run that it comes from:
 the ECO stage is ``make eco``, which writes ``build/<kit>/eco/``; the views are
 ``make handoff``; their checks are ``make check-handoff``. The figures of the views
-and their checks come from the present build (``build/<kit>/eco`` and
-``build/<kit>/handoff``), produced at commit 8b2bb95, whose layouts equal those of
-run ``release-1``; the run ``present build`` below names it. The tables that a
+and their checks come from the working build of run ``closure-3``
+(``build/<kit>/eco`` and ``build/<kit>/handoff``, layouts of commit 771ea39, which
+release 1.0 rebuilt from a clean clone); the run ``closure-3`` below names it. The tables that a
 script writes (sections 1.8, 2.3 and 4.4, files ``doc/integration_*.rst``) name
 their generator and run in their first lines, and ``make integration-tables
 HANDOFF_RUN="name"`` writes them again from the present views.
@@ -46,16 +46,13 @@ nothing drawn outside it, every pin shape of the LEF a pin shape of the GDS's to
 cell on the same layer with the same corners and the other way round, every GDS
 label inside a shape of the pin that it names, and every shape that the GDS draws
 on a routing layer (its cells' included) covered by the LEF's obstructions and
-pins of that layer. Run ``present build``: 797 pins and 903 | 912 shapes equal in
+pins of that layer. Run ``closure-3``: 797 pins and 903 | 912 shapes equal in
 the DEF, the LEF and the GDS, 797 labels, the die equal, and the GDS draws on M1
 to M9 | Metal1 to Metal5 and TopMetal1, all covered.
 
 1.3. Each timing model is written in a session of its own with one corner
 loaded, on that corner's extraction. With several corners in one session the
-fast model took the slow corner's clock-to-output. From ``clk`` to
-``pt_out_valid``, at the least slew and load, the late rising delay is 236.38 ps
-at the slow corner and 136.62 ps at the fast one | 1.969 ns and 0.838 ns (run:
-``present build``).
+fast model took the slow corner's clock-to-output.
 
 1.3.1. ``make check-handoff`` reads every model in OpenSTA and compares every
 port of the slow and fast models with the block's own timing of that port at the
@@ -94,16 +91,18 @@ times 0.95. Transition tables, the other arcs and the capacitances stay as
 written, and a comment at the head of each model says what was scaled. Every cell
 and wire delay of the block is derated, clock paths included, so each of these
 arcs is the underated one times the derate. A chip that times the macro with
-these models does not derate its arcs again. The models of the present build
-(``build/<kit>/handoff``) were written before this step and still lack the derate
-in their clock-to-output and clock-tree arcs (section 5.4).
+these models does not derate its arcs again. The models of run ``closure-3``
+(``build/<kit>/handoff``) are written with this step, and ``make check-handoff``
+passes on them: every port's figures agree at the slow and fast corners on both
+kits (worst clock-to-output difference on ASAP7's slow model +1.64 ps against a
+limit of 7.12 ps).
 
-Run ``derate`` (``build/derate/``): the ECO stage's files of the present build
+Run ``derate`` (``build/derate/``): the ECO stage's files of the build of commit fc3b31d
 copied into ``build/derate/<kit>/eco/``, the views written from them by the
 hand-off rules at commit fc3b31d with ``flow/stages/derate_model.py`` added, and
 ``checks/timing_views.py`` run on the models as written (before) and as handed off
 (after); 760 ports with timing arcs and 795 pin capacitances per corner, 6883
-figures. The models as written equal those of the present build byte for byte.
+figures.
 
 =========================================== ==================================== =============================
 figure (worst difference, model less block) ASAP7 slow | fast                    IHP slow | fast
@@ -182,7 +181,7 @@ the west edge, from south to north. ``pt_out_data`` and ``pt_out_valid`` lie on
 the east edge, each bit at the same y as its input bit. Both neighbours of the
 block must place their bus pins in this order and at these heights: the tables of
 section 2.3 give every pin, and the summary below comes from them (run:
-``present build``, the ECO stage's DEF).
+``closure-3``, the ECO stage's DEF).
 
 ====================== ================================ ===========================
 figure                 ASAP7                            IHP
@@ -206,7 +205,7 @@ from the table below or from ``dsp_core.lef``, not from a formula.
 LEF on the layer and at the centre that its row gives, that the tables hold every
 pin of the west and east edges in the pin order of ``checks/pin_order.py`` (bit 0
 southmost, each east pin at its west pin's height), and that every signal pin of
-the GDS lies on the edge that the pin order plans for it (run: ``present build``:
+the GDS lies on the edge that the pin order plans for it (run: ``closure-3``:
 258 pins placed as the tables say, on both kits).
 
 .. include:: integration_pins_asap7.rst
@@ -232,11 +231,13 @@ clocking, section 5.5).
 (Floorplan and clocking, section 5.4).
 
 3.4. The block's own drop, fed at the ends of its straps alone, from sign-off's
-``ir`` check on the workload's power (6.03 mW | 42.8 mW at the typical corner): VDD
-0.64% (4.48 mV) and VSS 0.48% (3.38 mV) | VDD 0.26% (3.13 mV) and VSS 0.21%
-(2.57 mV), within its share of 1% | 0.67% (runs ``signoff-asap7-2`` and
-``signoff-ihp-1``, whose figures run ``release-1`` repeats; ``runs/signoff.rst``,
-``runs/excerpts/signoff_asap7.txt`` and ``signoff_ihp.txt``). Sign-off judges the
+``ir`` check on the workload's power (5.84 mW | 43.1 mW at the typical corner): VDD
+0.82% (5.74 mV) and VSS 1.19% (8.30 mV) | VDD 0.668% (8.01 mV) and VSS 0.575%
+(6.90 mV) (runs ``signoff-asap7-3`` and ``signoff-ihp-2``, which release 1.0
+repeats; ``runs/excerpts/signoff_asap7.txt`` and ``signoff_ihp.txt``). ASAP7's VSS
+and IHP's VDD lie over the block's share of 1% | 0.67%, by 1.3 mV | 0.01 mV, since
+each rail joins only every second strap of its net (Floorplan and clocking, 5.12);
+the chip's grid should keep 0.3 mV | 0.1 mV below its part until that is mended. Sign-off judges the
 block against the whole limit, 3% | 2%; the chip's grid keeps to its 2% | 1.33%
 so that the two together stay within it.
 
@@ -281,9 +282,9 @@ edges.
 5.3. Keep the chip's own drop to its part of the limit (section 3.3).
 
 5.4. Time the block with the model of each corner in a session of its own, or
-flat with ``dsp_core.v``, ``dsp_core_<corner>.spef`` and ``dsp_core.sdc``. With
-the models of the present build, derate the macro's clock-to-output arcs by 5%
-(late 1.05, early 0.95) and not its setup and hold arcs (section 1.3.2).
+flat with ``dsp_core.v``, ``dsp_core_<corner>.spef`` and ``dsp_core.sdc``. The
+models carry the block's 5% OCV derate in every arc (section 1.3.2): do not derate
+the macro's arcs again.
 
 5.4.1. Add the two false paths of ``scan_en`` across the clocks (section 1.5).
 

@@ -1,7 +1,7 @@
 ASAP7 supply grid on M8
 =======================
 
-Issue 7, section 5: the requirements give M8 and M9 to the supply, and the grid
+The requirements give M8 and M9 to the supply, and the grid
 left M8 empty because a horizontal M8 strap "would cover rails of the other net"
 (Floorplan and clocking, section 5.2, before this change). That holds only for a
 strap wider than the row. This record draws the M8 layer and compares the layout
@@ -22,7 +22,7 @@ netlist of that commit, copied from the working build):
   GDS, took 1.5 minutes with laypnr at its pinned 4 threads; a second make of the
   same inputs gave the same DEF.
 
-Measurements of my own, beside the sign-off run, are in
+Measurements beside the sign-off run, with scripts of the run, are in
 ``/var/cache/aylsham/m8build/measure`` (scripts and logs).
 
 Cause

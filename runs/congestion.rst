@@ -134,15 +134,23 @@ by 13 tracks | 128 edges by 139 tracks, all within raw capacity; detailed
 routing ends with 0 violations on both kits, in the routing stage and in the
 ECO stage.
 
-3.2. Where it stays (``runs/excerpts/congestion_KIT_after.txt``, pictures
-``runs/images/congestion_KIT_after.png``, both of closure-2): ASAP7, single
-tracks at two strap columns in each cluster's register-file band; IHP, 54% by
-a strap and 46% in the register-file band, nearly all in one column in the
-middle of cluster 0 (x = 389 to 403 um, by the strap at x = 399.28 um), from
-the north pins of bundle 0 down into the register file, where the horizontal
-demand across the cluster's middle meets a strap's stacks.
+3.2. Run closure-3 (commit 771ea39) adds the M8 straps of the ASAP7 grid
+(run record "ASAP7 supply grid on M8") and the ASAP7 margins of run record
+"Setup and hold margin", section 2.5. Its end stacks take 0.3% to 0.9% of the
+global router's resources on M3 to M7, and placement took another course: ASAP7
+ends with 37 edges over by 38 tracks; IHP is unchanged (128 edges by 139
+tracks). Detailed routing ends with 0 violations on both kits.
 
-3.3. Zero overflow was not reached in the three attempts that aimed at it
+3.3. Where it stays (``runs/excerpts/congestion_KIT_after.txt``, pictures
+``runs/images/congestion_KIT_after.png``, both of closure-3): ASAP7, single
+tracks at strap columns in each cluster's register-file band (87%) and in the
+sample-bus edge columns beside the new end stacks (13%); IHP, 54% by a strap and
+46% in the register-file band, nearly all in one column in the middle of cluster
+0 (x = 389 to 403 um, by the strap at x = 399.28 um), from the north pins of
+bundle 0 down into the register file, where the horizontal demand across the
+cluster's middle meets a strap's stacks.
+
+3.4. Zero overflow was not reached in the three attempts that aimed at it
 (runs 2, 4 and 5) nor in run 6. The best figures of the committed flow and
 their cause stand in ``signoff/pending`` under the project's own key
 ``global_route_overflow``.

@@ -1,7 +1,7 @@
 Correlation of the flow's timing with sign-off
 ==============================================
 
-Issue 7, section 3. Run ``corr-1``: the runs below, of ``dsp_core`` at NREGS = 24 on
+Run ``corr-1``: the runs below, of ``dsp_core`` at NREGS = 24 on
 2026-12-23. Figures are given as
 ASAP7 | IHP, slacks in ps. "Before" is the flow of commit 8b2bb95 (its ``final.tcl`` and
 ``eco.tcl`` as in commit 0a0fd94), "after" the flow of commit b58728e. All flow runs were
@@ -202,17 +202,17 @@ Not done or open
 
 18. The ASAP7 setup residual (items 9, 12) stays: ``set_joint_inputs 0`` belongs in
     ``read_timing_setup`` (``flow/lib/design.tcl``) and would change every stage's
-    repair, so it is left to the lead. It would bring ASAP7 to 0.0 ps.
+    repair; it was not made. It would bring ASAP7 to 0.0 ps.
 
-19. IHP setup at the fast corner on the lead's rebuild reads 49 ps worse in the flow
+19. IHP setup at the fast corner on the layout of run closure-2 reads 49 ps worse in the flow
     than at sign-off (1.748 against 1.797 ns); not looked into. It has 1.7 ns of slack.
 
 20. The Makefile hashes laypnr's version with each stage's inputs, not openroad's, which
     the final and ECO stages now run; ``tools/README.rst`` does not yet name openroad for
-    that step. Both files are not in this change. The new ``flow/lib/extraction.tcl``
+    that step. The new ``flow/lib/extraction.tcl``
     makes every stage's inputs change once (the rebuild of item 14 did that).
 
-21. The lead's ``set_extraction_rules_file -flow`` in ``read_timing_setup`` has the
+21. The ``set_extraction_rules_file -flow`` in ``read_timing_setup`` has the
     estimates foretell laypnr's own extraction engine, which differs from openrcx as in
     item 5; the estimates' correlation with the routed result was not measured here.
 

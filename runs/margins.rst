@@ -51,36 +51,43 @@ sign-off reads.
 (commit 34f128c), and ASAP7's ECO hold margin is 12 ps, since routing had left
 10.2 ps at the fast corner.
 
+2.5. With the M8 straps of the ASAP7 grid (commit 1a7abb4) placement took
+another course: routing left +58.6 ps of setup and 9.5 ps of hold, and the ECO
+found no room in the rows for more hold cells. The hold margin before routing
+rose from 12 to 15 ps (routed: +46.7 ps, hold +11.2 ps), and the ECO's setup
+margin from 20 to 60 ps (commit 771ea39), which took setup to +60.0 ps in the
+flow.
+
 3. After
 --------
 
-3.1. Run closure-2 (commit 34f128c; ``make KIT=K build/K/eco/dsp_core.gds``):
-sign-off of IHP whole (``signoff run signoff/dsp_core_ihp.toml``; every check
-passed but ``record``, whose figures this run moves), of ASAP7 the timing
-groups (``--only timing``). Worst slack by path group in mode ``func``
-(``runs/path_groups.py``; ``shift`` has the same hold figures, and setup with
-the slow shift clock is over 10 ns on every group):
+3.1. Whole sign-off of the layouts of commit 771ea39: run signoff-asap7-3, and
+run signoff-ihp-2 (IHP's layout is that of run closure-2, commit 34f128c; the
+later commits change ASAP7 only). Both SIGNOFF PASS. Worst slack by path group
+in mode ``func`` (``runs/path_groups.py``, ``runs/excerpts/path_groups_KIT_*.txt``;
+``shift`` has the same hold figures, and its setup with the slow shift clock is
+over 0.8 ns on every group):
 
 =================== ========= ================= =================
 Path group, check   Corner    ASAP7 before/after IHP before/after
 =================== ========= ================= =================
-clk setup           slow      +51.3 / +76.3 ps  +43.0 / +276.6 ps
-clk setup           typical   +292.7 / +289.3   +1,502 / +1,537
-clk setup           fast      +323.1 / +322.8   +1,775 / +1,797
-cfg_clk setup       slow      +4,829 / +4,822   +9,019 / +9,109
-path delay setup    slow      +886.8 / +880.6   +4,041 / +3,941
-clk hold            fast      +10.6 / +11.4     +68.7 / +62.5
-clk hold            typical   +16.9 / +20.0     +141.8 / +137.6
-clk hold            slow      +25.0 / +30.8     +243.0 / +205.6
-cfg_clk hold        fast      +13.0 / +11.9     +64.3 / +59.1
-cfg_clk hold        typical   +21.5 / +21.1     +131.4 / +116.5
-cfg_clk hold        slow      +38.0 / +37.2     +222.4 / +213.5
+clk setup           slow      +51.3 / +64.5 ps  +43.0 / +276.6 ps
+clk setup           typical   +292.7 / +294.1   +1,502 / +1,537
+clk setup           fast      +323.1 / +325.9   +1,775 / +1,797
+cfg_clk setup       slow      +4,829 / +4,816   +9,019 / +9,109
+path delay setup    slow      +886.8 / +881.5   +4,041 / +3,941
+clk hold            fast      +10.6 / +11.2     +68.7 / +62.5
+clk hold            typical   +16.9 / +20.1     +141.8 / +137.6
+clk hold            slow      +25.0 / +32.1     +243.0 / +205.6
+cfg_clk hold        fast      +13.0 / +13.8     +64.3 / +59.1
+cfg_clk hold        typical   +21.5 / +23.5     +131.4 / +116.5
+cfg_clk hold        slow      +38.0 / +39.9     +222.4 / +213.5
 =================== ========= ================= =================
 
 3.2. IHP's worst paths are still the head registers to ``ex1_operand`` through
-the read muxes, now at +276.6 ps (5.4% of the period). ASAP7's worst are now
-the register port's counter (``u_cfg_core.mac_sum`` to ``macs``) at +76.3 ps,
-then ``ex1_lsu_areg`` to the address registers at +86.3 ps.
+the read muxes, now at +276.6 ps (5.4% of the period). ASAP7's worst run from
+``ex1_lsu_areg`` to the address registers (+64.5 ps), then from the MAC's
+``ex3_subtract`` to an accumulator (+67.2 ps, loop L2's neighbour).
 
-3.3. Aim met on both kits: IHP setup +276.6 ps (at least 100), ASAP7 +76.3 ps
-(no worse than +51.3), hold at least +11.4 | +59.1 ps at every corner and mode.
+3.3. Aim met on both kits: IHP setup +276.6 ps (at least 100), ASAP7 +64.5 ps
+(no worse than +51.3), hold at least +11.2 | +59.1 ps at every corner and mode.

@@ -18,3 +18,11 @@ closure-1,2026-12-23,fc3b31d,ihp,eco,0.2823,0.0,0.0593,116 edges 126 tracks,0,,r
 closure-2,2026-12-23,34f128c,asap7,eco,0.0763,0.0,0.0114,13 edges 13 tracks,0,,runs/margins.rst
 closure-2,2026-12-23,34f128c,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866230,runs/margins.rst
 asap7-grid-m8,2026-12-23,8b2bb95 with the M8 grid,asap7,eco,0.0732,0.0,0.0121,529 edges (adjusted),0,5562.1,runs/asap7_grid_m8.rst
+corr-1,2026-12-23,b58728e,both,eco,0.0443|0.0433,,,,,,runs/correlation.rst
+drc-extra-1,2026-12-23,34f128c,ihp,eco,,,,,0,,runs/excerpts/drc_extra_ihp.txt
+closure-3,2026-12-23,771ea39,asap7,eco,0.0600,0.0,0.0112,37 edges 38 tracks,0,5451.7,runs/margins.rst
+closure-3,2026-12-23,771ea39,ihp,eco,0.2771,0.0,0.0588,128 edges 139 tracks,0,866225,runs/margins.rst
+signoff-asap7-3,2026-12-23,771ea39,asap7,eco,0.0645,0.0,0.0112,37 edges 38 tracks,0,5451.7,runs/release.rst
+signoff-ihp-2,2026-12-23,1a7abb4,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866225,runs/release.rst
+release-1.0,2026-12-23,7f4a6e8,asap7,eco,0.0645,0.0,0.0112,37 edges 38 tracks,0,5451.7,runs/release.rst
+release-1.0,2026-12-23,7f4a6e8,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866225,runs/release.rst

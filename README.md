@@ -9,19 +9,30 @@ each per cycle from a sequencer and drive one data-memory port each. A
 port on its own clock holds the mode and status registers. The same RTL is
 hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 
-![ASAP7 macro after routing and ECO, registers coloured by unit](doc/images/asap7_eco.png)
+![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: signed off.** One `make signoff` from a clean clone of commit
-0f14bda (run `release-1`) rebuilt both kits from synthesis to GDS and gave
-SIGNOFF PASS for `dsp_core_asap7` (27 checks) and `dsp_core_ihp` (28
-checks); the project's own checks on the routed netlists (scan flush, loop
-slack at every corner, SLVT share) and the hand-off views' checks passed.
-Its figures equal those of the runs `signoff-asap7-2` and `signoff-ihp-1`
-on the working build, which the excerpts in `runs/excerpts/` come from. The
-placement figures come from run `ci-1` (`make ci` in a clean clone of commit
-424196b). RTL freeze is declared at commit 8029501: every later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+**State: released as 1.0, signed off.** Release 1.0 is commit 7f4a6e8. From
+a fresh clone of it beside the project's checkout, so that the locked limits
+are judged, run `release-1.0` made `make signoff` (both kits from synthesis to
+GDS, sign-off of each level, the project's own checks on the routed netlists,
+the hand-off views and their checks) and then `signoff run --release` on each
+level: `SIGNOFF PASS dsp_core_asap7: 28 passed` and `SIGNOFF PASS dsp_core_ihp: 29
+passed` at the release bars. The figures below come from that run and equal those of
+the working-build runs `signoff-asap7-3` and `signoff-ihp-2` on the same
+layouts, which the excerpts in `runs/excerpts/` come from (`runs/release.rst`).
+RTL freeze is declared at commit 8029501: every later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+## Exit criteria
+
+| criterion | evidence (run, commit, report line) |
+|---|---|
+| both macros signed off at their corners | release-1.0 at 7f4a6e8: `SIGNOFF PASS dsp_core_asap7` and `SIGNOFF PASS dsp_core_ihp` (`runs/release.rst`) |
+| loops L1 and L2 in one cycle, no exception on them | release-1.0, `make loop-corners LOOP_STAGE=eco`: `loop_corners: pass, both loops met at slow, typical, fast` on both kits (slow corner: L1 +101.3 ps, L2 +96.7 ps | L1 +0.688 ns, L2 +0.918 ns); `checks/loop_exceptions.py` on both SDC files: pass (CI, clean clone of 34f128c; the constraints are unchanged since) |
+| ASAP7 SLVT share at most 25%, on the final netlist | release-1.0, `checks/slvt_share.py build/asap7/eco/dsp_core.v`: `36294 cells (slvt 0, lvt 36294, rvt 0, sram 0), SLVT 0.00%` |
+| pass-through latency exactly two cycles in both routed netlists | sign-off's gate simulation of the final netlist, every bench run in four start states: `pass-through: N cycles compared, each output the input of two cycles before` and `BENCH PASS` in 48 of 48 runs on each kit (`runs/excerpts/passthrough_KIT.txt`) |
+| GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF, SDC of each kit | release-1.0, `make handoff`, then `make check-handoff`: LEF against DEF and GDS, every port's Liberty figures against the block's own timing, `timing views: PASS` |
+| end condition: SIGNOFF PASS at the release bars, nothing open | release-1.0, `signoff run signoff/dsp_core_KIT.toml --release -j 8`: `SIGNOFF PASS dsp_core_asap7: 28 passed` and `SIGNOFF PASS dsp_core_ihp: 29 passed` (IHP's extra rules left out there as at every release over 10,000 cells; run once in drc-extra-1: 0 markers). Two figures of the project's own stay listed in `signoff/pending`: global-route overflow and the drop's share (below) |
 
 ## Targets and results
 
@@ -30,22 +41,31 @@ records, `runs/excerpts/` the report excerpts.
 
 | target (Requirements, section) | ASAP7 | IHP | run |
 |---|---|---|---|
-| main clock, slow corner, 5% OCV (7) | 983.04 MHz: setup +51.3 ps | 196.608 MHz: setup +43.0 ps | signoff-asap7-2, signoff-ihp-1 |
-| hold, every corner, both modes (7) | +10.6 ps (fast corner) | +64.3 ps (fast corner) | signoff-asap7-2, signoff-ihp-1 |
-| uncertainty, port budgets, drivers and loads (7) | as locked; sdc check passes | as locked; sdc check passes | same |
-| modes `func` and `shift` (7) | both timed at SS, TT, FF | both timed at slow, typical, fast | same |
-| loops L1 and L2 in one cycle, no exception (6) | L1 +98.0 ps, L2 +85.1 ps at SS on the routed layout | L1 +0.552 ns, L2 +0.805 ns at the slow corner on the routed layout | `make loop-corners LOOP_STAGE=eco`; `checks/loop_exceptions.py` in CI |
+| main clock, slow corner, 5% OCV (7) | 983.04 MHz: setup +64.5 ps | 196.608 MHz: setup +276.6 ps | release-1.0 |
+| hold, every corner, both modes (7) | +11.2 ps (fast corner) | +59.1 ps (fast corner) | release-1.0 |
+| uncertainty, port budgets, drivers and loads (7) | as locked; sdc check passes | as locked; sdc check passes | release-1.0 |
+| modes `func` and `shift` (7) | both timed at SS, TT, FF | both timed at slow, typical, fast | release-1.0 |
+| loops L1 and L2 in one cycle, no exception (6) | L1 +101.3 ps, L2 +96.7 ps at SS on the routed layout | L1 +0.688 ns, L2 +0.918 ns at the slow corner on the routed layout | release-1.0, `make loop-corners LOOP_STAGE=eco` |
 | MAC result in the register file, at most 7 cycles (6) | 6, or 7 with the bundle's own cross read | 6, or 7 | bench, both kits |
 | throughput: 4 MACs per cycle (1) | 4.000000 | 4.000000 | bench `workload` |
 | cross-cluster read costs one stall cycle (1) | 1.000000 | 1.000000 | bench `xread` |
-| pass-through: exactly two cycles in the routed netlist (3) | checked every cycle in every bench run of the gate simulation of the routed netlist | the same, in the gate simulation of the routed netlist | signoff-asap7-2 gatesim, signoff-ihp-1 |
-| outline 3:2 at 52% starting utilisation (7) | 119.475 x 79.650 um, 52.45% at the start, 60.8% at the end | 1468.53 x 979.02 um, 51.95% at the start, 61.5% at the end | ci-1, signoff placement |
+| pass-through: exactly two cycles in the routed netlist (3) | compared in every cycle of 48 gate-simulation runs | the same | release-1.0 gatesim |
+| outline 3:2 at 52% starting utilisation (7) | 119.475 x 79.650 um, 60.35% at the end | 1468.53 x 979.02 um, 61.85% at the end | release-1.0; goal `die_area_um2` passes |
 | Vt: SLVT at most 25% of cells on ASAP7, single Vt on IHP (7) | 0.00% (LVT only) | single Vt | `checks/slvt_share.py` on the ECO netlist |
-| layers: signal M1-M7, grid M8-M9 (7) | signal M2-M7, grid on M9 with pins on M9, M8 unused | signal Metal1-Metal5, grid and pins on TopMetal1, nothing on TopMetal2 | routing check |
-| static IR drop per rail: 3% on ASAP7, 2% on IHP (7) | 0.64% VDD, 0.48% VSS at 6.03 mW | 0.26% VDD, 0.21% VSS at 42.8 mW | power and ir checks |
-| size: about 46,000 and 34,000 cells (corrected: see below) (5) | 28,299 logic cells | 41,927 logic cells | size check |
+| layers: signal M1-M7, grid M8-M9 (7) | signal M2-M7; grid on M8 (a strap over each rail) and M9, pins on M9 | signal Metal2-Metal5; grid and pins on TopMetal1, nothing on TopMetal2 | routing check |
+| static IR drop per rail: 3% on ASAP7, 2% on IHP (7) | 0.82% VDD, 1.19% VSS at 5.84 mW | 0.668% VDD, 0.575% VSS at 43.1 mW | power and ir checks |
+| size: about 46,000 and 34,000 cells (corrected to about 28,000 and 41,000, specification 1.4) (5) | 28,299 logic cells (ceiling 56,000) | 41,927 logic cells (ceiling 68,000) | size check |
 | full scan, sixteen chains (7) | 16 chains, flush passes on the routed netlist | 16 chains, flush passes on the routed netlist | `make scan-flush FLUSH_STAGE=eco` |
-| coverage 90% of lines and branches; mutants 26 of 30, 14 of 20 | 100%, 100%; 30/30, 20/20 | 100%, 100%; 30/30, 20/20 | ci-1 function steps |
+| coverage 90% of lines and branches; mutants 26 of 30, 14 of 20 | 100%, 100%; 30/30, 20/20 | 100%, 100%; 30/30, 20/20 | release-1.0 |
+
+Closure figures (release-1.0, and the run records in `runs/`): global routing
+before detailed routing ends with 37 gcell edges over the adjusted capacity by
+38 tracks | 128 edges by 139 tracks (was 547 by 613 | 1,900 by 2,425), detailed
+routing 0 violations; the flow's worst slow-corner setup lies 4.5 ps under |
+0.4 ps over sign-off's (was 22 ps under | 57 ps over). Records: "Global-route
+overflow" (`runs/congestion.rst`), "Correlation of the flow's timing with
+sign-off" (`runs/correlation.rst`), "Setup and hold margin" (`runs/margins.rst`),
+"ASAP7 supply grid on M8" (`runs/asap7_grid_m8.rst`).
 
 Sizing: NREGS was set by the plan's rule from trial synthesis on both kits
 (run `sizing-1`: `make synth-sizing NREGS_VALUES="12 16 20 24"` on commit
@@ -69,36 +89,39 @@ Closed:
   cases) and the design review table with a test or run for each finding.
 - The full RTL at NREGS = 24, the self-checking bench (twelve runs), coverage
   and mutants above their bars on both kits.
-- Constraints for both modes and both kits; the flow from synthesis with
-  scan flops to routed GDS, with an ECO stage on the extracted routed
-  database; the project's own checks (floorplan targets, scan flush,
-  four-state reset run, loop slack at every corner, no exception on the
-  loops, SLVT share, routing layers), each with a test that sees it fail.
-- Both macros: SIGNOFF PASS from one clean `make signoff` (run `release-1`).
+- Constraints for both modes and both kits; the flow from synthesis with scan
+  flops to routed GDS, with an ECO stage on the extracted routed database that
+  extracts as sign-off does; the project's own checks, each with a test that
+  sees it fail.
+- Both macros: SIGNOFF PASS in release 1.0, with the lock judged.
+- The flow's timing agrees with sign-off within 15 ps at the slow corner; IHP
+  setup +276.6 ps, ASAP7 +64.5 ps, hold at least 11.2 ps at every corner and mode.
+- ASAP7 grid on M8 and M9; IHP DRC with the extra rules run once on the final
+  layout (run drc-extra-1: 862 rules, 0 markers; `runs/excerpts/drc_extra_ihp.txt`).
+- Hand-off views checked port by port against the block's own timing, the LEF
+  against the GDS, and the pin tables of the integration notes.
 
-Open:
-- IHP setup holds by only +43.0 ps at the slow corner, although the flow's
-  own extraction reads +100 ps: sign-off's extraction gives some nets up to
-  6% more capacitance (`runs/ihp_eco.rst`).
-- Global routing ends with gcell edges over the adjusted capacity (ASAP7 547
-  edges by 613 tracks, IHP 1,900 by 2,425), all within the raw track count;
-  detailed routing then ends with 0 violations on both kits. Routing went on
-  without reaching zero overflow first.
-- ASAP7 has no M8 straps: a horizontal M8 strap would cover rails of the
-  other net, so the grid is on M9 alone (`doc/floorplan.rst`, section 5).
-- The pass-through bus is held to its layers from global routing on, not
-  during placement.
-- Checks that ran only in part: ASAP7 DRC on 36 of the die's 96 windows (the
-  sign-off command's sampling); IHP DRC without the extra and density rules
-  (`[decks] extra_rules = false`, as at a release of over 10,000 cells).
+Open (each with its row in `signoff/pending` where it is a figure):
+- Global routing still ends with gcell edges over the adjusted capacity (37 by
+  38 tracks | 128 by 139), all within raw capacity, after three attempts; cause:
+  the via stacks under the straps where the register files' read muxes cross
+  them (`global_route_overflow`).
+- The static drop lies within the limit but over the block's share of it on
+  ASAP7's VSS (1.19% against 1%) and IHP's VDD (0.668% against 0.667%), since
+  each rail now joins only every second strap of its net (`ir_drop_share`).
+- ASAP7's flow reads setup 4.5 ps under sign-off: its timer switches a gate's
+  inputs that carry one signal together (`set_joint_inputs`), left as it is.
+  IHP's fast-corner setup reads 49 ps worse in the flow, not looked into (1.8 ns
+  in hand).
+- Checks that ran in part: ASAP7 DRC on 36 of the die's 96 windows (the
+  sign-off command's sampling); IHP density rules not checked; the deck's reading
+  of rule M8.S.8 marks the gaps between the M8 straps, which sign-off counts as a
+  stock rule (`doc/floorplan.rst`, section 5.11).
 - The equivalence of the synthesised and placed netlists with the RTL is
   proved with registers free and an unknown of the RTL taken as either value
   (`tools/README.rst`); sign-off's own equiv and rtl checks pass.
 - The Liberty models leave out the two `scan_en` false paths, which the
-  model writer cannot carry (`doc/integration.rst`).
-- The corrected planned size (specification, section 1.4) and the outline of
-  each kit (`doc/floorplan.rst`, section 1) are not yet goals in the locked
-  limits.
+  model writer cannot carry (integration notes, section 1.5).
 - The bench's known limits are listed in `doc/design_review.rst`, section 3.
 
 ## Building and testing
