@@ -34,14 +34,16 @@ rows x sites                    287 x 2,172                255 x 3,027
 utilization at the floorplan    52.00%                     52.02%
 utilization, start of placement 52.45%                     51.95%
 utilization, end of placement   54.27%                     55.44%
-utilization, routed and ECO     60.8%                      61.5%
+utilization, routed and ECO     60.35%                     61.85%
 =============================== ========================== ============================
 
 The floorplan's figure counts the netlist's cells alone. The start and end
 of placement are ``checks/placed_core.py`` on the floorplan's and the
 placement's DEF in run ``ci-1`` (taps and tie cells counted); the routed
-figure is sign-off's placement check in run ``release-1``, after the hold
-repair and its pads.
+figure is sign-off's placement check in run ``release-1.0`` (``report.json``,
+``utilisation_pct``: cells and taps over the core, on the ECO layout), after the
+hold repair and its pads. Release-1.0's figures after placement are in 9.4; it
+does not report the utilization at the start of placement.
 
 1.4. The utilization after placement includes the buffers and resized cells
 of the repairs at placement and the scan output buffers.
@@ -358,23 +360,84 @@ latencies count from the built tree, and setup is repaired at the slow corner
 and hold at both corners.
 
 7.5. ``scan_en`` is left free in the flow's constraints. Its buffer tree is built
-by the repair of slew, capacitance and fanout at placement.
+by the repair of slew, capacitance and fanout at placement. In run ``release-1.0``
+it is 6 | 13 levels deep with 214 | 1,078 buffers after placement (place stage,
+``scan_enable_tree.txt``), and 6 | 14 levels with 225 | 1,492 buffers after the
+repairs behind the clock tree (cts stage, ``clock_trees.txt``).
 
-7.6. The trees of the signed-off layouts (runs signoff-asap7-2 and
-signoff-ihp-1) reach the registers at a mean of 171 ps | 1.557 ns at the slow
-corner, with 20 ps | 202 ps of skew and a clock-pin slew of 23.6 ps on ASAP7
-at the typical corner. Registers at the ports lie within 7.6 ps of the mean
-on ASAP7. Port delays count from the mean arrival at the registers, so the
-insertion delay costs the port budgets nothing. The first IHP tree, with 21
-levels, 1,855 buffers and 2.55 ns, was rebuilt with shorter buffer distances
-(``runs/ihp_timing.rst``).
+7.6. The trees of run ``release-1.0`` at the cts stage, after the repairs behind
+the tree, on wires estimated from the placement (cts stage, ``clock_trees.txt``).
+The sinks are the registers' clock pins, and an arrival is the middle of a pin's
+early and late arrival. Each buffer, inverter and clock gate between the port and
+a sink is a level.
 
-7.7. Hold is met at every corner in both modes: +10.6 ps | +64.3 ps at the
-fast corner in the same runs. Hold is repaired after the tree to a margin of
-12 ps | 0.03 ns (22 ps | 0.06 ns on paths from input ports), and ends that
-the repair cannot reach get a pad buffer (``runs/asap7_timing.rst``); the
-ECO stage repairs again on the extracted wires (``runs/asap7_eco.rst``,
-``runs/ihp_eco.rst``).
+=============================== ========================== ============================
+Figure                          ASAP7                      IHP
+=============================== ========================== ============================
+clk: sinks                      5,415                      5,415
+clk: insertion, slow, mean      178.8 ps                   1.278 ns
+clk: insertion, slow, range     168.0 to 188.0 ps          1.224 to 1.328 ns
+clk: skew, slow                 20.0 ps                    104.9 ps
+clk: insertion, fast, mean      104.3 ps                   0.551 ns
+clk: skew, fast                 16.0 ps                    67.7 ps
+clk: levels                     5 to 6                     6 to 8
+clk: buffers and inverters      294                        1,041
+clk: clock gates                122                        122
+cfg_clk: sinks                  57                         57
+cfg_clk: insertion, slow, mean  62.8 ps                    0.634 ns
+cfg_clk: skew, slow             2.5 ps                     39.8 ps
+cfg_clk: insertion, fast, mean  36.6 ps                    0.272 ns
+cfg_clk: skew, fast             2.3 ps                     22.0 ps
+cfg_clk: levels                 2                          4
+cfg_clk: buffers and inverters  2                          15
+cfg_clk: clock gates            2                          2
+=============================== ========================== ============================
+
+7.7. The cts stage's ``clock_skew.txt`` in the same run reads 148.07 ps | 1.08 ns
+for ``clk`` and 63.23 ps | 0.62 ns for ``cfg_clk``. That is the timer's setup
+skew: it adds the setup uncertainty of 30 ps | 0.15 ns, takes off the common
+path, and counts the clock gates' pins, which the tree reaches before the
+registers (``u_cl0.u_gate_ex1`` at 75.17 ps | 0.41 ns for ``clk``). It is not
+the skew among the registers of 7.6.
+
+7.8. At sign-off of run ``release-1.0`` (``signoff run --release`` on the
+extracted ECO layout, functional mode; ``report.json``, check 'clocks', and the
+registers' arrivals in ``timing/func/CORNER/sta.tsv``):
+
+=============================== ========================== ============================
+Figure                          ASAP7                      IHP
+=============================== ========================== ============================
+clk: arrival, slow, mean        179.2 ps                   1.352 ns
+clk: skew, slow                 23.9 ps                    145.9 ps
+clk: arrival, typical, mean     131.3 ps                   0.863 ns
+clk: arrival, fast, mean        104.5 ps                   0.580 ns
+clk: skew, fast                 20.0 ps                    98.0 ps
+cfg_clk: arrival, slow, mean    62.0 ps                    0.636 ns
+cfg_clk: skew, slow             2.2 ps                     41.3 ps
+cfg_clk: arrival, fast, mean    35.9 ps                    0.273 ns
+cfg_clk: skew, fast             3.0 ps                     24.4 ps
+clock-pin slew, typical         36.1 ps (at most 60)       70.6 ps (at most 150)
+port registers off the mean     11.9 ps (at most 50.9)     67.6 ps (at most 300)
+=============================== ========================== ============================
+
+A skew is the latest register's arrival less the earliest's. The slew is the
+worst clock pin's; the port registers' figure is the largest over the corners,
+that of ``clk`` at the slow corner. Port delays count from the
+mean arrival at the registers, so the insertion delay costs the port budgets
+nothing. The first IHP tree, built with 100 um between buffers, was 21 levels
+deep with 1,855 buffers and 2.37 to 2.44 ns of insertion delay; the tree is now
+built with no distance between buffers (run record 'IHP timing closure: clock
+trees, setup on routed wires, ports and tie cells', statements 1 and 5).
+
+7.9. Hold is met at every corner in both modes at sign-off of run
+``release-1.0``: +11.2 ps | +59.1 ps at the fast corner, the worst
+(``report.json``, check 'slack'). Hold is repaired after the tree to a margin of
+15 ps | 0.03 ns (22 ps | 0.06 ns on paths from input ports; the kits' clock
+settings at commit 7f4a6e8), and ends that the repair cannot reach get a pad
+buffer (run record 'ASAP7 timing closure: clock trees, hold at both corners,
+ports and scan enable'); the ECO stage repairs again on the extracted wires (run
+records 'ASAP7 ECO round on the routed layout' and 'IHP ECO round on the routed
+layout').
 
 8. Scan chains
 --------------
@@ -413,19 +476,36 @@ inversions along a chain        one a flop                 none
 stages of run ``ci-1`` (``make ci`` in a clean clone of commit 424196b, which
 runs ``make place``), except where a figure names another run. The power of
 5.7 is from a vectorless estimate (the timer's default activity) on the
-placements of the same day.
+placements of the same day. Run ``release-1.0`` (``make signoff`` in a fresh
+clone of commit 7f4a6e8; run record 'Run release-1.0') has the same die, core and
+rows; its floorplan stage (``floorplan.txt``) reads a cell area of 4,733.78 |
+727,605.24 um2 and 52.08% | 51.95% utilization, and band edges and bus pins
+that lie up to 0.03 um | 1.4 um from those of sections 1 to 3. Its clock-tree
+figures are in 7.5 to 7.9, its timing at placement and after the tree in 9.2,
+and its placement figures in 9.4.
 
-9.2. Timing at placement (slow corner, functional mode, 5% derate, the
-constraints' uncertainty, ideal clocks, estimated wires), run ``ci-1``:
+9.2. Timing at placement and after the tree in run ``release-1.0`` (place and
+cts stages, ``timing.txt``; functional mode, setup at the slow corner, 5%
+derate, the constraints' uncertainty, estimated wires; ideal clocks at
+placement, the built tree after it):
 
 =============================== ========================== ============================
 Figure                          ASAP7                      IHP
 =============================== ========================== ============================
 clock period                    1,017.25 ps                5.08626 ns
-worst setup slack               +89.2 ps                   +0.312 ns
-loop L1 slack                   +129.0 ps                  +0.370 ns
-loop L2 slack                   +120.2 ps                  +0.519 ns
+placement: worst setup slack    +77.9 ps                   +0.212 ns
+placement: loop L1 slack        +130.1 ps                  +0.274 ns
+placement: loop L2 slack        +108.7 ps                  +0.594 ns
+placement: worst hold, fast     -4.3 ps                    +0.073 ns
+tree: worst setup slack         +43.6 ps                   +0.129 ns
+tree: loop L1 slack             +98.2 ps                   +0.244 ns
+tree: loop L2 slack             +100.8 ps                  +0.519 ns
+tree: worst hold, fast          +15.0 ps                   +0.060 ns
+tree: worst hold, slow          +36.3 ps                   +0.175 ns
 =============================== ========================== ============================
+
+Hold at placement is taken with ideal clocks, before the hold repair of 7.4.
+Run ``ci-1`` read a worst setup slack of +89.2 ps | +0.312 ns at placement.
 
 9.3. The sizing of the M9 | TopMetal1 straps in section 5 comes from layout runs
 on netlists synthesized at 05:54 on 2026-12-23 (run records 'ASAP7 supply grid,
@@ -434,3 +514,30 @@ M8 layer of ASAP7, and the figures of 5.3, 5.9 to 5.11 for ASAP7, are from run
 ``asap7-grid-m8`` (run record 'ASAP7 supply grid on M8'), on commit 8b2bb95 with
 that change; those of IHP from run ``signoff-ihp-1``. The figures of 5.7 are
 computed by hand with the formulas of 5.6.
+
+9.4. Placement in run ``release-1.0``:
+
+=============================== ========================== ============================
+Figure                          ASAP7                      IHP
+=============================== ========================== ============================
+cells after placement           31,576                     56,555
+cells after the tree            37,083                     60,635
+cell area after placement       4,959 um2, 55%             821,058 um2, 59%
+cells at the end                36,294                     60,753
+logic cells at the end          28,299                     41,927
+utilization at the end          60.35%                     61.85%
+registers in their band         44.7% to 75.6%             48.2% to 68.5%
+flops on chains 0 to 14         361                        361
+flops on chain 15               57                         57
+=============================== ========================== ============================
+
+The cells after placement and after the tree are the components of the place
+and cts stages' DEF, taps counted (1,152 on ASAP7; IHP has none). The cell area
+is the place stage's ``area.txt``, whose utilization the tool rounds to the
+whole percent. The end is sign-off's placement check on the ECO layout
+(``report.json``: ``placed_cells``, the cells with signal pins, so taps, fillers
+and decaps aside; ``utilisation_pct``, as in 1.3) and its size check
+(``logic_cells``, buffers and ties aside). The registers in their band are the
+place stage's ``bands.txt``, the least in the input buffer band of cluster 0 |
+the load/store band of cluster 1; section 2.5 gives run ``ci-1``'s. The chains
+are the place stage's ``scan_chains.txt``; section 8.4 gives run ``ci-1``'s.
