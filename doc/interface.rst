@@ -71,8 +71,12 @@ scan_out                       out   16     N    both     40%
 (*dsp_core specification*, section 1.2). ``bndK_data`` carries a
 ``bundle_t`` in the bit order of section 2.1 of that document.
 
-2.3. ``cfg_wdata[31:3]`` and ``scan_in`` are not read by the RTL. Only bits 2:0
-of a write carry information (section 8).
+2.3. ``scan_in`` is not read by the RTL (section 11.2). All 32 bits of
+``cfg_wdata`` are read: they are taken on ``cfg_clk`` and held for each
+access (section 7.8). A write to CYCLES or MACS loads all 32 bits. A write to
+MODE or STATUS reads only the bits listed in section 8.1. Release 1.0 did not
+read bits 31:3; a top that tied them off under 1.0 must drive them
+(section 12).
 
 3. Bundle ports
 ---------------
@@ -207,11 +211,24 @@ from the register stages of the port and was not measured.
 7.7. After its own reset the port ignores ``cfg_req`` until it has sampled
 it low (section 10.4).
 
+7.8. Held access registers. At the ``cfg_clk`` edge at which the port starts
+an access, it takes ``cfg_we``, ``cfg_addr`` and all 32 bits of
+``cfg_wdata`` into held registers. The ``clk`` side performs the access from
+these registers, not from the pins, so the host may change the pins once it
+has seen ``cfg_ack`` high (7.4). The held registers have no reset, are not
+cleared by ``cfg_rst_n``, and load only when the port takes a new request,
+which it does only with no access in progress on either side (7.5; with the
+reset lengths of 10.5). They are therefore stable from the start of an access
+until it has been performed and acknowledged.
+
 8. Register map
 ---------------
 
 8.1. ``cfg_addr`` is a word address. Access types: R read only, RW read and
-write, RW1C read, and write 1 to clear.
+write, RW1C read, and write 1 to clear. A write to CYCLES or MACS loads the
+counter, which then counts on from the written value; a read returns the
+count of section 8.7, which equals the written value only while CNT_EN is
+clear.
 
 ======== ======= ===== ==========================================================
 addr     name    acc   content
@@ -220,22 +237,26 @@ addr     name    acc   content
 0x001    MODE    RW    bit 0 FRAC (reset 1), bit 1 CNT_EN (reset 0)
 0x002    STATUS  RW1C  bit 0 SAT0, bit 1 SAT1, bit 2 ERR (sticky, write 1 to
                        clear); bit 8 FROZEN (read only, ``stall_q``)
-0x003    CYCLES  R     ``clk`` cycles counted while CNT_EN, 32 bits, wraps
-0x004    MACS    R     products accumulated (MPY, MAC, MSU halves) in both
-                       clusters while CNT_EN, 32 bits, wraps
+0x003    CYCLES  RW    ``clk`` cycles counted while CNT_EN, 32 bits, stops at
+                       0xFFFF_FFFF; a write loads bits 31:0 (section 8.7)
+0x004    MACS    RW    products accumulated (MPY, MAC, MSU halves) in both
+                       clusters while CNT_EN, 32 bits, stops at 0xFFFF_FFFF;
+                       a write loads bits 31:0 (section 8.7)
 0x100+r  RF0     R     cluster 0 register r, r < NREGS
 0x200+r  RF1     R     cluster 1 register r, r < NREGS
 others           R     read 0, writes are ignored
 ======== ======= ===== ==========================================================
 
-8.2. Bits not listed read 0. Write data bits other than those listed are
-ignored.
+8.2. Bits not listed read 0. In a write to MODE or STATUS, write data bits
+other than those listed are ignored. A write to CYCLES or MACS loads all 32
+bits.
 
 8.3. MODE writes and register-file reads are served only while FROZEN is set
 in the cycle in which the access is performed. Otherwise the access
 completes with read data 0, changes nothing and sets ERR. The host raises
 ``stall``, and keeps it high until the access has ended, to make such an
-access.
+access. CYCLES and MACS writes are served in every cycle, whether FROZEN is
+set or not and whatever CNT_EN is, and set no ERR.
 
 8.4. A MODE write applies to every bundle that reaches EX3 after it. It is
 meant to be made with the pipeline empty.
@@ -248,12 +269,67 @@ access (8.3).
 Results of bundles still in the frozen pipeline are not yet in the register
 file.
 
-8.7. CYCLES counts every ``clk`` cycle in which CNT_EN is set, frozen cycles
-included. MACS adds the products accumulated in each such cycle, up to four
-a cycle. Both are cleared only by ``rst_n``.
+8.7. Counters. CYCLES and MACS are cleared by ``rst_n`` (10.2) and loaded by
+a write. ``cfg_rst_n`` does not touch them (10.4).
 
-8.8. Writes to ID, CYCLES, MACS, RF0, RF1 and unmapped addresses are ignored
-and do not set ERR.
+- Counting point. CYCLES counts every ``clk`` cycle in which CNT_EN is set,
+  frozen cycles included. The two products of a bundle with ``mac_op`` not
+  none are counted in the cycle at whose end they are accumulated, the
+  bundle's EX3 cycle (*dsp_core specification*, sections 3.1 and 5.2). That
+  cycle is never frozen: a frozen bundle stays in EX3 until the freeze ends.
+  Up to four products are accumulated in a cycle in both clusters, and frozen
+  and cross-read cycles accumulate none. The products of a cycle count if
+  CNT_EN is set in that cycle, and are added to MACS at the edge that ends
+  the next cycle, whatever CNT_EN and FROZEN are then. Each product is
+  counted once.
+- Stop. At each edge at which it counts, CYCLES' = min(CYCLES + 1,
+  0xFFFF_FFFF). At each edge, MACS' = min(MACS + p, 0xFFFF_FFFF), where p,
+  0 to 4, is the number of products added at that edge (0, 2 or 4: two for
+  each bundle with ``mac_op`` not none) and the sum is taken on 33 bits. The limit is tested on the present value at every edge. A
+  stopped counter is not a state: after a write it counts on from the
+  written value.
+- A reading of 0xFFFF_FFFF means at least 0xFFFF_FFFF. Each counter stops on
+  its own, so MACS / CYCLES is valid only if neither reads 0xFFFF_FFFF. From
+  0, CYCLES stops after 2^32 cycles, 4.37 | 21.8 s, and MACS at four products
+  a cycle after 1.09 | 5.46 s (periods of section 1.1). A stop sets no STATUS
+  bit: SAT0 and SAT1 report the clusters' arithmetic (8.5).
+- Writes. A write loads the written 32-bit value at the edge that ends the
+  cycle in which the access is performed (7.6), whether FROZEN is set or not
+  and whatever CNT_EN is, and sets no ERR. The count that this edge would
+  have applied is lost: for CYCLES the count of the write cycle, for MACS the
+  products accumulated in the cycle before the write cycle. The cycles after
+  the write cycle, and the products of the write cycle and later, count on
+  from the written value.
+- Reads. A read returns the value held in the cycle in which it is
+  performed, before that cycle's count: CYCLES up to the cycle before, MACS
+  with the products accumulated up to two cycles before. A read performed in
+  cycle r after a write of W performed in cycle w returns W plus the
+  counting cycles w+1 to r-1 (CYCLES), or W plus the products counted in
+  cycles w to r-2 (MACS), each limited to 0xFFFF_FFFF. With CNT_EN clear it
+  returns W.
+- Start of a profile, with both counters counting from the same point:
+
+  1. raise ``stall``;
+  2. write MODE with CNT_EN clear;
+  3. write CYCLES and MACS (0, or the start values);
+  4. write MODE with CNT_EN set (a MODE write needs FROZEN, 8.3): both
+     counters count from the cycle after this write;
+  5. lower ``stall``.
+
+  To stop, raise ``stall``, write MODE with CNT_EN clear, and read both
+  counters. CYCLES then includes the frozen cycles from step 4 to the fall
+  of ``stall_q``, and from the rise of ``stall_q`` to the write that clears
+  CNT_EN. MACS holds the products of the bundles that have passed EX3; to
+  count every bundle, the sequencer drains the pipeline with no-op bundles
+  before raising ``stall``.
+- Release probe. ID is the same in releases 1.0 and 1.1. With CNT_EN clear,
+  read CYCLES (value V), write CYCLES with V XOR 0xFFFF_FFFF, and read it
+  again: release 1.1 returns the written value, release 1.0 returns V. The
+  probe changes CYCLES, so it is made before the start of a profile.
+
+8.8. Writes to ID, RF0, RF1 and unmapped addresses are ignored and do not set
+ERR. Writes to CYCLES and MACS are served (8.7); release 1.0 ignored them
+(section 12).
 
 9. Requests that meet
 ---------------------
@@ -279,13 +355,21 @@ SAT0, SAT1, ERR           set and write 1 to clear  the flag stays set
 ERR                       refused access and write  never meet: accesses are served
                           1 to clear ERR            one at a time
 CYCLES, MACS              read and count in one     the read returns the value before
-                          cycle                     that cycle's count
+                          cycle                     that cycle's count (8.7)
+CYCLES, MACS              write and count in one    the written value is loaded and
+                          cycle                     that cycle's count is dropped
+                                                    (8.7)
+CYCLES, MACS              write and retimed reset   the reset wins: 0 (10.3)
+                          at one edge
+CYCLES, MACS              read and write            never meet: accesses are served
+                                                    one at a time (7.5)
 MODE                      write and bundles in      refused while running (8.3);
                           flight                    applied from EX3 while frozen
 FROZEN                    ``stall`` changes during  the access uses ``stall_q`` of
-                          an access                 the cycle in which it is performed
-clock gates and valid     reset and freeze          the reset wins (10.2)
-bits
+                          an access                 the cycle in which it is
+                                                    performed; CYCLES and MACS
+                                                    writes do not depend on it (8.3)
+clock gates, valid bits   reset and freeze          the reset wins (10.2)
 register port             access and ``rst_n``      section 10.3
 register port             access and ``cfg_rst_n``  section 10.4
 ========================= ========================= =================================
@@ -308,8 +392,9 @@ active (the edge after the first edge at which ``rst_n`` is sampled low):
   pipelines, the cross-read state and every memory request are cleared,
   whatever ``stall`` and the cross-read cycle do, because the reset enables
   every clock gate of resettable registers;
-- MODE is 0x1, SAT0, SAT1, ERR, CYCLES and MACS are 0, and the ``clk`` side of
-  the register port is idle;
+- MODE is 0x1, SAT0, SAT1, ERR, CYCLES and MACS are 0, also after a write
+  performed in the cycle that ends at that edge (9.1), and the ``clk`` side
+  of the register port is idle;
 - register-file entries and accumulators keep no defined value
   (*dsp_core specification*, section 3.3); address registers are 0;
 - ``bndK_ready`` is low after every edge at which ``rst_n`` is sampled low,
@@ -333,17 +418,26 @@ of two ways, and the host always receives ``cfg_ack``:
 - otherwise it ends with read data 0, and it was either not performed or
   performed before the reset and cleared by it.
 
+A write performed in the cycle that ends at the first reset edge counts as
+performed before the reset: the reset wins, and MODE, STATUS, CYCLES and
+MACS take their reset values (9.1).
+
 No access is performed after the reset for a request made before or during
 it. A request raised while the flag is seen waits, without an acknowledge,
 until the flag is gone, and is then served.
 
 10.4. ``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port:
-``cfg_ack`` is low, ``cfg_rdata`` is 0 and the request level is low. The core,
-MODE, STATUS and the counters are not affected. An access in progress is not
-acknowledged, and it is performed once or not at all. After the reset the port
-starts an access only after it has sampled ``cfg_req`` low and sees the
-``clk`` side's acknowledge level low, so the host must lower ``cfg_req`` and
-raise it again. A request held high across the reset is never served.
+``cfg_ack`` is low, ``cfg_rdata`` is 0 and the request level is low. The held
+access registers (we, address and all 32 write data bits, section 7.8) are
+not cleared: they have no reset and change only when the port starts a new
+access. The reset itself does not change the core, MODE, STATUS or the
+counters. An access in progress is not acknowledged. With the minimum
+length of 10.5 it is performed once, with its own address and data, or not
+at all, whatever the host drives during the reset, so a counter write in
+progress may still load its own value, once. After the reset the port starts
+an access only after it has sampled ``cfg_req`` low and sees the ``clk``
+side's acknowledge level low, so the host must lower ``cfg_req`` and raise it
+again. A request held high across the reset is never served.
 
 10.5. Minimum lengths. Let Tclk and Tcfg be the periods of ``clk`` and
 ``cfg_clk``. A synchroniser adds up to three cycles of its own clock when its
@@ -392,3 +486,49 @@ flip-flops. The chains are stitched after placement. In the RTL
 11.3. Scan shift overwrites every register, including the synchronisers and
 the pass-through stages. Both resets are applied after scan before functional
 operation resumes.
+
+12. Changes in release 1.1
+--------------------------
+
+12.1. Release 1.1 changes the register port's two performance counters and
+the write data that the port reads. Each change, with the sections it
+touches:
+
+- CYCLES (0x003) and MACS (0x004) are RW. A write loads the written 32-bit
+  value, whether FROZEN is set or not and whatever CNT_EN is, and sets no
+  ERR. Release 1.0 ignored these writes. Sections 8.1, 8.3, 8.7, 8.8 and 9.1.
+- Each counter stops at 0xFFFF_FFFF instead of wrapping:
+  CYCLES' = min(CYCLES + 1, 0xFFFF_FFFF) and MACS' = min(MACS + p,
+  0xFFFF_FFFF), p in 0 to 4, the sum on 33 bits. A stop is not a state and
+  sets no STATUS bit. Sections 8.1 and 8.7.
+- A write and a count in one cycle: the written value is loaded and that
+  cycle's count is dropped. For MACS, whose products are added one cycle
+  after they are accumulated, the products of the cycle before the write
+  cycle are lost. Sections 8.7 and 9.1.
+- A write performed in the cycle that ends at the first edge of the retimed
+  ``rst_n`` loses to the reset. Sections 9.1, 10.2 and 10.3.
+- All 32 bits of ``cfg_wdata`` are read, and are held on ``cfg_clk`` with
+  ``cfg_we`` and ``cfg_addr`` for each access. The 29 new held registers
+  (bits 31:3) are in the ``cfg_clk`` scan chain, chain 15; the text of
+  section 11.2 is unchanged. Sections 2.3, 7.8 and 8.2.
+- The held access registers are not cleared by ``cfg_rst_n``; an access in
+  progress across ``cfg_rst_n`` is performed once, with its own data, or not
+  at all. Sections 7.8 and 10.4.
+- The counting point of MACS products, the start procedure of a profile and
+  a probe that tells release 1.1 from release 1.0 are written down. The
+  counting point is the one of release 1.0. Section 8.7.
+
+12.2. Unchanged: the ports, their widths and budgets (sections 1 and 2.1), the
+LEF, the pins and the pin order of both macros; the access time bound of
+section 7.6 and the reset lengths of section 10.5, since no port stage is
+added; MODE, STATUS, ID and the register-file reads; the reset values.
+
+12.3. Integrators. A top that tied ``cfg_wdata[31:3]`` off, or left them
+open, under release 1.0 must drive them from the host's write data for
+release 1.1. Otherwise a counter write loads the tied value, or an undefined
+one from open pins, into bits 31:3.
+
+12.4. Software. ID is unchanged, so software tells release 1.1 from release
+1.0 by the probe of section 8.7. Software for release 1.0 that wrote to
+0x003 or 0x004, which section 8.8 of release 1.0 allowed, now loads the
+counters.

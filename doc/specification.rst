@@ -44,6 +44,11 @@ far fewer, larger cells than the plan assumed. The planned size is
 therefore corrected to about 28,000 | 41,000 logic cells at NREGS = 24.
 Nothing was added or removed to approach the old figures.
 
+1.5. The figures of 1.3 and 1.4 are for the release 1.0 RTL. Release 1.1
+(section 6.2) adds 29 held write-data registers on ``cfg_clk`` and the
+counters' write and stop logic. No run of the synthesis of 1.3 on the
+release 1.1 RTL is recorded, so no cell count is given for it here.
+
 2. Bundle format
 ----------------
 
@@ -345,8 +350,11 @@ MSU     3     acc - p, clipped to -2^39 to 2^39-1
 
 A MAC or MSU that clips sets the flag, also when the shifter's write to the
 same accumulator in the same bundle replaces the result (section 3.6).
-While MODE.CNT_EN is set, each bundle with ``mac_op`` not none adds 2 to
-MACS.
+Each bundle with ``mac_op`` not none adds 2 to MACS when MODE.CNT_EN is set
+in the cycle in which it accumulates (EX3, not frozen); the two are added one
+cycle later. From release 1.1,
+MACS stops at 0xFFFF_FFFF instead of wrapping, and a register-port write
+loads it (*dsp_core interface*, section 8.7).
 
 5.3. Extract. With ``mac_ext`` the bundle writes
 ``{ext(acc[mac_acc1]), ext(acc[mac_acc0])}`` to ``mac_dst``, reading the
@@ -440,3 +448,10 @@ clusters' memories are separate.
 
 6.1. The register port's protocol and register map are given in the
 *dsp_core interface* document.
+
+6.2. Release 1.1 changes the performance counters CYCLES and MACS: both are
+read and write, a write loads the written 32-bit value, and each counter
+stops at 0xFFFF_FFFF instead of wrapping. The port therefore reads all 32
+bits of ``cfg_wdata``, held on ``cfg_clk``; release 1.0 read bits 2:0 only.
+MODE, STATUS, ID and the register-file reads are unchanged. The changes are
+listed in section 12 of the *dsp_core interface*.
