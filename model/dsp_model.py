@@ -32,6 +32,18 @@ MODE_FRAC = 1
 MODE_CNT_EN = 2
 MODE_RESET = MODE_FRAC
 
+# register-port counters CYCLES and MACS (interface document, sections 8.7
+# and 9.1). Release 1.0: writes are ignored and both wrap on 32 bits.
+# Release 1.1: a write loads the written word, whatever CNT_EN and FROZEN,
+# and each counter stops at all ones. RELEASE is the model's default.
+RELEASE_1_0 = "1.0"
+RELEASE_1_1 = "1.1"
+RELEASE = RELEASE_1_1
+
+ADDR_CYCLES = 0x003
+ADDR_MACS = 0x004
+COUNTER_MAX = 0xFFFF_FFFF
+
 # bundle_t fields, most significant first; "RB" marks a register index
 BUNDLE_FIELDS = (
     ("xrd_en", 1),
@@ -297,10 +309,90 @@ class Cluster:
         self.undefined_halves = set()
 
 
+def counter_add(value, amount, release=RELEASE):
+    """A counter plus amount. The sum is taken on 33 bits; release 1.0
+    keeps its low 32 bits (wraps), release 1.1 stops at all ones."""
+    if release not in (RELEASE_1_0, RELEASE_1_1):
+        raise ValueError(f"unknown release {release}")
+    total = value + amount
+    if release == RELEASE_1_0:
+        return total & MASK32
+    return min(total, COUNTER_MAX)
+
+
+class Counters:
+    """CYCLES and MACS cycle by cycle, as the clk side keeps them.
+
+    Each call of cycle() is one clk cycle and ends at its edge:
+    - CYCLES adds 1 at the edge that ends a cycle with CNT_EN set;
+    - MACS adds, at the edge that ends a cycle, the products made in the
+      cycle before it (counted only if CNT_EN was set in that cycle);
+    - release 1.1: a write performed in a cycle loads its word at the edge
+      that ends the cycle, and the count that this edge would have applied
+      is lost; the products made in the write's own cycle are added at the
+      next edge. Stopping at all ones is not a state: a later write counts
+      on from the written word;
+    - the retimed rst_n active in a cycle clears both at its edge, and wins
+      over a write at the same edge.
+    A read performed in a cycle returns the value before that cycle's count.
+    """
+
+    def __init__(self, release=RELEASE):
+        if release not in (RELEASE_1_0, RELEASE_1_1):
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.cycles = 0
+        self.macs = 0
+        # products of the previous cycle, added at the end of this one
+        self.pending = 0
+
+    def read(self, address):
+        """The value an access performed in the present cycle returns."""
+        if address == ADDR_CYCLES:
+            return self.cycles
+        if address == ADDR_MACS:
+            return self.macs
+        raise ValueError(f"{address:#x} is not a counter")
+
+    def cycle(self, cnt_en=False, products=0, write=None, reset=False):
+        """Ends one clk cycle. cnt_en: MODE.CNT_EN in the cycle; products:
+        the products made in the cycle, 0 to 4; write: (address, word) of a
+        write performed in the cycle, or None; reset: the retimed rst_n is
+        active in the cycle."""
+        if not 0 <= products <= 4:
+            raise ValueError("at most four products a cycle")
+        if reset:
+            self.cycles = 0
+            self.macs = 0
+            self.pending = 0
+            return
+        address = None
+        word = 0
+        if write is not None and self.release == RELEASE_1_1:
+            address, word = write
+
+        # CYCLES: the write's word, else one more while CNT_EN
+        if address == ADDR_CYCLES:
+            self.cycles = word & MASK32
+        elif cnt_en:
+            self.cycles = counter_add(self.cycles, 1, self.release)
+
+        # MACS: the write's word, else the previous cycle's products
+        if address == ADDR_MACS:
+            self.macs = word & MASK32
+        else:
+            self.macs = counter_add(self.macs, self.pending, self.release)
+
+        self.pending = products if cnt_en else 0
+
+
 class Core:
-    def __init__(self, nregs=16, mem=None):
+    def __init__(self, nregs=16, mem=None, release=RELEASE):
         if not 2 <= nregs <= 32:
             raise ValueError("nregs out of range")
+        if release not in (RELEASE_1_0, RELEASE_1_1):
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.nregs = nregs
         self.rb = max(1, (nregs - 1).bit_length())
         memories = mem if mem is not None else ({}, {})
@@ -332,6 +424,11 @@ class Core:
 
     def write_mode(self, value):
         self.mode = value & (MODE_FRAC | MODE_CNT_EN)
+
+    def write_macs(self, value):
+        # a register-port write of MACS between runs; ignored in release 1.0
+        if self.release == RELEASE_1_1:
+            self.macs = value & MASK32
 
     def clear_status(self, mask):
         # write 1 to clear: bit 0 SAT0, bit 1 SAT1
@@ -565,8 +662,9 @@ class Run:
                                                     product)
                 state.sat |= clipped
                 acc_writes[target] = value & MASK40
+            # both halves count; MACS wraps (1.0) or stops (1.1)
             if self.count:
-                self.macs += 2
+                self.macs = counter_add(self.macs, 2, self.core.release)
 
         # shifter accumulator write wins over the mac in one bundle
         if shifter_acc is not None:
