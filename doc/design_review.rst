@@ -179,3 +179,335 @@ sequence.
 3.4. A register-file write landing after a core reset cannot be seen at the
 ports, because the register file is undefined after reset. Only a late
 store, a flag, MACS or an address register would show it.
+
+4. Review of the release 1.1 change
+-----------------------------------
+
+4.1. Before the release 1.1 patch was written, the change request (CYCLES
+and MACS writable, each stopping at 0xFFFF_FFFF) and the interface document
+of release 1.0 were given to one independent review. It read those two
+texts only, not the specification, the RTL, the bench or the ECO files, and
+ran nothing. It hunted faults at the limits: the stop edge, a write in the
+counting cycle, a write during a freeze, and ``cfg_rst_n`` or ``rst_n``
+during the access. Its findings are ECO-R1 to ECO-R13. Findings that depend
+on the RTL were made by reasoning and are settled in the fix column.
+
+4.2. The fix column gives the fix as taken in release 1.1. RTL statements
+were checked by reading the patched register port, the counters and the MAC
+unit's product count; none was checked by a run. Document fixes are in the
+*dsp_core interface* (section 12 lists them) and the *dsp_core
+specification* (sections 1.5, 5.2 and 6.2).
+
+4.3. The release 1.1 bench adds its checks to the bench test
+``register_port``. Each test cell names the checks that cover the row, what
+they assert, and the run that passed them: the sign-off runs of the ECO
+configurations, checks design and bench, both kits (runs
+``eco1-bench-asap7`` and ``eco1-bench-ihp``). In both runs every design
+and bench run passed. These are RTL simulations at a ``cfg_clk`` period of
+10 ns with each kit's ``clk``; no gate-level run of the routed ECO netlists
+and no other ``cfg_clk`` period was run. The bench refuses a case file
+without the release 1.1 record. Earlier runs of the patched bench opened
+the release 1.0 case files and ran no release 1.1 check, so they are not
+cited. Where a cell's proposed test is not covered, or only in part, the
+cell says so and gives the reason. In the mutant run ``mutants3``
+(``register_port`` on ASAP7 only, 17 one-line changes of the release 1.1
+RTL), 16 mutants failed and ``write_beats_reset`` passed (4.6).
+
+Severity: as in sections 1 and 2; low means wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - id
+     - failing case
+     - sev.
+     - fix
+     - test or run
+   * - ECO-R1
+     - "That cycle's count" is undefined for MACS, whose products are added
+       one cycle after they are accumulated: a write next to a MAC pair
+       gives W or W+4 by the reading taken. Reads and CNT_EN changes have
+       the same gap.
+     - medium
+     - Documented; the RTL keeps the release 1.0 counting point. Products
+       count in the bundle's EX3 cycle if CNT_EN is set in that cycle, and
+       are added at the edge that ends the next cycle. A write loads W at
+       the edge that ends its cycle and drops that edge's add, the products
+       of the cycle before the write cycle. A read returns the value before
+       its cycle's count (interface 8.7, 9.1).
+     - bench ``register_port`` (release 1.1 bench), check ``macsweep``: one
+       MPY pair (4 products) swept 0 to 40 ``clk`` cycles from a phase-fixed
+       request, once against a read of MACS and once against a write
+       (0xA5A5_5A58 over 0x1000, 0xFFFF_FFFD over 0x2000). The reads must
+       match the model's table (interface 8.7) at exactly one alignment, and
+       each write outcome must match it there: the products of the cycle
+       before the write are lost, those of the write's own cycle are added.
+       Passed in the sign-off runs of the ECO configurations, checks design
+       and bench, both kits (runs ``eco1-bench-asap7`` and
+       ``eco1-bench-ihp``). Covered in part: the performed cycle is not
+       logged but fixed by the read rule, which assumes that a phase-fixed
+       access is performed a fixed number of cycles after its request (4.6).
+       Item 3, CNT_EN changed by a MODE write between a product's cycle and
+       its add cycle, is not tested.
+   * - ECO-R2
+     - ``cfg_wdata[31:3]`` is not read in 1.0, so a top may have tied it
+       off and the netlist holds no register for it; a counter write then
+       loses bits 31:3 without a sign.
+     - high
+     - All 32 bits are held on ``cfg_clk`` with we and address from the
+       start of each access (29 new held registers, scan chain 15); the
+       ``clk`` side loads the counter from them in the performed cycle, with
+       no ``clk``-side copy. The crossing is bounded to one ``clk`` period
+       with the hold check cut, like the port's other access words (release
+       1.1 constraints). Interface 2.3, 7.8, 8.2; 12.3 tells integrators to
+       drive the bits. The holding rule is in 7.8, not 7.2.
+     - bench ``register_port`` (release 1.1 bench), read-back check with
+       CNT_EN clear: running, CYCLES and MACS written and read back exactly
+       with 0xA5A5_5A5A, 0x5A5A_A5A5, 0xFFFF_FFF8, 0x0000_0007 and walking
+       ones over all 32 bits; frozen, CYCLES with the four words and MACS
+       with the words and walking ones. The bench drives new random data on
+       ``cfg_wdata`` once it sees ``cfg_ack``. Passed in the sign-off runs
+       of the ECO configurations, checks design and bench, both kits (runs
+       ``eco1-bench-asap7`` and ``eco1-bench-ihp``). RTL only (4.3). Input
+       budget on all 32 bits: the ECO levels' sign-off (``make
+       eco1-signoff``), run release-1.1.
+   * - ECO-R3
+     - ``cfg_rst_n`` during a counter write: held registers that are
+       cleared, or taken from the pins, give a write of 0, or a write at a
+       mixed address (MODE, STATUS).
+     - medium
+     - The held registers (we, address, all 32 write data bits) have no
+       reset and load only through a clock gate enabled by the port's start
+       condition, which needs the port idle on both sides. ``cfg_rst_n``
+       does not clear them; with the minimum length of interface 10.5 an
+       access in progress is performed once, with its own data, or not at
+       all (interface 7.8, 10.4). At the first ``cfg_rst_n`` edge the start
+       condition may still load a waiting request's fields while the reset
+       clears the request level; no access follows. The port's assertion
+       that the held registers are stable while the request is pending is
+       disabled during ``cfg_rst_n`` and does not cover this case.
+     - bench ``register_port`` (release 1.1 bench), checks ``cntreset`` and
+       ``cntresetcheck``: stall high, CNT_EN clear, ``cfg_rst_n`` at its
+       minimum length from 0 to 90 ``clk`` cycles after the request of a
+       write of 0xA5A5_5A5A over 0x1111_1111, for each counter; from the
+       reset's second ``cfg_clk`` cycle the host drives a MODE write of 0 on
+       the pins. The counter must read its old or its written word, the
+       other counter 0x2222_2222, MODE unchanged, STATUS FROZEN alone. One
+       more run per counter holds a request across a reset that falls with
+       it: never served, old word kept. ``cntresetcheck`` requires both
+       outcomes (written word in 182 runs, old word in the 2 held-request
+       runs). Passed in the sign-off runs of the ECO configurations, checks
+       design and bench, both kits (runs ``eco1-bench-asap7`` and
+       ``eco1-bench-ihp``). Covered in part: the shift ratio was not run
+       (4.3). A reset that falls one ``cfg_clk`` cycle or more after the
+       request cannot stop the access, so the old word comes only from the
+       held-request runs. The host changing its pins in the first cycle of
+       ``cfg_rst_n``, with its request pending, is not tested (4.6).
+   * - ECO-R4
+     - A counter write performed in the cycle that ends at the first reset
+       edge: the winner is not written, and a write term above the reset
+       would leave W after the reset.
+     - medium
+     - The reset wins: in the counters, as in MODE and STATUS, the reset
+       term comes before the write, and the reset enables the counters'
+       clock gates. Interface 9.1 (new row), 10.2, 10.3.
+     - bench ``register_port`` (release 1.1 bench), check ``cntreset`` with
+       ``rst_n``: stall high, CNT_EN set, ``rst_n`` at its minimum length
+       from 0 to 90 ``clk`` cycles after the request of a counter write, for
+       each counter (182 runs); the host must get ``cfg_ack`` with data 0,
+       then CYCLES and MACS must read 0 and MODE 0x1. Passed in the sign-off
+       runs of the ECO configurations, checks design and bench, both kits
+       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Covered in part:
+       no fall before the request was run; on the IHP clock a phase-fixed
+       access is performed about 5 cycles after its request (``macsweep``),
+       so the earliest falls of the proposed sweep were not reached. The
+       write and the reset at one edge are not told apart: the mutant
+       ``write_beats_reset`` survives (4.6).
+   * - ECO-R5
+     - A counter clock gate enabled by CNT_EN alone loses a write made with
+       CNT_EN clear, which a clean start needs.
+     - medium
+     - Each counter's clock gate is enabled by its write as well as by the
+       count and the reset. The write term has no FROZEN or CNT_EN term, and
+       counter writes are not refused, so they set no ERR. Interface 8.3,
+       8.7.
+     - bench ``register_port`` (release 1.1 bench): CNT_EN clear, the
+       read-back check running and frozen (each word exactly); CNT_EN set,
+       check ``countwrite`` frozen and running (CYCLES the word plus the
+       cycles counted between the two accesses, MACS the word exactly). A
+       STATUS read after each group must show ERR clear and FROZEN as
+       driven. Passed in the sign-off runs of the ECO configurations, checks
+       design and bench, both kits (runs ``eco1-bench-asap7`` and
+       ``eco1-bench-ihp``).
+   * - ECO-R6
+     - A pipelined or sticky "full" flag lets a counter wrap, stop one
+       early, or stay stopped after a write.
+     - medium
+     - No flag register: the stop is decided from the present value at
+       every edge. CYCLES counts only while not all ones; MACS takes the
+       33-bit sum and its carry selects all ones. Interface 8.7 gives the
+       formulas.
+     - bench ``register_port`` (release 1.1 bench), check ``macpair``: MACS
+       written and read back while frozen, then one pair of p products, then
+       MACS read frozen must equal the model's value (p is 0, 2 or 4, so
+       the review's p = 1 and 3 cannot be made). Starts 0xFFFF_FFFF - k
+       with k = 0, 2, 3, 4 for p = 4 and k = 1, 3 for p = 2, starts further
+       down (0xFFFF_FFFA, 0xFFFF_FFF9, 0xFFFF_FFF6, 0xFFFF_FFF7,
+       0xFFFF_FFEF, 0x7FFF_FFFE, 0x0000_0007), a pair with no write while
+       stopped, and a write of 0 after the stop. CYCLES stop check:
+       0xFFFF_FFF0, 0xFFFF_FFFE and 0xFFFF_FFFF written with CNT_EN set read
+       0xFFFF_FFFF after at least 40 counted cycles and again about 640
+       cycles later; a write of 0 then counts on from 0. Passed in the
+       sign-off runs of the ECO configurations, checks design and bench,
+       both kits (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Covered
+       in part: 0xFFFF_FFFE + 4, and 0xFFFF_FFFF, 0xFFFF_FFFD and
+       0xFFFF_FFFB + 2, were not run in the bench (only in the model
+       tests); CYCLES was not started from 0xFFFF_FFFD.
+   * - ECO-R7
+     - If the product count were a pipeline register held by a freeze, MACS
+       would add the last products again in every frozen and cross-read
+       cycle.
+     - medium
+     - No fault; unchanged in 1.1. The MAC unit's EX3 write register is held
+       by a freeze, but its product count is qualified by no freeze: 2 in a
+       cycle that is not frozen and in which its EX3 bundle accumulates, 0
+       in every frozen cycle (``stall_q`` or cross-read cycle). The count
+       register of the port is clocked in every cycle, loads that count
+       while CNT_EN, else 0, so each product is added once. Interface 8.7.
+     - Covered in part. bench ``register_port`` (release 1.1 bench), check
+       ``macpair``: with CNT_EN set, MACS written while frozen after a
+       pair's products reads back exactly, and MACS read frozen after each
+       pair must equal the model's value. Passed in the sign-off runs of the
+       ECO configurations, checks design and bench, both kits (runs
+       ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Not run: the 200-cycle
+       freeze (the freezes last a few accesses), and MACS over cross-read
+       cycles with random stalls (64 pairs).
+   * - ECO-R8
+     - Two writes are two accesses, tens of cycles apart, so CYCLES and MACS
+       start at different points; CYCLES also counts freeze tails.
+     - low
+     - Documented: start and stop procedure in interface 8.7 (raise
+       ``stall``, clear CNT_EN, write both, set CNT_EN, lower ``stall``),
+       with the frozen cycles that CYCLES includes.
+     - Not covered: the start and stop procedure is documented (interface
+       8.7), not tested; the release 1.1 bench does not run it.
+   * - ECO-R9
+     - A reading of 0xFFFF_FFFF has no defined meaning, and "saturation" is
+       also the word for SAT0 and SAT1.
+     - low
+     - Documented: the counters "stop"; 0xFFFF_FFFF means at least that; a
+       ratio is valid only if neither counter is at the limit; a stop sets
+       no STATUS bit (interface 8.1, 8.7). In the RTL the counters feed no
+       flag.
+     - bench ``register_port`` (release 1.1 bench): the STATUS read after
+       check ``macpair``, which is also the first STATUS read after the
+       CYCLES stop check, must show FROZEN alone (SAT0, SAT1 and ERR clear).
+       Passed in the sign-off runs of the ECO configurations, checks design
+       and bench, both kits (runs ``eco1-bench-asap7`` and
+       ``eco1-bench-ihp``).
+   * - ECO-R10
+     - "RW" suggests that a counter reads back what was written, which fails
+       while CNT_EN is set.
+     - low
+     - Partly taken. The proposed new access type is not taken: the release
+       defines the counters as RW. Interface 8.1 and 8.7 state what a read
+       after a write returns; 9.1 has the row "read and write: never meet".
+     - bench ``register_port`` (release 1.1 bench), check ``countwrite``:
+       CNT_EN set, frozen and running, each counter written with the four
+       words and read, both accesses raised in a fixed phase window of
+       ``clk``. CYCLES must read W plus (read request - write request - 1)
+       cycles, stopping at all ones; MACS (no products) exactly W. With
+       CNT_EN clear, the read-back check: exactly W. Passed in the sign-off
+       runs of the ECO configurations, checks design and bench, both kits
+       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``). The cycles are
+       counted from the phase-fixed requests, not logged from the performed
+       cycles (4.6).
+   * - ECO-R11
+     - 1.0 software or benches that write 0x003 or 0x004 now change the
+       counters, and ID does not tell 1.1 from 1.0.
+     - low
+     - Partly taken. No ID revision field: ID is unchanged in 1.1, since the
+       release changes the counters only. A probe is documented instead
+       (interface 8.7, 12.4): with CNT_EN clear, read CYCLES, write its
+       complement, read back. The review's probe (write and expect
+       0xFFFF_FFFF) is not used, since a 1.0 CYCLES that holds 0xFFFF_FFFF
+       would pass it. The 1.0 bench's check that counter writes are ignored
+       (run ``register_port``) no longer holds for 1.1; it is to be retired
+       and listed in the 1.1 bench, not left to fail.
+     - bench ``register_port`` (release 1.1 bench): the read-back check with
+       CNT_EN clear returns each written word exactly; the probe's own
+       sequence (read CYCLES, write its complement, read back) is not run as
+       such. The 1.0 entries for CYCLES and MACS in the ignored-write check
+       are removed; the release 1.1 ignored-write check writes 0xFFFF_FFFF
+       to ID, RF0, RF1+5, 0x005 and 0x7FF and requires both counters to keep
+       their words, ERR clear and ID to read back. Passed in the sign-off
+       runs of the ECO configurations, checks design and bench, both kits
+       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+   * - ECO-R12
+     - A port stage added for the data or the load changes the bound of
+       interface 7.6 and the shift ``cfg_rst_n`` length of 10.5 (9 to 10).
+     - medium
+     - No stage added: the counter loads the held word at the edge that
+       ends the performed cycle, and the path from request to acknowledge is
+       that of 1.0. Interface 7.6 and 10.5 stand (12.2).
+     - Covered in part. bench ``register_port`` (release 1.1 bench), check
+       ``cntreset`` with ``cfg_rst_n`` (ECO-R3): the reset at its minimum
+       length for each kit's functional clocks during a counter write; the
+       accesses after it must return their registers' values (the two
+       counters, MODE, STATUS). Passed in the sign-off runs of the ECO
+       configurations, checks design and bench, both kits (runs
+       ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Not run: the shift-mode
+       minimum (the shift ratio was not run), and a read of ID as the first
+       access after the reset.
+   * - ECO-R13
+     - Interface text made wrong by 1.1: sections 2.3, 8.1, 8.3, 8.7, 8.8,
+       9.1, 10.3 and 10.4.
+     - low
+     - Rewritten; interface 12 lists the changes; specification 1.5, 5.2
+       and 6.2. The 9.1 FROZEN row is not restricted to MODE writes and
+       register-file reads, since a STATUS read also shows ``stall_q`` of
+       its cycle; it now says that counter writes do not depend on it.
+     - none for the wording. The three documents were built with docutils
+       without errors, which checks the markup only.
+
+4.4. Not acted on as the review proposed: a new access type for the
+counters (ECO-R10), an ID revision field and the review's form of the probe
+(ECO-R11), and the restriction of the 9.1 FROZEN row (ECO-R13). The reasons
+are in the rows.
+
+4.5. Open: the sign-off of the ECO levels (``make eco1-signoff``, run
+release-1.1), of which no result is recorded here; the tests that the
+table marks as not run or run in part (ECO-R1 item 3, ECO-R3, ECO-R4,
+ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12); gate-level runs of the routed
+ECO netlists; and ``cfg_clk`` periods other than 10 ns. The *Integration of
+the macros* document, section 1.3.2, still says that ``cfg_wdata[3]`` to
+``cfg_wdata[31]`` reach no cell; that holds for the release 1.0 views only.
+
+4.6. Listed weaknesses of the release 1.1 bench:
+
+- The mutant ``write_beats_reset`` (a counter write wins over the retimed
+  reset at the same edge) survives ``register_port`` (run ``mutants3``).
+  By reasoning it is equivalent under the minimum reset length: the
+  retimed reset lasts as long as ``rst_n`` is low (at least 34 | 16
+  cycles), ``active`` is cleared at the first reset edge and ``core_hold``
+  blocks ``accept`` while the reset is active, so a write can meet only the
+  first reset edge and the next reset edge clears the counter. Only an
+  ``rst_n`` pulse of one ``clk`` cycle, below the minimum, would tell the
+  two apart. Not proven formally.
+- By reasoning from the RTL, a host that changes its pins in the first
+  ``cfg_clk`` cycle of ``cfg_rst_n``, with its request pending, can start
+  an access with the new pins: the start condition still fires at the edge
+  that first samples ``cfg_rst_n`` low. Interface 7.2 asks the host to hold
+  its pins until ``cfg_ack``; 10.4 is silent (ECO-R3). Not tested.
+- ``countwrite`` (CYCLES) and the write alignment of ``macsweep`` assume
+  that an access raised in the fixed phase window is performed a fixed
+  number of ``clk`` cycles after its request, as the release 1.0 check
+  ``sat_clear_sweep`` does. A netlist whose synchroniser resolved
+  differently between two accesses would fail these checks, not pass them.
+- With this port, a ``cfg_rst_n`` that falls one ``cfg_clk`` cycle or more
+  after the request cannot stop the access; the "not performed" outcome of
+  ECO-R3 is reached only by the held-request runs.
+- The rule for counting CYCLES (the word plus the elapsed cycles, stopping
+  at all ones) is written in the bench, not taken from the model; the
+  model's tests check the same rule.
