@@ -116,3 +116,6 @@ congestion-maps: $(foreach kit,$(KITS),$(BUILD)/$(kit)/route_global/congestion.p
 
 clean-layout:
 	rm -rf $(foreach kit,$(KITS),$(foreach stage,$(STAGES),$(BUILD)/$(kit)/$(stage)))
+
+# release 1.1: the counter change as an ECO on the release 1.0 databases
+include eco/eco.mk

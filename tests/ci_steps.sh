@@ -34,6 +34,12 @@ step lint make lint
 step function_asap7 signoff run signoff/dsp_core_asap7.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_asap7
 step function_ihp signoff run signoff/dsp_core_ihp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_ihp
 
+# release 1.1: the patched copy (eco/rtl.patch and eco/tb.patch applied in build/eco1/src),
+# then sign-off's lock, design and bench checks on both ECO configurations
+step eco1_src make eco1-src
+step eco1_bench_asap7 signoff run signoff/dsp_core_asap7_eco1.toml --only lock,design,bench -j 8 --out build/ci/eco1_bench_asap7
+step eco1_bench_ihp signoff run signoff/dsp_core_ihp_eco1.toml --only lock,design,bench -j 8 --out build/ci/eco1_bench_ihp
+
 # the flow through global placement, then its checks
 step place make place
 step floorplan_checks make check-floorplan

@@ -1,0 +1,194 @@
+# release 1.1 ECO, step 2: the plan of step 1 (eco/flow/cone.tcl) applied to the
+# release 1.0 ECO-stage database. Every cell of the release stays where it is; the new
+# cells are placed next to their loads, the cells that then drive nothing are taken out,
+# new registers join the scan chain of their bus, and only the nets whose pins changed
+# are routed again. Then fill, extraction as sign-off extracts, and the views.
+#   PREVIOUS      the release 1.0 database (build/KIT/eco/dsp_core.odb)
+#   SDC           the release's flow constraints
+#   ECO_PLAN      the plan of step 1
+#   CHAINS_IN     the release's scan chain report; CHAINS_OUT the chains after the ECO
+#   REPORTS, RESULTS
+source flow/lib/load.tcl
+source $flow_root/lib/extraction.tcl
+source eco/flow/targets.tcl
+source eco/flow/edit.tcl
+source eco/flow/chains.tcl
+source eco/flow/settings.tcl
+
+# the views, then the cut resistances of the technology LEF, then the release database
+read_kit_views
+set lef_cut_resistances [cut_resistances]
+read_db [flow_setting PREVIOUS]
+read_timing_setup [flow_setting SDC] 1
+set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
+restore_cut_resistances $lef_cut_resistances
+
+# timing of the release layout, extracted as sign-off extracts
+read_extracted_wires $results/before.spef [dict get $extraction_capacitance_scale $kit_name]
+file mkdir $reports/before
+report_stage_timing $reports/before $loops
+set cells_before [count_cells]
+puts "eco: $cells_before cells before the ECO"
+
+# what the plan foretells: the cells of the release's own cones of the target pins that
+# feed nothing else, which the ECO should take out
+source [flow_setting ECO_PLAN]
+set boundary [boundary_cells_by_base]
+set foretold_removed [exclusive_cone_size $plan_targets]
+puts "eco: the release's cones of the target pins hold $foretold_removed cells that feed nothing else"
+
+# fill comes out first, so that new cells have sites to take
+remove_fillers
+global_route -start_incremental
+set pins_before [net_pins]
+set places_before [cell_places]
+
+# registers that the release lacks, each at the place of its clock gate
+set new_registers [make_new_registers]
+
+# each target pin moves to the net of its new cone
+set kept_targets 0
+foreach target $plan_targets {
+  lassign $target base pin reference
+  set inst [dict get $boundary $base]
+  set iterm [$inst findITerm $pin]
+  # a pin whose new driver is a register or port that it already reads stays
+  if {[pin_carries $iterm $reference]} {
+    incr kept_targets
+    continue
+  }
+  move_pin $iterm [reference_net $reference [$inst getLocation]]
+}
+puts "eco: $kept_targets target pins already carry their new signal"
+
+
+# the new registers' other pins: clock, scan enable, reset tie
+connect_new_registers $new_registers
+
+# the cells that now drive nothing
+sweep_dead_cells
+
+# new registers join the chain of their bus
+stitch_new_registers $new_registers [flow_setting CHAINS_IN] [flow_setting CHAINS_OUT]
+
+# a port that the ECO joins to logic gets its buffer, as the flow gives every port
+buffer_bare_ports $kit(scan_out_buffer)
+
+puts "eco: [llength $made_cells] cells made, [llength $removed_cells] taken out, [count_cells] cells now"
+
+# legalise the new cells only: every cell of the release is locked
+restore_release_places $places_before
+set locked [lock_unchanged_cells $places_before]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# route again what changed
+set touched [destroy_changed_wires $pins_before]
+global_route -end_incremental
+set unwired [count_unwired_nets]
+puts "eco: $unwired nets without wires"
+lassign [split $kit(signal_layers) -] bottom top
+detailed_route \
+  -bottom_routing_layer $bottom \
+  -top_routing_layer $top \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 0
+
+# fill again
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+
+# the database and its DEF are written before extraction, which drops the router's patches
+save_stage $results
+report_port_buffers $reports/port_buffers.txt
+write_eco_report $reports/eco_report.txt $foretold_removed $places_before
+
+# timing of the changed layout on its extracted wires
+read_extracted_wires $results/dsp_core.spef [dict get $extraction_capacitance_scale $kit_name]
+report_stage_timing $reports $loops
+
+# a repair round on the extracted wires, with release 1.0's cells held: the new cells are
+# sized and buffered for setup and hold, and the new ends that are still short of hold
+# get pads; then the new and resized cells are legalised with every other cell locked,
+# and only changed nets are routed again. The new input-port ends always need it
+set setup_now [worst_setup_slack slow]
+set hold_now [expr {min([worst_hold_slack fast], [worst_hold_slack slow])}]
+puts "eco: after the first round setup $setup_now, hold $hold_now"
+remove_fillers
+global_route -start_incremental
+set pins_round [net_pins]
+set places_round [cell_places]
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $places_before [$inst getName]]} {
+    lappend held $inst
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+# so are the release's nets that the ECO left as they were: the repair may then buffer
+# only new nets and those whose pins the ECO changed, and never mends an endpoint of
+# the release that reads under the margin (on IHP the repair had put 300 buffers on
+# such nets, the pass-through's among them: run eco1-i3)
+set held_nets {}
+dict for {name pins} $pins_round {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    set net [[ord::get_db_block] findNet $name]
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held] cells and [llength $held_nets] nets of the release held for the repair"
+# the new cones are few cells: area is worth little against slack here, so that the
+# repair rebuilds their carry chains rather than stop at sizing (rows marked x)
+set_opt_config -area_per_period $eco_area_per_period
+repair_timing -setup -setup_margin $eco_setup_margin($kit_name)
+repair_timing -hold -hold_margin $eco_hold_margin($kit_name)
+pad_new_hold_ends $places_before $eco_hold_margin($kit_name) $eco_port_hold_margin($kit_name) \
+  $eco_hold_pad_cell($kit_name) 8
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# ends of the release that the ECO itself took under the hold margin: the port budgets of
+# cfg_clk count from the register nearest the mean clock arrival, which the 29 new
+# registers move (on IHP to a register 0.13 ns later at the fast corner, which took the
+# hold of the cfg_rdata outputs to +0.025 ns: run eco1-make2). Those ends are mended with
+# the release's nets free; the release's own worst hold lies above the margin, so no
+# other end of the release is touched
+set hold_free [expr {min([worst_hold_slack fast], [worst_hold_slack slow])}]
+if {$hold_free < $eco_hold_margin($kit_name)} {
+  puts "eco: hold $hold_free after the held repair, repaired again with the release's nets free"
+  repair_timing -hold -hold_margin $eco_hold_margin($kit_name)
+}
+puts "eco: [count_cells] cells after the repair round"
+
+restore_release_places $places_before
+set locked [lock_unchanged_cells $places_before]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+destroy_changed_wires $pins_round
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $bottom \
+  -top_routing_layer $top \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 0
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+
+save_stage $results
+report_port_buffers $reports/port_buffers.txt
+write_eco_report $reports/eco_report.txt $foretold_removed $places_before
+read_extracted_wires $results/dsp_core.spef [dict get $extraction_capacitance_scale $kit_name]
+report_stage_timing $reports $loops
+puts "eco: after the repair round setup [worst_setup_slack slow], hold [expr {min([worst_hold_slack fast], [worst_hold_slack slow])}]"
