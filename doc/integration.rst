@@ -130,9 +130,11 @@ the slow and fast corners of both kits, for ``clk`` and ``cfg_clk``; as written,
 the ``clk`` arcs differed from them by -8.65 | -78.0 ps (late) and +7.04 | +67.7
 ps (early) at the slow corner. Ports without
 timing arcs: ``clk`` and ``cfg_clk``, clock ports (their arcs are the clock's
-tree, period and pulse width); ``cfg_wdata[3]`` to ``cfg_wdata[31]``, inputs whose
-nets reach no cell; ``mem0_addr[0..1]`` and ``mem1_addr[0..1]``, outputs held at 0
-(word addresses). Their capacitance is compared all the same.
+tree, period and pulse width); in the release 1.0 views, ``cfg_wdata[3]`` to
+``cfg_wdata[31]``, inputs whose nets reach no cell (in release 1.1 they reach the
+held write registers and have setup and hold arcs to ``cfg_clk``, section 6.3);
+``mem0_addr[0..1]`` and ``mem1_addr[0..1]``, outputs held at 0 (word addresses).
+Their capacitance is compared all the same.
 
 1.4. The models are written from a copy of the block's constraints without the
 ``set_driving_cell`` line. The copy is made at run time into
@@ -295,3 +297,110 @@ free.
 none.
 
 5.7. Route over the block only on layers that the abstract leaves free.
+
+6. Release 1.1 views
+--------------------
+
+6.1. ``make eco1-handoff`` writes and checks the release 1.1 views of both
+macros. It runs ``make handoff check-handoff`` of section 1 on the ECO databases
+that ``make eco1-layout`` writes, with ``HANDOFF_BUILD=build/eco1`` (the views
+read from ``build/eco1/<kit>/eco`` and written into ``build/eco1/<kit>/handoff``),
+``HANDOFF_SDC_<kit>=build/eco1/<kit>/flow.sdc`` (the release's flow constraints
+and the ECO's additions) and ``HANDOFF_CHECK=build/eco1/handoff_check``. It does
+not run the layout. The pin check of section 2.3 reads the committed pin tables,
+which are those of release 1.0, so it passes only where the pins of release 1.1
+are those of release 1.0.
+
+6.2. The tables of sections 1.8, 2.3 and 4.4 are those of release 1.0 and are
+not written again for release 1.1: ``make integration-tables`` writes into
+``doc/`` and names ``build/<kit>`` as its source, and no variable of the
+hand-off rules redirects that. Section 6.5 gives what moved.
+
+6.3. Run: working build of commit baaca81, with the ECO's files (``eco/``) not
+yet committed: ``build/eco1/<kit>/eco`` from ``make eco1-layout``, then ``make
+eco1-handoff`` (log ``build/eco1/handoff_check/make_eco1_handoff.log``). ``make
+check-handoff`` passes on both kits. The abstract equals the ECO stage's DEF and
+the GDS: 797 pins, 903 | 912 shapes, 797 labels, the same die. The 258 pins of
+the release 1.0 pin tables lie in the GDS and the LEF as the tables say. Every
+model agrees with the block at the slow and fast corners: 789 ports with timing
+arcs (760 in release 1.0; ``cfg_wdata[3]`` to ``cfg_wdata[31]`` now have setup
+and hold arcs to ``cfg_clk``), 795 capacitances, 7115 figures per corner, none
+beyond the limits of section 1.3.1
+(``build/eco1/handoff_check/<kit>/timing_views_<corner>.txt``).
+
+6.4. ``make eco1-compare-views`` compares the views of release 1.0
+(``build/<kit>/handoff``) with those of release 1.1 (``build/eco1/<kit>/handoff``)
+by ``checks/compare_views.py``, and writes
+``build/eco1/<kit>/handoff/compare_views.txt``. It compares the abstract's size
+and origin; each pin's name, direction, use, layers and rectangles; the edge of
+each signal pin and the order of the pins along each edge, read as
+``checks/pin_order.py`` reads a DEF; and the obstructions, layer by layer. Any
+difference fails, a changed obstruction included, since the obstructions set the
+layers that the top may route over the block. Run of 6.3: the LEF and the pin
+order of release 1.1 equal those of release 1.0 on both kits: 797 pins with 903
+| 912 shapes, 795 signal pins (333 north, 204 south, 129 west, 129 east), 11 | 6
+obstruction shapes (``compare views asap7: PASS``, ``compare views ihp: PASS``).
+
+6.5. The timing models are compared for the report only. For each arc (pin,
+related pin and timing type, the early clock-to-output groups apart from the
+late ones) the worst value of each table is taken: the least for the early
+groups and ``min_clock_tree_path``, the largest for the others. A table moved
+where that value changed by more than 1 ps or 1%, whichever is larger. The
+table's index values are not compared. Run of 6.3, of 1530 arcs in both
+releases: 88 | 72 tables of 47 | 39 arcs moved on ASAP7 at the slow | fast
+corner, 1088 | 1005 tables of 519 | 503 arcs on IHP; 58 arcs added at each
+corner of both kits, the setup and hold arcs of ``cfg_wdata[3]`` to
+``cfg_wdata[31]`` to ``cfg_clk``; none removed. The table groups the lines of
+``compare_views.txt`` by port. Its figures are the worst value of the added
+arcs and the change of the worst value of the moved ones, over all the tables
+of the arcs of a row; "not moved" is a change within the limit.
+
+========================================== =============================== ===================================
+arcs (figures in ps, slow | fast)          ASAP7                           IHP
+========================================== =============================== ===================================
+``cfg_wdata[3..31]`` setup, added, 29 arcs 135.5 to 167.8 | 75.8 to 94.8   160.3 to 334.1 | 91.8 to 173.7
+``cfg_wdata[3..31]`` hold, added, 29 arcs  -4.1 to +10.0 | +1.8 to +10.5   903.6 to 1037.6 | 459.4 to 504.3
+``cfg_clk`` ``max_clock_tree_path``        +44.7 to +49.3 | +25.2 to +25.7 +255.6 to +297.5 | +102.1 to +127.1
+``cfg_clk`` ``min_clock_tree_path``        not moved                       +5.8 to +6.7 | +2.2
+``cfg_clk`` ``min_pulse_width``            +20.9 | +9.3                    not moved
+``cfg_clk`` ``minimum_period``             not moved                       +27.4 | not moved
+register-port inputs, setup (a)            -2.9 to -1.3 | -1.5 to -1.0     -262.9 to -241.8 | -109.5 to -101.4
+register-port inputs, hold (a)             +1.7 to +3.4 | +1.1 to +1.8     +274.3 to +290.1 | +115.8 to +121.3
+``scan_en`` to ``cfg_clk``, setup          +3.0 to +3.6 | not moved        +271.6 to +307.1 | +97.5 to +113.1
+``scan_en`` to ``cfg_clk``, hold           -1.8 to -1.3 | not moved        not moved
+``cfg_rdata``, ``cfg_ack``, late           not moved                       +16.1 to +77.9 | +13.6 to +24.9
+``cfg_rdata``, ``cfg_ack``, early          +1.9 to +2.4 | +1.0 to +1.1     +1.0 to +66.9 | +1.0 to +22.5
+``scan_out[15]``, late                     not moved                       +843.1 to +929.7 | +293.2 to +325.3
+``scan_out[15]``, early                    +2.8 | +1.2 to +1.3             +23.2 to +829.1 | +7.5 to +290.2
+``clk`` inputs, setup and hold (b)         -4.7 to +2.2 | +1.0 to +1.7     -51.1 to +93.6 | -14.5 to +52.6
+``clk`` outputs (c)                        +2.9 to +3.3 | +1.6             +1.3 to +77.9 | +11.6 to +23.3
+========================================== =============================== ===================================
+
+(a) ``cfg_addr``, ``cfg_we``, ``cfg_wdata[0..2]`` and ``scan_in[15]``, to
+``cfg_clk``. (b) ``bnd0_*``, ``bnd1_*``, ``mem0_rdata``, ``mem1_rdata``,
+``pt_in_*``, ``stall``, ``rst_n``, ``scan_en`` and ``scan_in[0..14]``, to
+``clk``: 7 | 2 tables on ASAP7, 849 | 838 on IHP. (c) ``scan_out[10]`` | on IHP
+``bnd1_ready``, ``scan_out[8]`` and, at the slow corner, ``scan_out[14]``. Also
+moved, on IHP only: the setup of ``cfg_req`` to ``cfg_clk``, -5.3 to -5.0 | -1.7
+ps.
+
+6.6. Pin capacitance moved, by more than 0.001 fF or 1% whichever is larger, on
+42 | 42 pins of ASAP7 and 70 | 73 of IHP at the slow | fast corner.
+``cfg_wdata[3]`` to ``cfg_wdata[31]`` went from 0 to 0.63 to 0.74 | 0.70 to 0.82
+fF on ASAP7 and to 2.7 to 16.7 | 2.6 to 14.0 fF on IHP; every other pin moved by
+at most 0.14 fF on ASAP7 and 2.0 fF on IHP. The IHP models give capacitance in
+steps of 0.1 fF.
+
+6.7. On IHP the ``cfg_clk`` tree is longer in release 1.1: its largest latency
+grew by 0.26 to 0.30 ns | 0.10 to 0.13 ns at the slow | fast corner, and its
+least by under 7 ps. The
+register-port inputs therefore need more hold at the macro's pins and less
+setup: the hold of ``cfg_addr``, ``cfg_we`` and ``cfg_wdata[0..2]`` is 1.00 to
+1.09 ns | 0.48 to 0.52 ns (release 1.0: 0.71 to 0.80 ns | 0.36 to 0.40 ns), that
+of ``cfg_wdata[3..31]`` 0.90 to 1.04 ns | 0.46 to 0.50 ns. The chip times the
+register port with the release 1.1 models and adds delay where its hold fails.
+On ASAP7 the setup and hold of these inputs moved by less than 5 ps, though the
+tree's largest latency grew by 44.7 to 49.3 ps | 25.2 to 25.7 ps.
+
+6.8. The top drives ``cfg_wdata[31:3]`` from the host's write data (dsp_core
+interface, section 12.3).

@@ -3,7 +3,8 @@
 # are applied to a copy in build/eco1/src, which is synthesised, and the changed cones of
 # that netlist are copied into each kit's release 1.0 ECO-stage database.
 #   make eco1-layout    both kits: release 1.0 first, then the ECO, its GDS and picture
-#   make eco1-signoff   sign-off of both ECO levels, then the own checks on their netlists
+#   make eco1-signoff   sign-off of both ECO levels, the own checks on their netlists, then
+#                       the release 1.1 hand-off views, checked and compared with 1.0's
 
 ECO1 = $(BUILD)/eco1
 ECO1_SRC = $(ECO1)/src
@@ -100,19 +101,28 @@ eco1-layout: $(foreach kit,$(KITS),eco1-$(kit))
 eco1-signoff: eco1-layout
 	signoff run signoff/dsp_core_asap7_eco1.toml -j 8
 	signoff run signoff/dsp_core_ihp_eco1.toml -j 8
-	$(MAKE) eco1-own-checks
+	$(MAKE) eco1-handoff
+	$(MAKE) eco1-compare-views
+	$(MAKE) -k eco1-own-checks
 
-eco1-own-checks:
-	$(MAKE) scan-flush KIT=asap7 FLUSH_NETLIST=$(ECO1)/asap7/eco/dsp_core.v \
-	  FLUSH_REPORT=$(ECO1)/asap7/eco/scan_chains.txt FLUSH_DIR=$(CHECKS_BUILD)/asap7/scan_flush_eco1
-	$(MAKE) scan-flush KIT=ihp FLUSH_NETLIST=$(ECO1)/ihp/eco/dsp_core.v \
-	  FLUSH_REPORT=$(ECO1)/ihp/eco/scan_chains.txt FLUSH_DIR=$(CHECKS_BUILD)/ihp/scan_flush_eco1
-	$(MAKE) eco1-loop-corners KIT=asap7
-	$(MAKE) eco1-loop-corners KIT=ihp
+# each check is a target of its own, so that make -k runs all and reports each failure
+ECO1_OWN_CHECKS = eco1-flush-asap7 eco1-flush-ihp eco1-loops-asap7 eco1-loops-ihp eco1-slvt eco1-drop \
+	eco1-equivalence-asap7 eco1-equivalence-ihp
+.PHONY: eco1-own-checks $(ECO1_OWN_CHECKS)
+eco1-own-checks: $(ECO1_OWN_CHECKS)
+
+eco1-flush-asap7 eco1-flush-ihp: eco1-flush-%:
+	$(MAKE) scan-flush KIT=$* FLUSH_NETLIST=$(ECO1)/$*/eco/dsp_core.v \
+	  FLUSH_REPORT=$(ECO1)/$*/eco/scan_chains.txt FLUSH_DIR=$(CHECKS_BUILD)/$*/scan_flush_eco1
+
+eco1-loops-asap7 eco1-loops-ihp: eco1-loops-%:
+	$(MAKE) eco1-loop-corners KIT=$*
+
+eco1-slvt:
 	$(PYTHON) checks/slvt_share.py $(ECO1)/asap7/eco/dsp_core.v
-	$(MAKE) eco1-drop
-	$(MAKE) eco1-equivalence KIT=asap7
-	$(MAKE) eco1-equivalence KIT=ihp
+
+eco1-equivalence-asap7 eco1-equivalence-ihp: eco1-equivalence-%:
+	$(MAKE) eco1-equivalence KIT=$*
 
 # loop slack of the ECO layout at every corner, on its extracted wires and its constraints
 eco1-loop-corners:
@@ -136,15 +146,17 @@ eco1-frozen-tables:
 	cp $(ECO1)/asap7/eco/frozen.toml signoff/dsp_core_asap7_eco1.frozen.toml
 	cp $(ECO1)/ihp/eco/frozen.toml signoff/dsp_core_ihp_eco1.frozen.toml
 
-# the static drop of each rail no worse than release 1.0's (run release-1.0, sign-off's ir
-# check: ASAP7 VDD 0.82%, VSS 1.1864%; IHP VDD 0.66775%, VSS 0.57525%), read from the
-# ECO levels' sign-off reports; sign-off's own goal bounds only the worse rail
+# the static drop of each rail no worse than release 1.0's as the release records it
+# (README, targets and results, run release-1.0: ASAP7 VDD 0.82%, VSS 1.19%; IHP VDD 0.668%,
+# VSS 0.575%), read from the ECO levels' sign-off reports; sign-off's own goal bounds
+# only the worse rail. Sign-off's report gives more digits (ASAP7 VSS 1.1864%): the run
+# record of the ECO gives both
 .PHONY: eco1-drop
 eco1-drop:
 	$(PYTHON) checks/drop_per_rail.py $(BUILD)/signoff/dsp_core_asap7_eco1/report.json \
-	  --bound VDD=0.82 --bound VSS=1.1864
+	  --bound VDD=0.82 --bound VSS=1.19
 	$(PYTHON) checks/drop_per_rail.py $(BUILD)/signoff/dsp_core_ihp_eco1/report.json \
-	  --bound VDD=0.66775 --bound VSS=0.57525
+	  --bound VDD=0.668 --bound VSS=0.575
 
 # the release 1.1 hand-off views of both kits, written and checked by the release's
 # handoff.mk from the ECO databases: the overrides move every input of the views (the

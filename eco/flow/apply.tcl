@@ -144,28 +144,52 @@ dict for {name pins} $pins_round {
 puts "eco: [llength $held] cells and [llength $held_nets] nets of the release held for the repair"
 # the new cones are few cells: area is worth little against slack here, so that the
 # repair rebuilds their carry chains rather than stop at sizing (rows marked x)
-set_opt_config -area_per_period $eco_area_per_period
+set_opt_config -area_per_period $eco_area_per_period($kit_name)
 repair_timing -setup -setup_margin $eco_setup_margin($kit_name)
 repair_timing -hold -hold_margin $eco_hold_margin($kit_name)
 pad_new_hold_ends $places_before $eco_hold_margin($kit_name) $eco_port_hold_margin($kit_name) \
   $eco_hold_pad_cell($kit_name) 8
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+# the new cells sized down where their slack allows, so that the ECO adds as little
+# power, and so static drop, as it can: the first ASAP7 layout drew 5.848 mW against
+# release 1.0's 5.837 and read VSS drop 1.1866% against 1.1864% (run eco1-so-asap7-1)
+repair_timing -recover_power $eco_recover_power -setup_margin $eco_setup_margin($kit_name)
+# the release's nets of the register port's cfg_clk side are freed for the repair below:
+# the nets that meet a u_cfg register or a cfg_* port buffer. All other nets of the
+# release stay held: freed too, the repair put 151 hold buffers on IHP, on the
+# pass-through's and the memory ports' nets among others, and the buffers on those
+# busy nets raised the block's power by 60 uW (run eco1-so-ihp-1)
+set port_side_nets {}
 foreach net $held_nets {
-  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match "u_cfg.*" $name] || [string match "port_buffer_cfg_*" $name]} {
+      lappend port_side_nets $net
+      break
+    }
+  }
 }
 
 # ends of the release that the ECO itself took under the hold margin: the port budgets of
 # cfg_clk count from the register nearest the mean clock arrival, which the 29 new
 # registers move (on IHP to a register 0.13 ns later at the fast corner, which took the
 # hold of the cfg_rdata outputs to +0.025 ns: run eco1-make2). Those ends are mended with
-# the release's nets free; the release's own worst hold lies above the margin, so no
-# other end of the release is touched
+# the release's nets free but its cells still held (freed, the repair resized 41 of them
+# and legalisation moved 10: run eco1-make3); the release's own worst hold lies above the
+# margin, so no other end of the release is touched
 set hold_free [expr {min([worst_hold_slack fast], [worst_hold_slack slow])}]
 if {$hold_free < $eco_hold_margin($kit_name)} {
-  puts "eco: hold $hold_free after the held repair, repaired again with the release's nets free"
+  puts "eco: hold $hold_free after the held repair, repaired again with [llength $port_side_nets] nets of the port side free"
+  foreach net $port_side_nets {
+    $net setDoNotTouch 0
+  }
   repair_timing -hold -hold_margin $eco_hold_margin($kit_name)
+}
+# the release's cells and nets stayed held throughout: none is resized or moved
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 puts "eco: [count_cells] cells after the repair round"
 

@@ -20,7 +20,10 @@ set eco_clock_leaf_cell(ihp) sg13g2_buf_8
 set eco_setup_margin(asap7) 58
 set eco_hold_margin(asap7) 9
 set eco_setup_margin(ihp) 0.265
-set eco_hold_margin(ihp) 0.045
+# IHP's hold margin lies 2 ps over the target of +0.0391 ns: at 0.045 ns the repair of the
+# cfg_clk port ends that the new registers moved took the cells added to 978, over twice
+# the plan's forecast of 480 (run eco1-make4)
+set eco_hold_margin(ihp) 0.041
 
 # hold pads on the new cells' ends that the repair leaves: the cell and the margin of
 # paths from input ports that the release's clock stage uses (flow/KIT/clock.tcl:
@@ -32,5 +35,11 @@ set eco_port_hold_margin(ihp) 0.06
 
 # area that the repair round may spend per 1% of the period gained (laypnr's
 # set_opt_config -area_per_period; its notes suggest 10 to 30 where cell area counts for
-# little, as for the few hundred cells of the ECO)
-set eco_area_per_period 30
+# little, as for the few hundred cells of the ECO). On IHP, 10 left setup at +0.227 ns
+# (run eco1-make5), under the ECO's target of +0.2566 ns; 30 reaches +0.277 ns
+set eco_area_per_period(asap7) 30
+set eco_area_per_period(ihp) 30
+
+# share of the new cells' paths that the power recovery may size down (repair_timing
+# -recover_power), keeping their setup slack above the margin above
+set eco_recover_power 100
