@@ -476,13 +476,11 @@ counters (ECO-R10), an ID revision field and the review's form of the probe
 (ECO-R11), and the restriction of the 9.1 FROZEN row (ECO-R13). The reasons
 are in the rows.
 
-4.5. Open: the sign-off of the ECO levels (``make eco1-signoff``, run
-release-1.1), of which no result is recorded here; the tests that the
-table marks as not run or run in part (ECO-R1 item 3, ECO-R3, ECO-R4,
-ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12); gate-level runs of the routed
-ECO netlists; and ``cfg_clk`` periods other than 10 ns. The *Integration of
-the macros* document, section 1.3.2, still says that ``cfg_wdata[3]`` to
-``cfg_wdata[31]`` reach no cell; that holds for the release 1.0 views only.
+4.5. Open: the tests that the table marks as not run or run in part
+(ECO-R1 item 3, ECO-R3, ECO-R4, ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12) and
+``cfg_clk`` periods other than 10 ns. The sign-off of the ECO levels, whose gate
+simulation runs the same bench on the routed ECO netlists, is recorded in the run
+records "Release 1.1 ECO" and "Run release-1.1".
 
 4.6. Listed weaknesses of the release 1.1 bench:
 

@@ -26,3 +26,17 @@ signoff-asap7-3,2026-12-23,771ea39,asap7,eco,0.0645,0.0,0.0112,37 edges 38 track
 signoff-ihp-2,2026-12-23,1a7abb4,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866225,runs/release.rst
 release-1.0,2026-12-23,7f4a6e8,asap7,eco,0.0645,0.0,0.0112,37 edges 38 tracks,0,5451.7,runs/release.rst
 release-1.0,2026-12-23,7f4a6e8,ihp,eco,0.2766,0.0,0.0591,128 edges 139 tracks,0,866225,runs/release.rst
+eco1-a1,2026-12-23,baaca81+,asap7,eco1,-0.0295,,-0.0194,,,,runs/eco1.rst
+eco1-a2,2026-12-23,baaca81+,asap7,eco1,0.0046,0.0,-0.0259,,,,runs/eco1.rst
+eco1-a3,2026-12-23,baaca81+,asap7,eco1,0.0032,0.0,0.0013,,,,runs/eco1.rst
+eco1-a4,2026-12-23,baaca81+,asap7,eco1,0.0643,0.0,0.0001,,,,runs/eco1.rst
+eco1-a5,2026-12-23,baaca81+,asap7,eco1,0.0643,0.0,0.0115,,,,runs/eco1.rst
+eco1-i1,2026-12-23,baaca81+,ihp,eco1,-0.583,,0.0211,,,,runs/eco1.rst
+eco1-i2,2026-12-23,baaca81+,ihp,eco1,0.218,0.0,0.0624,,,,runs/eco1.rst
+eco1-i3,2026-12-23,baaca81+,ihp,eco1,0.277,0.0,0.0602,,,,runs/eco1.rst
+eco1-so-asap7-2,2026-12-23,5760029,asap7,eco1,0.0646,0.0,0.0112,,0,5502.3,runs/eco1.rst
+eco1-make8,2026-12-23,5760029,ihp,eco1,0.277,0.0,0.0575,,,,runs/eco1.rst
+release-1.1,2026-12-23,5760029,asap7,eco,0.0645,0.0,0.0112,,0,,runs/release11.rst
+release-1.1,2026-12-23,5760029,ihp,eco,0.2766,0.0,0.0591,,0,,runs/release11.rst
+release-1.1,2026-12-23,5760029,asap7,eco1,0.0646,0.0,0.0112,,0,5502.3,runs/release11.rst
+release-1.1,2026-12-23,5760029,ihp,eco1,0.2766,0.0,0.0575,,0,874500,runs/release11.rst

@@ -11,7 +11,65 @@ hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: released as 1.0, signed off.** Release 1.0 is commit 7f4a6e8. From
+**State: release 1.0 signed off; release 1.1 (an ECO on it) signed off on ASAP7,
+open on IHP.** Release 1.1 is commit 5760029 and run `release-1.1`
+(`runs/release11.rst`): from a fresh clone beside the project's checkout,
+`make signoff` rebuilt release 1.0 exactly (`SIGNOFF PASS` on both levels, every
+figure equal to release-1.0's), `make eco1-signoff` made and signed off the ECO,
+and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_eco1: 30 passed`
+and, on IHP, one failed goal: the static drop (below).
+
+## Release 1.1: writable, saturating CYCLES and MACS
+
+![ASAP7 macro after the release 1.1 ECO](doc/images/asap7_eco1.png)
+
+What changed (*dsp_core interface*, section 12): CYCLES and MACS are read-write,
+a write loading all 32 bits whatever FROZEN and CNT_EN are and winning over the
+count of its cycle; each counter stops at 0xFFFF_FFFF; the register port holds all
+32 write data bits (29 new registers on `cfg_clk`, in scan chain 15). The
+released RTL, bench, constraints and flow are unchanged: `eco/rtl.patch` and
+`eco/tb.patch` apply to a copy in `build/eco1/src`, and the ECO copies the
+changed cones of the resynthesised patched RTL into each kit's release 1.0
+database (`eco/`, run record "Release 1.1 ECO", `runs/eco1.rst`). The change was
+reviewed before the patch was written (*Design review*, section 4).
+
+| ECO target | ASAP7 | IHP | run release-1.1 |
+|---|---|---|---|
+| sign-off at the release bars | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`: goal `ir_drop_pct` | `--release` |
+| cells moved: 0 | 0 | 0 | frozen |
+| cells added, removed: at most twice the forecast | 663 (at most 854), 185 (at most 398) | 885 (at most 960), 205 (at most 386) | frozen, goals |
+| ports, pins, pin order, outline, clock tree, placement kept | pass (31 added clock-tree cells, 185 removed cells listed) | pass (33, 205) | frozen |
+| setup, slow corner: at most 5 / 20 ps under 1.0 | +64.554 ps (1.0: +64.531) | +276.624 ps (1.0: +276.643) | slack |
+| hold, every corner and mode: at most 5 / 20 ps under 1.0 | +11.237 ps (1.0: +11.200) | +57.477 ps (1.0: +59.082) | slack |
+| router violations 0, DRC clean | 0, 0 | 0, 0 | routing, drc |
+| static drop no worse than 1.0 on either rail | VDD 0.82% (0.82%), VSS 1.1866% (1.1864%) | VDD 0.668% (0.66775%), VSS 0.57542% (0.57525%) | ir |
+| counter tests in RTL and gate simulation | bench 16/16, gatesim 24/24 | bench 16/16, gatesim 24/24 | bench, gatesim |
+| equivalence with the patched RTL | equiv, rtl pass; eqcheck INCONCLUSIVE | equiv, rtl pass; eqcheck EQUIVALENT | sign-off; `make eco1-own-checks` |
+| scan flush (16 chains), loops at every corner, SLVT share | pass, pass, 0.00% | pass, pass | `make eco1-own-checks` |
+| LEF and pin order unchanged | equal to 1.0's | equal to 1.0's | `make eco1-compare-views` |
+
+Open in release 1.1 (the drop is the row `dsp_core_ihp_eco1:goals:ir_drop_pct` in
+`signoff/pending`, added after run release-1.1):
+- The ECO raises the static drop slightly, since its cones and repair buffers add
+  switching power (+12 uW | +140 uW): by 0.0002 percentage points on ASAP7's VSS,
+  0.00025 on IHP's VDD and 0.00017 on IHP's VSS at sign-off's digits. The goal takes
+  release 1.0's drop as the README records it (0.82% and 1.19% | 0.668% and
+  0.575%): ASAP7 meets it, IHP's VDD equals 0.668% and its figure
+  (0.6680000000000019) fails the goal, and IHP's VSS fails the per-rail check.
+  Release 1.1 is therefore not signed off on IHP.
+- The project's own equivalence step (eqcheck) gives no answer on the ASAP7 ECO
+  netlist ("no relation between the registers was found"; IHP: EQUIVALENT): the
+  counters keep release 1.0's register names, which the synthesis hints do not
+  pair. Sign-off's equiv and rtl checks prove both netlists against the patched RTL.
+- The new registers move the mean clock arrival of `cfg_clk`, from which that
+  clock's port budgets count; on IHP the register port's hold requirement at its
+  pins rises by about 0.27 ns at the slow corner (integration notes, section 6).
+- Bench cases that the review proposed and that were not run are listed in the
+  *Design review*, section 4.
+
+## Release 1.0
+
+Release 1.0 is commit 7f4a6e8. From
 a fresh clone of it beside the project's checkout, so that the locked limits
 are judged, run `release-1.0` made `make signoff` (both kits from synthesis to
 GDS, sign-off of each level, the project's own checks on the routed netlists,
@@ -141,6 +199,8 @@ SG13G2 kits with OpenROAD-flow-scripts' platform files (`$PDK_ROOT`,
 | `make layout` | both kits to the ECO stage's database and GDS |
 | `make signoff` | both kits to GDS from a clean checkout, `signoff run` on each level, then the own checks on the routed netlists |
 | `make handoff` | the hand-off views of each kit (see the integration notes) |
+| `make eco1-layout` | release 1.1: release 1.0's layouts, then the ECO of both kits (`build/eco1/KIT/eco/`) |
+| `make eco1-signoff` | release 1.1: the ECO, `signoff run` on both ECO levels, the 1.1 hand-off views compared with 1.0's, then the own checks on the ECO netlists |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain folder.
@@ -152,4 +212,5 @@ builds into a plain folder.
 - `doc/floorplan.rst`: floorplan, grid and clocking, with the derived sizes.
 - `doc/integration.rst`: hand-off views and what the chip teams must do.
 - `doc/design_review.rst`: the review findings and the test or run of each.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something;
+  release 1.1 in `runs/eco1.rst` (the ECO) and `runs/release11.rst` (its release run).
