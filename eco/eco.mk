@@ -9,7 +9,7 @@
 ECO1 = $(BUILD)/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_PATCHES = eco/rtl.patch eco/tb.patch
-ECO1_SCRIPTS = eco/flow/cone.tcl eco/flow/apply.tcl eco/flow/edit.tcl eco/flow/chains.tcl \
+ECO1_SCRIPTS = eco/flow/cone.tcl eco/flow/apply.tcl eco/flow/edit.tcl eco/flow/hand.tcl eco/flow/chains.tcl \
 	eco/flow/targets.tcl eco/flow/settings.tcl
 
 .PHONY: eco1-src eco1-layout eco1-signoff eco1-own-checks eco1-synth-asap7 eco1-synth-ihp
@@ -99,11 +99,13 @@ eco1-layout: $(foreach kit,$(KITS),eco1-$(kit))
 # netlists: scan flush through all sixteen chains, loop slack at every corner, the SLVT
 # share, and equivalence with the patched RTL
 eco1-signoff: eco1-layout
-	signoff run signoff/dsp_core_asap7_eco1.toml -j 8
-	signoff run signoff/dsp_core_ihp_eco1.toml -j 8
-	$(MAKE) eco1-handoff
-	$(MAKE) eco1-compare-views
-	$(MAKE) -k eco1-own-checks
+	$(MAKE) -k eco1-signoff-levels eco1-handoff eco1-compare-views eco1-own-checks
+
+# sign-off of each ECO level: make -k above runs both and the rest when one fails
+.PHONY: eco1-signoff-levels eco1-signoff-asap7 eco1-signoff-ihp
+eco1-signoff-levels: eco1-signoff-asap7 eco1-signoff-ihp
+eco1-signoff-asap7 eco1-signoff-ihp: eco1-signoff-%:
+	signoff run signoff/dsp_core_$*_eco1.toml -j 8
 
 # each check is a target of its own, so that make -k runs all and reports each failure
 ECO1_OWN_CHECKS = eco1-flush-asap7 eco1-flush-ihp eco1-loops-asap7 eco1-loops-ihp eco1-slvt eco1-drop \
@@ -148,9 +150,9 @@ eco1-frozen-tables:
 
 # the static drop of each rail no worse than release 1.0's as the release records it
 # (README, targets and results, run release-1.0: ASAP7 VDD 0.82%, VSS 1.19%; IHP VDD 0.668%,
-# VSS 0.575%), read from the ECO levels' sign-off reports; sign-off's own goal bounds
-# only the worse rail. Sign-off's report gives more digits (ASAP7 VSS 1.1864%): the run
-# record of the ECO gives both
+# VSS 0.575%), read from the ECO levels' sign-off reports and compared at those digits;
+# sign-off's own goal bounds only the worse rail. Sign-off's report gives more digits
+# (ASAP7 VSS 1.1864%): the run record of the ECO gives both
 .PHONY: eco1-drop
 eco1-drop:
 	$(PYTHON) checks/drop_per_rail.py $(BUILD)/signoff/dsp_core_asap7_eco1/report.json \

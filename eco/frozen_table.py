@@ -2,16 +2,17 @@
 """Writes the [frozen] table of a release 1.1 ECO configuration from the ECO's report.
 
 The table keeps the release 1.0 layout's ports, pins, pin order, outline, clock tree
-and placement, and lists under 'except' the cells that the ECO took out of it (the
-release's own cones of the changed registers, which drive nothing once the new cones
-are in) and the registers and clock buffers that it added to the clock tree (the 29
-held write-data registers, which release 1.0 lacks). Run by make (eco/eco.mk):
+and placement, and lists under 'except' the cells that the ECO took out of it (none
+since the ECO became a hand edit on the release's own counter logic; the earlier copy
+of the resynthesised cones took out the release's cones) and the registers and clock
+buffers that it added to the clock tree (the 29 held write-data registers, which
+release 1.0 lacks). Run by make (eco/eco.mk):
 
     python3 eco/frozen_table.py --kit asap7 --report build/eco1/asap7/eco/eco_report.txt \
         --out signoff/dsp_core_asap7_eco1.frozen.toml
 
-It exits 2 on a report that it cannot read, and 1 if the report lists no removed cell
-or no added register, which the change always has.
+It exits 2 on a report that it cannot read, and 1 if the report lists no added
+register, which the change always has.
 """
 
 import argparse
@@ -22,12 +23,11 @@ HEADER = """# release 1.1: what the ECO keeps of the release 1.0 layout
 """
 
 REASON = (
-    "release 1.1 ECO (dsp_core interface, section 12): the cells listed are the release's own "
-    "fan-in cones of the counters CYCLES and MACS and of their clock gates' enables, which drive "
-    "nothing once the patched RTL's cones are in, and the registers and clock buffers that the "
-    "change adds to the clock tree: the 29 registers that hold write data bits 31:3 on cfg_clk, "
-    "which release 1.0 does not have (it reads bits 2:0 only), and on IHP the leaf buffers that "
-    "clock them within the fanout limit of 8"
+    "release 1.1 ECO (dsp_core interface, section 12): the cells listed are the registers and "
+    "clock buffers that the change adds to the clock tree: the 29 registers that hold write data "
+    "bits 31:3 on cfg_clk, which release 1.0 does not have (it reads bits 2:0 only), and the leaf "
+    "buffers that clock them (IHP: within the fanout limit of 8); the hand edit of the counters "
+    "takes out no cell of the release"
 )
 
 
@@ -81,9 +81,9 @@ def main(arguments):
     except (OSError, ValueError) as error:
         print(f"frozen_table: {error}", file=sys.stderr)
         return 2
-    if not removed or not clock_added:
-        print(f"frozen_table: {len(removed)} removed and {len(clock_added)} added clock-tree cells; "
-              "the change has both", file=sys.stderr)
+    if not clock_added:
+        print(f"frozen_table: {len(removed)} removed and no added clock-tree cell; "
+              "the change adds 29 registers", file=sys.stderr)
         return 1
     lines = [HEADER.format(report=options.report), "[frozen]"]
     lines.append(f'start = "build/{options.kit}/eco/dsp_core.def"')

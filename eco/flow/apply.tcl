@@ -1,8 +1,11 @@
-# release 1.1 ECO, step 2: the plan of step 1 (eco/flow/cone.tcl) applied to the
-# release 1.0 ECO-stage database. Every cell of the release stays where it is; the new
-# cells are placed next to their loads, the cells that then drive nothing are taken out,
-# new registers join the scan chain of their bus, and only the nets whose pins changed
-# are routed again. Then fill, extraction as sign-off extracts, and the views.
+# release 1.1 ECO, step 2: the change made in the release 1.0 ECO-stage database. The
+# plan of step 1 (eco/flow/cone.tcl) gives the registers that the release lacks (the
+# held write word's bits 31:3) and their data pins; the counters' change is a hand edit
+# on the release's own counter logic (eco/flow/hand.tcl). Every cell of the release
+# stays where it is; the new cells are placed next to their loads, the cells that then
+# drive nothing are taken out, new registers join the scan chain of their bus, and only
+# the nets whose pins changed are routed again. Then the release's fill goes back where
+# no new cell stands, and extraction as sign-off extracts, and the views.
 #   PREVIOUS      the release 1.0 database (build/KIT/eco/dsp_core.odb)
 #   SDC           the release's flow constraints
 #   ECO_PLAN      the plan of step 1
@@ -14,6 +17,7 @@ source eco/flow/targets.tcl
 source eco/flow/edit.tcl
 source eco/flow/chains.tcl
 source eco/flow/settings.tcl
+source eco/flow/hand.tcl
 
 # the views, then the cut resistances of the technology LEF, then the release database
 read_kit_views
@@ -30,14 +34,52 @@ report_stage_timing $reports/before $loops
 set cells_before [count_cells]
 puts "eco: $cells_before cells before the ECO"
 
-# what the plan foretells: the cells of the release's own cones of the target pins that
-# feed nothing else, which the ECO should take out
+# the plan's targets split: the counters' data pins and their clock gates' enables are
+# made by the hand edit on the release's own logic (eco/flow/hand.tcl), the rest (the
+# held write word's registers) take their new signal as the plan gives it
 source [flow_setting ECO_PLAN]
 set boundary [boundary_cells_by_base]
-set foretold_removed [exclusive_cone_size $plan_targets]
-puts "eco: the release's cones of the target pins hold $foretold_removed cells that feed nothing else"
+set copied_targets {}
+set hand_targets 0
+foreach target $plan_targets {
+  set by_hand 0
+  # the plan's base names keep the database's escapes (u_cfg_core.cycles\[0\])
+  set plain [string map {\\ {}} [lindex $target 0]]
+  foreach pattern $eco_hand_targets {
+    if {[string match $pattern $plain]} {
+      set by_hand 1
+    }
+  }
+  if {$by_hand} {
+    incr hand_targets
+  } else {
+    lappend copied_targets $target
+  }
+}
+puts "eco: $hand_targets target pins made by the hand edit, [llength $copied_targets] as the plan gives them"
 
-# fill comes out first, so that new cells have sites to take
+# what the edit foretells to be taken out: the release's cells that feed only pins that
+# move to new nets (the copied targets that do not carry their signal yet, and the
+# counters' scan enables where the hand edit goes through the scan inputs); the hand
+# edit keeps the release's data, scan-input and enable nets as inputs of its cells
+set moving_targets [hand_moved_pins]
+foreach target $copied_targets {
+  lassign $target base pin reference
+  if {[dict exists $boundary $base] && [pin_carries [[dict get $boundary $base] findITerm $pin] $reference]} {
+    continue
+  }
+  lappend moving_targets $target
+}
+set foretold_removed [exclusive_cone_size $moving_targets]
+puts "eco: the release's cones of the pins that move hold $foretold_removed cells that feed nothing else"
+
+# cells of the release that already drive nothing, which the sweep below leaves
+set dead_before [dead_cells]
+puts "eco: [dict size $dead_before] cells of the release drive nothing before the ECO"
+
+# fill comes out first, so that new cells have sites to take; it goes back afterwards
+# where no new cell stands
+set release_fill [fill_places]
 remove_fillers
 global_route -start_incremental
 set pins_before [net_pins]
@@ -46,9 +88,9 @@ set places_before [cell_places]
 # registers that the release lacks, each at the place of its clock gate
 set new_registers [make_new_registers]
 
-# each target pin moves to the net of its new cone
+# each copied target pin moves to the net of its new signal
 set kept_targets 0
-foreach target $plan_targets {
+foreach target $copied_targets {
   lassign $target base pin reference
   set inst [dict get $boundary $base]
   set iterm [$inst findITerm $pin]
@@ -61,12 +103,15 @@ foreach target $plan_targets {
 }
 puts "eco: $kept_targets target pins already carry their new signal"
 
+# the counters' change, by hand on the release's counter logic
+hand_edit
+
 
 # the new registers' other pins: clock, scan enable, reset tie
 connect_new_registers $new_registers
 
 # the cells that now drive nothing
-sweep_dead_cells
+sweep_dead_cells $dead_before
 
 # new registers join the chain of their bus
 stitch_new_registers $new_registers [flow_setting CHAINS_IN] [flow_setting CHAINS_OUT]
@@ -96,7 +141,7 @@ detailed_route \
   -verbose 0
 
 # fill again
-filler_placement $kit(fill_cells)
+restore_fill $release_fill ECO1_FILL_
 global_connect
 check_placement -verbose
 
@@ -142,9 +187,15 @@ dict for {name pins} $pins_round {
   }
 }
 puts "eco: [llength $held] cells and [llength $held_nets] nets of the release held for the repair"
-# the new cones are few cells: area is worth little against slack here, so that the
-# repair rebuilds their carry chains rather than stop at sizing (rows marked x)
+# the new cells are few: area is worth little against slack here (the setting was set
+# for the copied cones of the first ECO, run release-1.1, whose carry chains the repair
+# rebuilt; the hand edit leaves the release's data paths as they were)
 set_opt_config -area_per_period $eco_area_per_period($kit_name)
+# the hand edit's writes, their complements and the new scan enables each drive 32 or
+# more pins (the first round reads -9.8 ps | -1.47 ns on them unbuffered, working
+# build): the new nets are buffered to the Liberty's fanout, capacitance and slew
+# limits first
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin($kit_name)
 repair_timing -hold -hold_margin $eco_hold_margin($kit_name)
 pad_new_hold_ends $places_before $eco_hold_margin($kit_name) $eco_port_hold_margin($kit_name) \
@@ -206,7 +257,7 @@ detailed_route \
   -top_routing_layer $top \
   -output_drc $reports/route_drc.rpt \
   -verbose 0
-filler_placement $kit(fill_cells)
+restore_fill $release_fill ECO1_FILL_2_
 global_connect
 check_placement -verbose
 

@@ -297,9 +297,37 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
+# cells whose outputs drive nothing: release 1.0 holds a few already (IHP: 16 tie cells
+# of the cfg port's side left by its flow), which the ECO leaves alone
+proc dead_cells {} {
+  set dead [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_core_cell $inst]} {
+      continue
+    }
+    set outputs 0
+    set live 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        set live 1
+      }
+    }
+    if {$outputs > 0 && !$live} {
+      dict set dead [$inst getName] 1
+    }
+  }
+  return $dead
+}
+
 # cells that drive nothing any more, taken out until none is left; registers and
-# clock gates are never taken out here, only reported
-proc sweep_dead_cells {} {
+# clock gates are never taken out here, only reported; cells named in keep (a dict),
+# dead before the ECO, stay
+proc sweep_dead_cells {{keep {}}} {
   global removed_cells made_cells
   set made_names {}
   foreach entry $made_cells {
@@ -311,6 +339,9 @@ proc sweep_dead_cells {} {
     set dead {}
     foreach inst [$block getInsts] {
       if {![is_core_cell $inst] || [lsearch -exact $made_names [$inst getName]] >= 0} {
+        continue
+      }
+      if {[dict exists $keep [$inst getName]]} {
         continue
       }
       set outputs 0
@@ -782,5 +813,71 @@ proc restore_release_places {places_before} {
     }
   }
   puts "eco: $restored cells of the release put back to their places"
+  return $restored
+}
+
+# the release's fill cells, each as {name master x y orient}, taken before the ECO
+# removes them: fill goes back where the ECO left the sites free, so that the layout
+# changes only where new cells stand (a fill made anew changed the fill cells of every
+# row that a new cell entered, and the static drop that sign-off computes moved with
+# the cells' supply pins: working build)
+proc fill_places {} {
+  global kit
+  set fills {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $kit(fill_cells) $master] < 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend fills [list [$inst getName] $master $x $y [$inst getOrient]]
+  }
+  return $fills
+}
+
+# the release's fill cells put back on sites that no cell now takes, then new fill in
+# the gaps left; returns the number put back
+proc restore_fill {fills prefix} {
+  global kit
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # the cells of each row, by their left edge, as sorted lists of {x_min x_max}
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set starts [dict create]
+  set spans [dict create]
+  dict for {y list} $rows {
+    set sorted [lsort -integer -index 0 $list]
+    dict set spans $y $sorted
+    set xs {}
+    foreach span $sorted {
+      lappend xs [lindex $span 0]
+    }
+    dict set starts $y $xs
+  }
+  set restored 0
+  foreach fill $fills {
+    lassign $fill name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    # the last cell of the row that starts left of the fill's right edge is the only
+    # one that can overlap it, as the cells of a row do not overlap each other
+    if {[dict exists $starts $y]} {
+      set index [lsearch -sorted -integer -bisect [dict get $starts $y] [expr {$x_max - 1}]]
+      if {$index >= 0 && [lindex [dict get $spans $y] $index 1] > $x} {
+        continue
+      }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  filler_placement -prefix $prefix $kit(fill_cells)
+  puts "eco: [llength $fills] fill cells of the release, $restored put back, the gaps filled anew"
   return $restored
 }

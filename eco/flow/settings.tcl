@@ -43,3 +43,46 @@ set eco_area_per_period(ihp) 30
 # share of the new cells' paths that the power recovery may size down (repair_timing
 # -recover_power), keeping their setup slack above the margin above
 set eco_recover_power 100
+
+# the hand edit (eco/flow/hand.tcl): the plan's targets that it makes itself (the
+# counters' data pins and their clock gates' enables), and the kit's cell for each
+# logical function, as {cell input-pins output-pin}. Inputs are in the function's
+# order: ao21 (a1 a2 b) is a1 & a2 | b; sel (s a1 ns a0) is s ? a1 : a0, ns being the
+# complement of s, which IHP's mux leaves out ('-') and ASAP7's AND-OR cell takes. The
+# smallest cells that the release's synthesis may use; ASAP7's *xp* cells are barred
+# there (flow/asap7/setup.tcl), so NOR3x1 and OR4x1 stand in for a four-input NOR
+set eco_hand_targets {
+  {u_cfg_core.cycles\[*\]}
+  {u_cfg_core.macs\[*\]}
+  u_cfg_core.u_cycles_gate.u_cell
+  u_cfg_core.u_macs_gate.u_cell
+}
+set eco_hand_cells(ihp) [dict create \
+  inv {sg13g2_inv_1 {A} Y} \
+  and2 {sg13g2_and2_1 {A B} X} \
+  and3 {sg13g2_and3_1 {A B C} X} \
+  and4 {sg13g2_and4_1 {A B C D} X} \
+  or2 {sg13g2_or2_1 {A B} X} \
+  or3 {sg13g2_or3_1 {A B C} X} \
+  or4 {sg13g2_or4_1 {A B C D} X} \
+  nor2 {sg13g2_nor2_1 {A B} Y} \
+  nor3 {sg13g2_nor3_1 {A B C} Y} \
+  ao21 {sg13g2_a21o_1 {A1 A2 B1} X} \
+  sel {sg13g2_mux2_1 {S A1 - A0} X}]
+set eco_hand_cells(asap7) [dict create \
+  inv {INVx1_ASAP7_75t_L {A} Y} \
+  and2 {AND2x2_ASAP7_75t_L {A B} Y} \
+  and3 {AND3x1_ASAP7_75t_L {A B C} Y} \
+  and4 {AND4x1_ASAP7_75t_L {A B C D} Y} \
+  or2 {OR2x2_ASAP7_75t_L {A B} Y} \
+  or3 {OR3x1_ASAP7_75t_L {A B C} Y} \
+  or4 {OR4x1_ASAP7_75t_L {A B C D} Y} \
+  nor2 {NOR2x1_ASAP7_75t_L {A B} Y} \
+  nor3 {NOR3x1_ASAP7_75t_L {A B C} Y} \
+  ao21 {AO21x1_ASAP7_75t_L {A1 A2 B} Y} \
+  sel {AO22x1_ASAP7_75t_L {A1 A2 B1 B2} Y}]
+
+# where the hand edit joins the counters' registers: 'data' puts an AND-OR cell before
+# each data pin, 'scan' goes through the scan enable and scan input (eco/flow/hand.tcl)
+set eco_hand_method(asap7) scan
+set eco_hand_method(ihp) scan

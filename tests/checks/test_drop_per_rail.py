@@ -1,5 +1,5 @@
-"""checks/drop_per_rail.py passes a run within its bounds and fails one over them, or
-one whose report it cannot read."""
+"""checks/drop_per_rail.py passes a run within its bounds at the bounds' precision and
+fails one over them, or one whose report it cannot read."""
 import json
 import pathlib
 import subprocess
@@ -51,3 +51,14 @@ def test_check_not_run(tmp_path):
 
 def test_no_report(tmp_path):
     assert run(tmp_path / "missing.json", "VDD=0.82") == 2
+
+
+def test_bound_precision(tmp_path):
+    # 0.57525 and 0.5754 are 0.575 at the bound's three decimals; 0.5755 is 0.576
+    for text, code in (("0.57525", 0), ("0.5754", 0), ("0.5755", 1), ("0.576", 1)):
+        items = [{"name": "drop/VSS", "status": "pass", "text": f"{text} % (at most 2), 6.9 mV at c (1, 2)"}]
+        assert run(write_report(tmp_path, items), "VSS=0.575") == code, text
+
+
+def test_unread_bound(tmp_path):
+    assert run(write_report(tmp_path, ITEMS), "VDD=zero") == 2

@@ -1,5 +1,6 @@
 """eco/frozen_table.py writes the except list from an ECO report, and refuses a report
-that it cannot read or that lacks removed or added clock-tree cells."""
+that it cannot read or that lacks added clock-tree cells; a report of a hand edit,
+which takes out no cell, gives a list of the added clock-tree cells alone."""
 import pathlib
 import subprocess
 import sys
@@ -51,5 +52,14 @@ def test_unknown_line(tmp_path):
 def test_nothing_removed(tmp_path):
     text = GOOD.replace("cells_removed 2", "cells_removed 0")
     text = "\n".join(line for line in text.splitlines() if not line.startswith("removed"))
-    code, _ = run(tmp_path, text + "\n")
+    code, out = run(tmp_path, text + "\n")
+    assert code == 0
+    written = out.read_text()
+    assert '"u_cfg.hold_wdata[3]$_DFF_P_",' in written and '"eco1_clkbuf_7",' in written
+    assert "_100_" not in written
+
+
+def test_no_clock_cell(tmp_path):
+    text = "\n".join(line for line in GOOD.splitlines() if "hold_wdata" not in line and "clkbuf" not in line)
+    code, _ = run(tmp_path, text.replace("cells_added 3", "cells_added 1") + "\n")
     assert code == 1
