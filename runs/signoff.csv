@@ -18,19 +18,19 @@ dsp_core_asap7,wire_length_um,296305
 dsp_core_asap7_eco1,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_eco1,bench_macs_per_cycle,4
 dsp_core_asap7_eco1,bench_xread_stall_cycles,1
-dsp_core_asap7_eco1,cell_area_um2,5502.29
+dsp_core_asap7_eco1,cell_area_um2,5499.62
 dsp_core_asap7_eco1,core_area_um2,9088.65
 dsp_core_asap7_eco1,die_area_um2,9516.18
-dsp_core_asap7_eco1,excepted_endpoints,460
+dsp_core_asap7_eco1,excepted_endpoints,332
 dsp_core_asap7_eco1,exceptions,14
-dsp_core_asap7_eco1,hold_slack_ns,0.011237
+dsp_core_asap7_eco1,hold_slack_ns,0.011234
 dsp_core_asap7_eco1,max_delays_ns,1.01725
 dsp_core_asap7_eco1,period_ns,1.01725
-dsp_core_asap7_eco1,power_mw,5.84841
-dsp_core_asap7_eco1,setup_slack_ns,0.064554
+dsp_core_asap7_eco1,power_mw,5.84183
+dsp_core_asap7_eco1,setup_slack_ns,0.064551
 dsp_core_asap7_eco1,synth_cells,28230
-dsp_core_asap7_eco1,timed_endpoints,22882
-dsp_core_asap7_eco1,wire_length_um,299703
+dsp_core_asap7_eco1,timed_endpoints,22946
+dsp_core_asap7_eco1,wire_length_um,298742
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
@@ -50,16 +50,16 @@ dsp_core_ihp,wire_length_um,3.97577e+06
 dsp_core_ihp_eco1,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_eco1,bench_macs_per_cycle,4
 dsp_core_ihp_eco1,bench_xread_stall_cycles,1
-dsp_core_ihp_eco1,cell_area_um2,874499
+dsp_core_ihp_eco1,cell_area_um2,871874
 dsp_core_ihp_eco1,core_area_um2,1.40051e+06
 dsp_core_ihp_eco1,die_area_um2,1.43772e+06
-dsp_core_ihp_eco1,excepted_endpoints,460
+dsp_core_ihp_eco1,excepted_endpoints,332
 dsp_core_ihp_eco1,exceptions,14
-dsp_core_ihp_eco1,hold_slack_ns,0.057741
+dsp_core_ihp_eco1,hold_slack_ns,0.058046
 dsp_core_ihp_eco1,max_delays_ns,5.08626
 dsp_core_ihp_eco1,period_ns,5.08626
-dsp_core_ihp_eco1,power_mw,43.2904
-dsp_core_ihp_eco1,setup_slack_ns,0.276628
+dsp_core_ihp_eco1,power_mw,43.1363
+dsp_core_ihp_eco1,setup_slack_ns,0.276899
 dsp_core_ihp_eco1,synth_cells,44536
-dsp_core_ihp_eco1,timed_endpoints,22882
-dsp_core_ihp_eco1,wire_length_um,4.04061e+06
+dsp_core_ihp_eco1,timed_endpoints,22946
+dsp_core_ihp_eco1,wire_length_um,4.0138e+06

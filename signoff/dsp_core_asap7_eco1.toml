@@ -139,22 +139,23 @@ sources.VSS = [
   ["M9", 112.860, 78.650]
 ]
 
-# the ECO's own targets (release 1.1). The plan foretells the cells: the patched RTL's
-# cones of the changed registers and clock gates (367 cells, eco/flow/cone.tcl), the 29
-# new held write-data registers, a port buffer for each of their 29 inputs and 2 clock
-# leaf buffers, 427 in all; and the release's own cones that feed nothing else, 199 cells
-# (eco/flow/apply.tcl, before any edit). Each count may reach twice its forecast.
+# the ECO's own targets (release 1.1). The edit foretells its cells (eco/flow/apply.tcl,
+# before any repair): the hand edit's cells and the plan's copies for the held write
+# word (210), the 29 new held write-data registers, 2 clock leaf buffers and a port
+# buffer for each of the 29 new inputs, 270 in all; and the release's cells that feed
+# only pins that the edit moves (0: none, as the edit keeps the release's nets). Each
+# count may reach twice its forecast.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 854
+max = 540
 
 [[goal]]
 figure = "cells_removed"
-max = 398
+max = 0
 
 # setup and hold no more than 5 ps under release 1.0's sign-off (+64.5 ps setup at the slow
 # corner, +11.2 ps hold, run release-1.0)
@@ -176,8 +177,11 @@ max = 0
 
 # static drop no worse than release 1.0's on the worse rail, as the release records it
 # (README, targets and results: 0.82% VDD, 1.19% VSS, run release-1.0), as the release's slack
-# figures above are taken; each rail alone is compared by checks/drop_per_rail.py in make
-# eco1-signoff
+# figures above are taken; sign-off compares its own finer figure with that bound. Each
+# rail alone is compared at the recorded digits by checks/drop_per_rail.py in make
+# eco1-signoff. Finer than those digits the figure follows the layout as well as the
+# current: with release 1.0's currents and metal unchanged, a fill made anew around the
+# new cells moved ASAP7's VDD drop from 5.74 to 5.95 mV (Release 1.1 ECO, section 3)
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.19
