@@ -316,9 +316,11 @@ not written again for release 1.1: ``make integration-tables`` writes into
 ``doc/`` and names ``build/<kit>`` as its source, and no variable of the
 hand-off rules redirects that. Section 6.5 gives what moved.
 
-6.3. Run: working build of commit baaca81, with the ECO's files (``eco/``) not
-yet committed: ``build/eco1/<kit>/eco`` from ``make eco1-layout``, then ``make
-eco1-handoff`` (log ``build/eco1/handoff_check/make_eco1_handoff.log``). ``make
+6.3. Run: working build of commit e566c77 (the hand-edit ECO of the run record
+*Release 1.1 ECO*, section 1): ``build/eco1/<kit>/eco`` from ``make eco1-layout``,
+then ``make eco1-signoff``, which runs ``make eco1-handoff``. Run release-1.1-r2
+of the same commit built the same ECO databases and gave the same results and
+summaries (``runs/excerpts/release11r2_compare_views.txt``). ``make
 check-handoff`` passes on both kits. The abstract equals the ECO stage's DEF and
 the GDS: 797 pins, 903 | 912 shapes, 797 labels, the same die. The 258 pins of
 the release 1.0 pin tables lie in the GDS and the LEF as the tables say. Every
@@ -347,8 +349,8 @@ late ones) the worst value of each table is taken: the least for the early
 groups and ``min_clock_tree_path``, the largest for the others. A table moved
 where that value changed by more than 1 ps or 1%, whichever is larger. The
 table's index values are not compared. Run of 6.3, of 1530 arcs in both
-releases: 88 | 72 tables of 47 | 39 arcs moved on ASAP7 at the slow | fast
-corner, 1088 | 1005 tables of 519 | 503 arcs on IHP; 58 arcs added at each
+releases: 86 | 67 tables of 48 | 36 arcs moved on ASAP7 at the slow | fast
+corner, 1109 | 922 tables of 530 | 445 arcs on IHP; 58 arcs added at each
 corner of both kits, the setup and hold arcs of ``cfg_wdata[3]`` to
 ``cfg_wdata[31]`` to ``cfg_clk``; none removed. The table groups the lines of
 ``compare_views.txt`` by port. Its figures are the worst value of the added
@@ -358,49 +360,52 @@ of the arcs of a row; "not moved" is a change within the limit.
 ========================================== =============================== ===================================
 arcs (figures in ps, slow | fast)          ASAP7                           IHP
 ========================================== =============================== ===================================
-``cfg_wdata[3..31]`` setup, added, 29 arcs 135.5 to 167.8 | 75.8 to 94.8   160.3 to 334.1 | 91.8 to 173.7
-``cfg_wdata[3..31]`` hold, added, 29 arcs  -4.1 to +10.0 | +1.8 to +10.5   903.6 to 1037.6 | 459.4 to 504.3
-``cfg_clk`` ``max_clock_tree_path``        +44.7 to +49.3 | +25.2 to +25.7 +255.6 to +297.5 | +102.1 to +127.1
-``cfg_clk`` ``min_clock_tree_path``        not moved                       +5.8 to +6.7 | +2.2
-``cfg_clk`` ``min_pulse_width``            +20.9 | +9.3                    not moved
-``cfg_clk`` ``minimum_period``             not moved                       +27.4 | not moved
-register-port inputs, setup (a)            -2.9 to -1.3 | -1.5 to -1.0     -262.9 to -241.8 | -109.5 to -101.4
-register-port inputs, hold (a)             +1.7 to +3.4 | +1.1 to +1.8     +274.3 to +290.1 | +115.8 to +121.3
-``scan_en`` to ``cfg_clk``, setup          +3.0 to +3.6 | not moved        +271.6 to +307.1 | +97.5 to +113.1
-``scan_en`` to ``cfg_clk``, hold           -1.8 to -1.3 | not moved        not moved
-``cfg_rdata``, ``cfg_ack``, late           not moved                       +16.1 to +77.9 | +13.6 to +24.9
-``cfg_rdata``, ``cfg_ack``, early          +1.9 to +2.4 | +1.0 to +1.1     +1.0 to +66.9 | +1.0 to +22.5
-``scan_out[15]``, late                     not moved                       +843.1 to +929.7 | +293.2 to +325.3
-``scan_out[15]``, early                    +2.8 | +1.2 to +1.3             +23.2 to +829.1 | +7.5 to +290.2
-``clk`` inputs, setup and hold (b)         -4.7 to +2.2 | +1.0 to +1.7     -51.1 to +93.6 | -14.5 to +52.6
-``clk`` outputs (c)                        +2.9 to +3.3 | +1.6             +1.3 to +77.9 | +11.6 to +23.3
+``cfg_wdata[3..31]`` setup, added, 29 arcs 111.9 to 167.5 | 55.9 to 94.6   105.2 to 316.0 | 10.9 to 168.7
+``cfg_wdata[3..31]`` hold, added, 29 arcs  -11.0 to +6.9 | -7.7 to +9.6   901.1 to 1054.4 | 454.5 to 510.2
+``cfg_clk`` ``max_clock_tree_path``        +44.9 to +49.6 | +25.4 to +26.0 +259.8 to +301.9 | +102.5 to +127.6
+``cfg_clk`` ``min_clock_tree_path``        not moved                       +5.5 to +6.4 | not moved
+``cfg_clk`` ``min_pulse_width``            +10.8 | +4.8                    not moved
+``cfg_clk`` ``minimum_period``             not moved                       +28.0 | not moved
+register-port inputs, setup (a)            -3.0 to -1.3 | -1.6 to -1.0     -268.5 to -17.5 | -110.6 to -16.7
+register-port inputs, hold (a)             +1.3 to +3.4 | +1.1 to +1.9     +86.5 to +296.1 | +50.6 to +122.4
+``scan_en`` to ``cfg_clk``, setup          +26.6 to +29.9 | +16.9 to +17.6 +511.1 to +568.7 | +181.4 to +199.3
+``scan_en`` to ``cfg_clk``, hold           +8.6 | not moved                not moved
+``cfg_rdata``, ``cfg_ack``, late           not moved                       +15.9 to +425.4 | +9.3 to +150.3
+``cfg_rdata``, ``cfg_ack``, early          +1.3 to +2.0 | not moved        -8.5 to +387.1 | -2.7 to +136.6
+``scan_out[15]``, late                     not moved                       +784.1 to +862.7 | +276.8 to +304.7
+``scan_out[15]``, early                    +1.6 | not moved                +21.4 to +771.4 | +6.9 to +272.4
+``clk`` inputs, setup and hold (b)         +1.0 to +25.1 | +1.7 to +7.7    -31.0 to +249.6 | -8.6 to +47.8
+``clk`` outputs (c)                        +2.8 | not moved                +1.1 to +85.1 | +1.2 to +25.2
 ========================================== =============================== ===================================
 
 (a) ``cfg_addr``, ``cfg_we``, ``cfg_wdata[0..2]`` and ``scan_in[15]``, to
 ``cfg_clk``. (b) ``bnd0_*``, ``bnd1_*``, ``mem0_rdata``, ``mem1_rdata``,
 ``pt_in_*``, ``stall``, ``rst_n``, ``scan_en`` and ``scan_in[0..14]``, to
-``clk``: 7 | 2 tables on ASAP7, 849 | 838 on IHP. (c) ``scan_out[10]`` | on IHP
-``bnd1_ready``, ``scan_out[8]`` and, at the slow corner, ``scan_out[14]``. Also
-moved, on IHP only: the setup of ``cfg_req`` to ``cfg_clk``, -5.3 to -5.0 | -1.7
-ps.
+``clk``: 9 | 3 tables on ASAP7, 818 | 658 on IHP. (c) One table on ASAP7 at the
+slow corner; 23 | 9 tables on IHP. Also moved, on IHP only: the setup of
+``cfg_rst_n`` to ``cfg_clk``, +15.1 to +17.3 | +6.1 to +6.7 ps. The scan enable's
+arcs moved more than in the first ECO (run release-1.1); in this ECO the
+counters' 64 registers take ``scan_en`` through the hand edit's OR gates (run
+record *Release 1.1 ECO*, section 1.3), and which of the two moved these arcs was
+not looked into.
 
 6.6. Pin capacitance moved, by more than 0.001 fF or 1% whichever is larger, on
-42 | 42 pins of ASAP7 and 70 | 73 of IHP at the slow | fast corner.
-``cfg_wdata[3]`` to ``cfg_wdata[31]`` went from 0 to 0.63 to 0.74 | 0.70 to 0.82
-fF on ASAP7 and to 2.7 to 16.7 | 2.6 to 14.0 fF on IHP; every other pin moved by
-at most 0.14 fF on ASAP7 and 2.0 fF on IHP. The IHP models give capacitance in
+38 | 38 pins of ASAP7 and 83 | 82 of IHP at the slow | fast corner.
+``cfg_wdata[3]`` to ``cfg_wdata[31]`` went from 0 to 0.63 to 0.75 | 0.70 to 0.83
+fF on ASAP7 and to 4.3 to 20.9 | 4.2 to 17.3 fF on IHP; every other pin moved by
+at most 0.12 fF on ASAP7 and 1.7 fF on IHP. The IHP models give capacitance in
 steps of 0.1 fF.
 
 6.7. On IHP the ``cfg_clk`` tree is longer in release 1.1: its largest latency
 grew by 0.26 to 0.30 ns | 0.10 to 0.13 ns at the slow | fast corner, and its
-least by under 7 ps. The
-register-port inputs therefore need more hold at the macro's pins and less
-setup: the hold of ``cfg_addr``, ``cfg_we`` and ``cfg_wdata[0..2]`` is 1.00 to
-1.09 ns | 0.48 to 0.52 ns (release 1.0: 0.71 to 0.80 ns | 0.36 to 0.40 ns), that
-of ``cfg_wdata[3..31]`` 0.90 to 1.04 ns | 0.46 to 0.50 ns. The chip times the
-register port with the release 1.1 models and adds delay where its hold fails.
-On ASAP7 the setup and hold of these inputs moved by less than 5 ps, though the
-tree's largest latency grew by 44.7 to 49.3 ps | 25.2 to 25.7 ps.
+least by under 7 ps. The register-port inputs therefore need more hold at the
+macro's pins and less setup: the hold of ``cfg_addr``, ``cfg_we`` and
+``cfg_wdata[0..2]`` is 0.87 to 1.01 ns | 0.44 to 0.49 ns (release 1.0: 0.71 to
+0.80 ns | 0.36 to 0.40 ns), that of ``cfg_wdata[3..31]`` 0.90 to 1.05 ns | 0.45 to
+0.51 ns. The chip times the register port with the release 1.1 models and adds
+delay where its hold fails. On ASAP7 the setup and hold of these inputs moved by
+less than 5 ps, though the tree's largest latency grew by 44.9 to 49.6 ps | 25.4
+to 26.0 ps.
 
 6.8. The top drives ``cfg_wdata[31:3]`` from the host's write data (dsp_core
 interface, section 12.3).

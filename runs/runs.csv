@@ -40,3 +40,16 @@ release-1.1,2026-12-23,5760029,asap7,eco,0.0645,0.0,0.0112,,0,,runs/release11.rs
 release-1.1,2026-12-23,5760029,ihp,eco,0.2766,0.0,0.0591,,0,,runs/release11.rst
 release-1.1,2026-12-23,5760029,asap7,eco1,0.0646,0.0,0.0112,,0,5502.3,runs/release11.rst
 release-1.1,2026-12-23,5760029,ihp,eco1,0.2766,0.0,0.0575,,0,874500,runs/release11.rst
+eco1-h2,2026-12-23,4dee781+,ihp,eco1,0.066,0.0,0.0576,,,,runs/eco1.rst
+eco1-h3,2026-12-23,4dee781+,asap7,eco1,0.0451,0.0,0.0113,,,,runs/eco1.rst
+eco1-h3,2026-12-23,4dee781+,ihp,eco1,0.2769,0.0,0.0552,,,,runs/eco1.rst
+eco1-h5,2026-12-23,4dee781+,asap7,eco1,0.0535,0.0,0.0112,,,,runs/eco1.rst
+eco1-h7,2026-12-23,4dee781+,asap7,eco1,0.0546,0.0,0.0113,,,,runs/eco1.rst
+eco1-s1,2026-12-23,4dee781+,asap7,eco1,0.064551,0.0,0.011234,,,,runs/eco1.rst
+eco1-s1,2026-12-23,4dee781+,ihp,eco1,0.2769,0.0,0.058046,,,,runs/eco1.rst
+eco1-record,2026-12-24,e566c77,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/eco1.rst
+eco1-record,2026-12-24,e566c77,ihp,eco1,0.2769,0.0,0.058046,,0,871870,runs/eco1.rst
+release-1.1-r2,2026-12-24,e566c77,asap7,eco,0.0645,0.0,0.0112,,0,,runs/release11_r2.rst
+release-1.1-r2,2026-12-24,e566c77,ihp,eco,0.2766,0.0,0.0591,,0,,runs/release11_r2.rst
+release-1.1-r2,2026-12-24,e566c77,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/release11_r2.rst
+release-1.1-r2,2026-12-24,e566c77,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release11_r2.rst

@@ -11,13 +11,18 @@ hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: release 1.0 signed off; release 1.1 (an ECO on it) signed off on ASAP7,
-open on IHP.** Release 1.1 is commit 5760029 and run `release-1.1`
-(`runs/release11.rst`): from a fresh clone beside the project's checkout,
-`make signoff` rebuilt release 1.0 exactly (`SIGNOFF PASS` on both levels, every
-figure equal to release-1.0's), `make eco1-signoff` made and signed off the ECO,
-and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_eco1: 30 passed`
-and, on IHP, one failed goal: the static drop (below).
+**State: release 1.0 and release 1.1 (an ECO on it) signed off on both kits.**
+Release 1.1 is commit e566c77 and run `release-1.1-r2` (`runs/release11_r2.rst`):
+from a fresh clone beside the project's checkout, `make signoff` rebuilt release
+1.0 exactly (`SIGNOFF PASS` on both levels, every figure equal to release-1.0's),
+`make eco1-signoff` made the ECO and signed off both levels (it exits 2 on one own
+check, the project's eqcheck, which gives no answer on the ASAP7 ECO netlist:
+below), and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_eco1` and
+`SIGNOFF PASS dsp_core_ihp_eco1`. The release 1.1 figures below are that run's. The drop
+goal is read at the digits that release 1.0 records; at sign-off's resolution
+(1 uV) the drop is 1 uV over release 1.0's on one rail of each kit (below). An
+earlier ECO (commit 5760029, run `release-1.1`, `runs/release11.rst`) failed IHP's
+drop goal and was replaced.
 
 ## Release 1.1: writable, saturating CYCLES and MACS
 
@@ -28,42 +33,47 @@ a write loading all 32 bits whatever FROZEN and CNT_EN are and winning over the
 count of its cycle; each counter stops at 0xFFFF_FFFF; the register port holds all
 32 write data bits (29 new registers on `cfg_clk`, in scan chain 15). The
 released RTL, bench, constraints and flow are unchanged: `eco/rtl.patch` and
-`eco/tb.patch` apply to a copy in `build/eco1/src`, and the ECO copies the
-changed cones of the resynthesised patched RTL into each kit's release 1.0
-database (`eco/`, run record "Release 1.1 ECO", `runs/eco1.rst`). The change was
-reviewed before the patch was written (*Design review*, section 4).
+`eco/tb.patch` apply to a copy in `build/eco1/src`, which is synthesised for
+sign-off's equivalence. The ECO is a hand edit on each kit's release 1.0 database
+(`eco/`, run record "Release 1.1 ECO", `runs/eco1.rst`): the release's counter
+logic stays, and each counter register takes the write and the stop through its
+scan enable and scan input (`scan_en | wr | fr`, `scan_en ? chain : (wr ? w : 1)`),
+so that no new cell stands on the release's data paths; the release's fill goes
+back wherever no new cell stands. The change was reviewed before the patch was
+written (*Design review*, section 4).
 
-| ECO target | ASAP7 | IHP | run release-1.1 |
+| ECO target | ASAP7 | IHP | run release-1.1-r2 |
 |---|---|---|---|
-| sign-off at the release bars | `SIGNOFF PASS`, 30 passed | `SIGNOFF FAIL`: goal `ir_drop_pct` | `--release` |
+| sign-off at the release bars | `SIGNOFF PASS` | `SIGNOFF PASS` | `--release` |
 | cells moved: 0 | 0 | 0 | frozen |
-| cells added, removed: at most twice the forecast | 663 (at most 854), 185 (at most 398) | 885 (at most 960), 205 (at most 386) | frozen, goals |
-| ports, pins, pin order, outline, clock tree, placement kept | pass (31 added clock-tree cells, 185 removed cells listed) | pass (33, 205) | frozen |
-| setup, slow corner: at most 5 / 20 ps under 1.0 | +64.554 ps (1.0: +64.531) | +276.624 ps (1.0: +276.643) | slack |
-| hold, every corner and mode: at most 5 / 20 ps under 1.0 | +11.237 ps (1.0: +11.200) | +57.477 ps (1.0: +59.082) | slack |
+| cells added, removed: at most twice the forecast | 436 (at most 540), 0 (at most 0) | 391 (at most 528), 3 (at most 6) | frozen, goals |
+| ports, pins, pin order, outline, clock tree, placement kept | pass (31 added clock-tree cells listed) | pass (33 added, 3 removed) | frozen |
+| setup, slow corner: at most 5 / 20 ps under 1.0 | +64.551 ps (1.0: +64.531) | +276.9 ps (1.0: +276.643) | slack |
+| hold, every corner and mode: at most 5 / 20 ps under 1.0 | +11.234 ps (1.0: +11.200) | +58.046 ps (1.0: +59.082) | slack |
 | router violations 0, DRC clean | 0, 0 | 0, 0 | routing, drc |
-| static drop no worse than 1.0 on either rail | VDD 0.82% (0.82%), VSS 1.1866% (1.1864%) | VDD 0.668% (0.66775%), VSS 0.57542% (0.57525%) | ir |
+| static drop no worse than 1.0 on either rail, at 1.0's recorded digits | VDD 0.82% (0.82%), VSS 1.19% (1.19%) | VDD 0.668% (0.668%), VSS 0.575% (0.575%) | ir; `checks/drop_per_rail.py` |
+| the same at sign-off's resolution (1 uV) | VDD 5.740 mV (5.740), VSS 8.306 mV (8.305) | VDD 8.014 mV (8.013), VSS 6.903 mV (6.903) | ir |
 | counter tests in RTL and gate simulation | bench 16/16, gatesim 24/24 | bench 16/16, gatesim 24/24 | bench, gatesim |
 | equivalence with the patched RTL | equiv, rtl pass; eqcheck INCONCLUSIVE | equiv, rtl pass; eqcheck EQUIVALENT | sign-off; `make eco1-own-checks` |
 | scan flush (16 chains), loops at every corner, SLVT share | pass, pass, 0.00% | pass, pass | `make eco1-own-checks` |
 | LEF and pin order unchanged | equal to 1.0's | equal to 1.0's | `make eco1-compare-views` |
 
-Open in release 1.1 (the drop is the row `dsp_core_ihp_eco1:goals:ir_drop_pct` in
-`signoff/pending`, added after run release-1.1):
-- The ECO raises the static drop slightly, since its cones and repair buffers add
-  switching power (+12 uW | +140 uW): by 0.0002 percentage points on ASAP7's VSS,
-  0.00025 on IHP's VDD and 0.00017 on IHP's VSS at sign-off's digits. The goal takes
-  release 1.0's drop as the README records it (0.82% and 1.19% | 0.668% and
-  0.575%): ASAP7 meets it, IHP's VDD equals 0.668% and its figure
-  (0.6680000000000019) fails the goal, and IHP's VSS fails the per-rail check.
-  Release 1.1 is therefore not signed off on IHP.
+Open in release 1.1:
+- The static drop rises by 1 uV (sign-off's resolution) on ASAP7's VSS and IHP's
+  VDD: the ECO adds +5 uW | +36 uW, most of it in the 29 new registers, their hold
+  and port buffers, and in release clock buffers whose nets gained capacitance from
+  the new wires. The goal takes release 1.0's drop as the README records it (0.82%
+  and 1.19% | 0.668% and 0.575%); a reader who holds the drop to sign-off's last
+  digit should count both kits as missing this target by 1 uV. Below those digits
+  the figure also follows the layout: with release 1.0's currents and metal, a fill
+  made anew moved ASAP7's VDD drop by 0.21 mV (`runs/eco1.rst`, section 3.4).
 - The project's own equivalence step (eqcheck) gives no answer on the ASAP7 ECO
   netlist ("no relation between the registers was found"; IHP: EQUIVALENT): the
   counters keep release 1.0's register names, which the synthesis hints do not
   pair. Sign-off's equiv and rtl checks prove both netlists against the patched RTL.
 - The new registers move the mean clock arrival of `cfg_clk`, from which that
   clock's port budgets count; on IHP the register port's hold requirement at its
-  pins rises by about 0.27 ns at the slow corner (integration notes, section 6).
+  pins rises by about 0.2 ns at the slow corner (integration notes, section 6).
 - Bench cases that the review proposed and that were not run are listed in the
   *Design review*, section 4.
 
@@ -213,4 +223,4 @@ builds into a plain folder.
 - `doc/integration.rst`: hand-off views and what the chip teams must do.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `runs/`: the table of runs and a record of each run that decided something;
-  release 1.1 in `runs/eco1.rst` (the ECO) and `runs/release11.rst` (its release run).
+  release 1.1 in `runs/eco1.rst` (the ECO), `runs/release11_r2.rst` (its release run) and `runs/release11.rst` (the release run of the first ECO).
