@@ -135,10 +135,30 @@ eco1-loop-corners:
 		--spef $(ECO1)/$(KIT)/eco/dsp_core.spef --propagated \
 		--work $(CHECKS_BUILD)/$(KIT)/loops_eco1 --threads 4
 
-# the ECO netlist against the patched RTL, by the project's equivalence step
-eco1-equivalence:
+# the ECO netlist against the patched RTL, by the project's equivalence step. Its hints
+# are the patched synthesis's stages, but for the ladder: the ECO keeps release 1.0's
+# counter registers, whose instance names carry another tag of the synthesis
+# ($_SDFF_PP0_ for $_SDFFE_PP0P_), and a ladder that names instances the netlist lacks
+# does not serve. Without it eqcheck's own search found no relation between the
+# registers on ASAP7, where every register holds the complement of its RTL value (QN);
+# on IHP (Q) it found one. The hints folder holds a copy of the stages whose ladder
+# eco/eqcheck_map.py writes with the ECO netlist's instance names; it refuses unless
+# every register pairs one to one. The step reads only the stages of its SYNTH_DIR,
+# so that folder stands in for the synthesis folder there
+ECO1_EQ_HINTS = $(CHECKS_BUILD)/$(KIT)/eqcheck_eco1_hints
+
+.PHONY: eco1-equivalence eco1-equivalence-hints
+eco1-equivalence-hints:
+	rm -rf $(ECO1_EQ_HINTS)
+	mkdir -p $(ECO1_EQ_HINTS)
+	cp -r $(ECO1)/$(KIT)/synth/stages $(ECO1_EQ_HINTS)/stages
+	$(PYTHON) eco/eqcheck_map.py --ladder $(ECO1)/$(KIT)/synth/stages/ladder.txt \
+	  --netlist $(ECO1)/$(KIT)/eco/dsp_core.v --out $(ECO1_EQ_HINTS)/stages/ladder.txt \
+	  --record $(ECO1_EQ_HINTS)/register_map.tsv
+
+eco1-equivalence: eco1-equivalence-hints
 	$(MAKE) equivalence-place KIT=$(KIT) DESIGN_JSON=designs/dsp_core_$(KIT)_eco1.json \
-	  SYNTH_DIR=$(ECO1)/$(KIT)/synth EQ_PLACE_NETLIST=$(ECO1)/$(KIT)/eco/dsp_core.v \
+	  SYNTH_DIR=$(ECO1_EQ_HINTS) EQ_PLACE_NETLIST=$(ECO1)/$(KIT)/eco/dsp_core.v \
 	  EQ_PLACE_DIR=$(CHECKS_BUILD)/$(KIT)/eqcheck_eco1
 
 # the [frozen] tables of the sign-off configurations, written from the ECO's reports; the
