@@ -119,3 +119,6 @@ clean-layout:
 
 # release 1.1: the counter change as an ECO on the release 1.0 databases
 include eco/eco.mk
+
+# release 1.2: the ASAP7 speed grade at 1,105.92 MHz, built in full
+include grade/grade.mk
