@@ -25,7 +25,8 @@ step() {
 step pytest python3 -m pytest -q model/tests tests/checks
 
 # no timing exception touches loops L1 or L2 in any committed SDC
-step loop_exceptions python3 checks/loop_exceptions.py constraints/asap7/flow.sdc constraints/ihp/flow.sdc
+step loop_exceptions python3 checks/loop_exceptions.py constraints/asap7/flow.sdc constraints/ihp/flow.sdc \
+  constraints/asap7_fast/flow.sdc
 
 # RTL lint on both kits
 step lint make lint
@@ -58,6 +59,21 @@ step loop_corners_ihp make loop-corners KIT=ihp
 # the placed netlist against the RTL
 step equivalence_asap7 make equivalence-place KIT=asap7
 step equivalence_ihp make equivalence-place KIT=ihp
+
+# release 1.2: the ASAP7 speed grade (grade/grade.mk), on the patched copy that eco1_src
+# built and after the place step, whose release 1.0 ASAP7 floorplan gives the grade its
+# pins and fences. Times on this machine: grade_design 9 s; grade_place about 1.5 minutes
+# (synthesis 22 s, floorplan 3 s and placement 19 s in a layout run at 8 threads, and the
+# picture); early_grade 114 s at -j 4; grade_slvt 1 s (the placed netlist holds no SLVT
+# cell yet, as the Vt stage comes after placement: this step bounds the share only);
+# grade_equivalence 8 s at 4 threads. About 4 minutes in all
+step grade_design signoff run signoff/dsp_core_asap7_fast.toml --only lock,design -j 8 --out build/ci/grade_design
+step grade_place make grade-place
+step early_grade signoff run signoff/dsp_core_asap7_fast.toml --early build/asap7_fast/place/dsp_core.def --out build/ci/early_grade
+step grade_slvt python3 checks/slvt_share.py build/asap7_fast/place/dsp_core.v
+step grade_equivalence make equivalence-place KIT=asap7 DESIGN_JSON=designs/dsp_core_asap7_fast.json \
+  SYNTH_DIR=build/asap7_fast/synth EQ_PLACE_NETLIST=build/asap7_fast/place/dsp_core.v \
+  EQ_PLACE_DIR=build/checks/asap7_fast/eqcheck_place
 
 echo "failed steps:${failed_names:- none}"
 echo "$passed passed, $failed failed"
