@@ -23,11 +23,16 @@ STRAP_WIDTH_asap7_fast = $(STRAP_WIDTH_asap7)
 
 .PHONY: grade-synth grade-place grade-layout
 
+# the grade's thread count, pinned so that its runs repeat exactly: synthesis and every
+# layout stage of the grade run on 8 threads, whatever the make's own settings (private:
+# the release's stages that the floorplan reads keep theirs)
+GRADE_THREADS = 8
+
 # synthesis of the patched RTL at the grade's clock, in low Vt cells alone (the
 # release's synthesis libraries), with the grade's constraints
 grade-synth: $(ECO1_SRC)/stamp
 	$(MAKE) synth KIT=asap7 SYNTH_DIR=$(GRADE_BUILD)/synth DESIGN_JSON=designs/dsp_core_$(GRADE).json \
-	  SYNTH_SDC=$(SDC_$(GRADE))
+	  SYNTH_SDC=$(SDC_$(GRADE)) SYNTH_THREADS=$(GRADE_THREADS)
 
 # the netlist's rule is the synthesis makefile's, run by the target above in a make of
 # its own (in which this rule is not made, as the synthesis folder is its own); the
@@ -52,6 +57,7 @@ grade_previous_eco = $(GRADE_BUILD)/final/dsp_core.odb
 # the release's stage rules (Makefile), for the grade's folder
 $(foreach stage,$(GRADE_STAGES),$(eval $(call stage_rules,$(GRADE),$(stage),$(grade_previous_$(stage)))))
 $(foreach stage,final eco,$(eval $(call gds_rules,$(GRADE),$(stage))))
+$(foreach stage,$(GRADE_STAGES),$(eval $(GRADE_BUILD)/$(stage)/dsp_core.odb: private LAYOUT_THREADS = $(GRADE_THREADS)))
 $(eval $(call congestion_rules,$(GRADE)))
 
 # every stage also reads the Vt plan, which the setup file sources, and the Vt stage its
@@ -64,7 +70,8 @@ $(GRADE_BUILD)/floorplan/dsp_core.odb: export RELEASE_FLOORPLAN_DEF = $(BUILD)/a
 $(BUILD)/asap7/floorplan/dsp_core.def: $(BUILD)/asap7/floorplan/dsp_core.odb
 
 grade-place: $(GRADE_BUILD)/place/dsp_core.odb $(GRADE_BUILD)/place/dsp_core.png
-grade-layout: $(GRADE_BUILD)/eco/dsp_core.odb $(GRADE_BUILD)/eco/dsp_core.gds $(GRADE_BUILD)/eco/dsp_core.png
+grade-layout: $(GRADE_BUILD)/eco/dsp_core.odb $(GRADE_BUILD)/eco/dsp_core.gds $(GRADE_BUILD)/eco/dsp_core.png \
+	$(GRADE_BUILD)/eco/dsp_core_vt.png
 
 # sign-off, own checks and hand-off views of the grade
 include grade/signoff.mk

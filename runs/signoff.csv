@@ -31,6 +31,22 @@ dsp_core_asap7_eco1,setup_slack_ns,0.064551
 dsp_core_asap7_eco1,synth_cells,28230
 dsp_core_asap7_eco1,timed_endpoints,22946
 dsp_core_asap7_eco1,wire_length_um,298742
+dsp_core_asap7_fast,bench_mac_rf_latency_cycles,6
+dsp_core_asap7_fast,bench_macs_per_cycle,4
+dsp_core_asap7_fast,bench_xread_stall_cycles,1
+dsp_core_asap7_fast,cell_area_um2,5681.26
+dsp_core_asap7_fast,core_area_um2,9088.65
+dsp_core_asap7_fast,die_area_um2,9516.18
+dsp_core_asap7_fast,excepted_endpoints,460
+dsp_core_asap7_fast,exceptions,14
+dsp_core_asap7_fast,hold_slack_ns,0.015025
+dsp_core_asap7_fast,max_delays_ns,0.90422
+dsp_core_asap7_fast,period_ns,0.90422
+dsp_core_asap7_fast,power_mw,6.50404
+dsp_core_asap7_fast,setup_slack_ns,0.043376
+dsp_core_asap7_fast,synth_cells,28963
+dsp_core_asap7_fast,timed_endpoints,22882
+dsp_core_asap7_fast,wire_length_um,280609
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
