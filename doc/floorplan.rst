@@ -541,3 +541,123 @@ and decaps aside; ``utilisation_pct``, as in 1.3) and its size check
 place stage's ``bands.txt``, the least in the input buffer band of cluster 0 |
 the load/store band of cluster 1; section 2.5 gives run ``ci-1``'s. The chains
 are the place stage's ``scan_chains.txt``; section 8.4 gives run ``ci-1``'s.
+
+10. ASAP7 speed grade (release 1.2)
+-----------------------------------
+
+10.1. The level ``dsp_core_asap7_fast`` is the ASAP7 macro at 1,105.92 MHz
+(``clk`` period 904.22 ps), with release 1.1's function: the patched copy of the
+RTL that ``make eco1-src`` builds. It is built in full from synthesis to GDS by
+``make grade-layout`` (``grade/grade.mk``), into ``build/asap7_fast/<stage>``, with
+its own setup, floorplan, clock, ECO and Vt files (``flow/asap7_fast``) and
+constraints (``constraints/asap7_fast/flow.sdc``). Its stages are the release's,
+with a Vt stage between placement and the tree.
+
+10.2. The outline is release 1.0's: die 119.475 x 79.650 um, core 1.080 to
+118.368 um by 1.080 to 78.570 um, 287 rows of 2,172 sites. The release sizes the
+core from the netlist's cell area (1.2); the grade's floorplan file gives the
+release's floorplan file release 1.0's outline in its place. The grade's netlist
+has 4,805.6 um2 of cells with its scan flops and clock gates (release 1.0:
+4,733.8 um2), so it starts at 52.88% of the core (release 1.0: 52.08%).
+
+10.3. Every signal pin and both pass-through fences are release 1.0's. The
+release's plan places them from the units' areas, which moved in the grade's
+netlist: its plan put the pass-through pins 0.455 um higher (5.846 to 22.358 um
+against 5.391 to 21.903 um). The grade's floorplan file then gives each of the
+795 signal pins the shape of the same pin in release 1.0's floorplan DEF, and
+makes the fences ``stage1`` and ``stage2`` again with release 1.0's boxes (1.080
+to 5.148 | 114.300 to 118.368 um by 3.740 to 23.554 um). A pin or fence that is
+missing on either side stops the floorplan. The supply grid, taps, bands and
+scan order are the release's commands (sections 4 to 8) on the same outline, so
+the supply pins come out the same. ``make grade-compare-views`` checks every
+pin, the pin order and the obstructions of the grade's abstract against release
+1.0's (run of 10.9).
+
+10.4. Vt plan. Low Vt (LVT) is the default: synthesis maps with the release's
+LVT libraries alone, and every repair of the flow (placement, tree, global
+route, the ECO round) has the super-low Vt (SLVT) cells barred. SLVT cells go in
+only through the Vt passes (``flow/asap7_fast/vt.tcl``), at two stages:
+
+- the Vt stage, after placement and before the tree, on the estimated wires of
+  the placement, with a target of +40 ps of setup at the slow corner, which
+  covers most of what the tree took from the placement's setup in release 1.0
+  (34 ps, 9.2); the ECO pass takes what remains;
+- the ECO stage, on the routed layout's extracted wires, before the ECO round's
+  repair, with a target of +20 ps, the round's setup margin.
+
+10.5. Which paths take SLVT: every path that misses the target at the slow
+corner, worst first, with no class of path named beforehand. The loops L1 and
+L2, the register file's reads into the ALU and the MAC, the port paths and the
+load/store address paths all come into a pass alike when they miss; a path that
+meets the target takes no SLVT cell.
+
+10.6. How a cell is chosen: on each path, the cells with the longest stage
+delay first (the cell's arc and the wire into it), until the delay that their
+swaps are expected to save covers the path's miss. A swap is taken to save a
+fifth of the cell's delay; the next round times what it really saved. A cell
+already chosen for a worse path counts for every path through it. Leakage: an
+SLVT cell leaks about ten times its LVT twin (OR2x4 at TT: 22.1 nW against
+2.2 nW), so the pass takes the fewest cells that cover each miss rather than
+every cell of a failing path; it does not weigh one cell's leakage against
+another's. Hold: a cell whose output has less hold slack than the guard (25 ps
+after placement, 20 ps on the routed layout, each above the hold margin that
+follows) is passed over, since a faster cell takes hold slack away. Swaps keep
+the footprint, so no cell moves and, on the routed layout, no wire changes.
+
+10.7. What stops the swaps before the cap: rounds repeat on the new timing and
+end when no path misses the target, when no cell is left to choose, or when the
+SLVT share of the cells (taps, fill and decap aside) reaches 20%, the flow's
+stop under the specification's cap of 25%. A share over 25% stops the flow
+with an error. Each stage writes every swap, with its round, masters, and the
+slack and end point of the path it was chosen for, to ``vt_swaps.txt``. Fill
+beside an SLVT cell is SLVT fill, of the same implant.
+
+10.8. Result in run grade-2 (working build of commit f4a5758, the layouts of the
+release commit a1573e7): no path missed a target, so the passes swapped no
+cell: ``vt: stage place ended (target met): worst setup 49.38 ps, SLVT 0 of
+30962 cells`` and ``vt: stage eco ended (target met): worst setup 43.26 ps, SLVT
+0 of 38552 cells``. The share is 0.00% on the final netlist (``checks/slvt_share.py``:
+39,061 cells) and in every unit (``checks/slvt_units.py``). The grade meets its
+clock in LVT because it is synthesised for it: release 1.0's netlist, mapped
+for 1,017.25 ps, reads -48.8 ps at 904.22 ps on its routed layout (loops L1
+-12.2 ps, L2 -23.6 ps; run grade-start), where the grade's own netlist reads
++60.4 ps after placement. Stage timing of run grade-2 (setup and hold at the
+slow | fast corner, ps; estimated wires to global route, extracted after):
+
+=============================== ====== ====== ====== ============ ====== ======
+Figure                          place  vt     cts    route_global final  eco
+=============================== ====== ====== ====== ============ ====== ======
+worst setup, slow               +60.4  +49.4  +34.8  +33.4        +43.3  +43.2
+loop L1, slow                   +77.1  +57.7  +44.7  +53.8        +71.5  +71.6
+loop L2, slow                   +83.5  +72.4  +72.0  +75.9        +83.6  +75.9
+worst hold, fast                -6.9   -6.8   +15.0  +15.0        +11.9  +15.0
+=============================== ====== ====== ====== ============ ====== ======
+
+Hold before the tree is taken with ideal clocks. The Vt stage reads the
+placement 11 ps worse than the placement stage's own report of it: reloaded,
+the same database reads +49.4 ps on the placement's wire estimate and +60.0 ps
+on global routes, which agrees with the placement stage's +60.4 ps (a scratch
+session on the database of run grade-2). The cause in the tool was not found;
+the Vt pass judges by the stricter reading.
+
+10.9. The passes were run at raised targets in trial vt-trial-1 (the grade's
+flow of run grade-1 with SLVT fill added, in a scratch folder, with +90 ps after
+placement and +70 ps on the routed layout): 145 cells after placement (0.47%) took the worst setup from
++49.4 to +90.1 ps and L1 from +57.7 to +92.9 ps; the tree stage's repairs then
+left 31 of them: 105 came out as LVT masters (a repair that resizes a cell
+chooses among the cells not barred, so an SLVT cell takes an LVT size) and 9
+were removed. The ECO pass swapped 33 more, and the routed layout
+read +67.2 ps against grade-2's +43.2 ps, with 64 SLVT cells (0.16%). The
+swapped cells lay on paths into the MAC accumulators, the load/store address
+registers, the ALU and shifter results, the operand registers and the register
+port's counters (run record *ASAP7 speed grade*, section 4). A first attempt of
+that trial stopped in the fill stage, which had no SLVT fill (DPL-0050); the
+grade's setup now lists it.
+
+10.10. Besides release 1.0 (runs release-1.0 | grade-2): global routing before
+detailed routing ends with 37 | 20 gcell edges over the adjusted capacity, by 38
+| 22 tracks, all under a strap; static drop VDD 0.82% | 0.84%, VSS 1.19% | 1.08%,
+against the block's share of 1% (5.4: the grade misses it on VSS, as release 1.0
+does); power on the workload 5.837 | 6.504 mW at 1,017.25 | 904.22 ps, of which
+leakage 0.049 | 0.052 mW; cell area 5,451.7 | 5,681.3 um2, and 60.35% | 62.88%
+of the core at the end.

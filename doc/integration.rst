@@ -361,7 +361,7 @@ of the arcs of a row; "not moved" is a change within the limit.
 arcs (figures in ps, slow | fast)          ASAP7                           IHP
 ========================================== =============================== ===================================
 ``cfg_wdata[3..31]`` setup, added, 29 arcs 111.9 to 167.5 | 55.9 to 94.6   105.2 to 316.0 | 10.9 to 168.7
-``cfg_wdata[3..31]`` hold, added, 29 arcs  -11.0 to +6.9 | -7.7 to +9.6   901.1 to 1054.4 | 454.5 to 510.2
+``cfg_wdata[3..31]`` hold, added, 29 arcs  -11.0 to +6.9 | -7.7 to +9.6    901.1 to 1054.4 | 454.5 to 510.2
 ``cfg_clk`` ``max_clock_tree_path``        +44.9 to +49.6 | +25.4 to +26.0 +259.8 to +301.9 | +102.5 to +127.6
 ``cfg_clk`` ``min_clock_tree_path``        not moved                       +5.5 to +6.4 | not moved
 ``cfg_clk`` ``min_pulse_width``            +10.8 | +4.8                    not moved
@@ -409,3 +409,70 @@ to 26.0 ps.
 
 6.8. The top drives ``cfg_wdata[31:3]`` from the host's write data (dsp_core
 interface, section 12.3).
+
+7. ASAP7 speed grade views (release 1.2)
+----------------------------------------
+
+7.1. The speed grade ``dsp_core_asap7_fast`` is the ASAP7 macro at 1,105.92 MHz
+with release 1.1's function (Floorplan and clocking, section 10). ``make
+grade-handoff`` writes and checks its views, as section 1 says, from the grade's
+ECO stage (``build/asap7_fast/eco``) into ``build/asap7_fast/handoff``: GDS,
+LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC.
+The kit name of the hand-off rules is ``asap7_fast``; the typical models read
+the LVT and SLVT TT libraries. Run grade-2 (working build of commit f4a5758;
+the release commit a1573e7 has the same layouts): ``make check-handoff`` passes:
+the abstract equals the ECO stage's DEF and the GDS, the 129 pins of the
+grade's pin table lie in the GDS and the LEF as the table says, and every model
+agrees with the block at the slow and fast corners (789 ports with timing arcs,
+795 capacitances, 7115 figures per corner, none beyond the limits of 1.3.1;
+``timing views: PASS``).
+
+7.2. Footprint and pins are release 1.0's. ``make grade-compare-views``
+compares the grade's abstract with release 1.0's (``build/asap7/handoff``) as
+6.4 says: ``abstract: PASS, size, origin, pins (name, direction, use, layers,
+rectangles), pin order and obstructions the same`` and ``compare views
+asap7_fast: PASS`` (run grade-2). The grade's pin table
+(``integration_pins_asap7_fast.rst``, written from its routed DEF) equals
+release 1.0's row by row (``make grade-pins-equal``: 129 rows). The macro
+drops into the place of the 983.04 MHz macro with the same supply straps,
+feed points (section 3) and layers free for routing over it. An SLVT cell in
+the layout would add obstructions on the SLVT implant layers to the abstract,
+which this comparison counts as a change; the grade has none (7.5).
+
+7.3. ``clk`` has a period of 904.22 ps in the functional mode; ``cfg_clk`` is
+10 ns as in release 1.0; both are 10 ns in the shift mode. The port budgets are
+the shares of section 4.2, counted from the mean clock arrival at the registers
+(in ps, functional mode):
+
+==================================================== ========== ==========
+ports                                                share      budget, ps
+==================================================== ========== ==========
+``bnd0_*``, ``bnd1_*``, ``stall``, ``rst_n``         40% of clk 361.7
+``scan_en``, ``scan_in[0..14]``, ``scan_out[0..14]`` 40% of clk 361.7
+``mem0_*``, ``mem1_*``                               50% of clk 452.1
+``pt_in_*``, ``pt_out_*``                            55% of clk 497.3
+``cfg_*``                                            50% of cfg 5,000
+``scan_in[15]``, ``scan_out[15]``                    40% of cfg 4,000
+==================================================== ========== ==========
+
+Here clk is ``clk`` and cfg is ``cfg_clk``.
+
+7.4. Clock latency of the grade, written by ``make grade-integration-tables``
+(run grade-2; ``clk``'s mean latency is 177.2 | 105.2 ps at the slow | fast
+corner, where the port budgets count from):
+
+.. include:: integration_clocks_asap7_fast.rst
+
+7.5. Power on the workload at the grade's clock (sign-off, TT, run grade-2):
+6.504 mW, of which leakage 0.052 mW (release 1.0: 5.837 mW at 1,017.25 ps,
+leakage 0.049 mW). The grade has no SLVT cell. Static drop of the block alone,
+fed at the ends of its straps: VDD 0.84% (5.89 mV), VSS 1.08% (7.54 mV), within
+the limit of 3% and, on VSS, over the block's share of 1% (section 3.3), as in
+release 1.0 (VSS 1.19%).
+
+7.6. The timing models differ from release 1.0's as the faster clock and the new
+netlist make them: of 1530 arcs in both, 1456 | 1421 arcs moved at the slow |
+fast corner, and the 58 arcs of ``cfg_wdata[3..31]`` are added as in release 1.1
+(6.5); ``build/asap7_fast/handoff/compare_views.txt`` has each arc. The chip
+times the grade with its own models. The pin capacitances are in
+``integration_capacitance_asap7_fast.rst``, written with the clock tables.

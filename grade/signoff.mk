@@ -147,3 +147,9 @@ grade-compare-views: checks/compare_views.py checks/handoff_lef.py checks/libert
 	  --corners slow fast --report $(GRADE_BUILD)/handoff/compare_views.txt > $(GRADE_BUILD)/handoff/compare_views.log \
 	  || (tail -n 20 $(GRADE_BUILD)/handoff/compare_views.log; exit 1)
 	grep -v "^  " $(GRADE_BUILD)/handoff/compare_views.txt
+
+# the grade's clock and capacitance tables of the integration notes (section 7), written
+# into doc/ by handoff.mk's rules from the grade's views; give HANDOFF_RUN="name"
+.PHONY: grade-integration-tables
+grade-integration-tables:
+	$(MAKE) clock-table-$(GRADE) capacitance-table-$(GRADE) $(GRADE_HANDOFF)

@@ -134,12 +134,49 @@ cells, the release cells' rise) removed the 1 uV in trial solves.
 - the project's equivalence step (eqcheck): IHP EQUIVALENT (exit 0, registers free,
   ``scan_en`` held at 0); ASAP7 INCONCLUSIVE (exit 2, "no relation between the
   registers was found"), as with the first ECO: the counters keep release 1.0's
-  register names, which the synthesis hints do not pair. Listed as a miss.
+  register names, which the synthesis hints do not pair. Listed as a miss then;
+  mended in section 2.5.
 - hand-off: ``make eco1-handoff`` passes (LEF against DEF and GDS, release 1.0's
   pin tables, every port's timing at slow and fast); ``make eco1-compare-views``
   passes on both kits once release 1.0's views were built (``make handoff``; within
   ``make eco1-signoff`` it had failed for want of them): LEF and pin order equal
   release 1.0's (integration notes, section 6).
+
+2.5. The project's equivalence step on the ASAP7 ECO netlist, mended (release
+1.2, commit e75afa6, run eco1-eq-1: ``make eco1-equivalence KIT=asap7`` in the
+working build, with the ECO databases of release 1.1 unchanged). Cause: the ECO
+netlist and the patched synthesis have the same 5,501 registers, whose names
+agree once the synthesis's tag is taken off; 61 of them (CYCLES[31:0] and
+MACS[31:3]) keep release 1.0's tag (``$_SDFF_PP0_``) where the patched synthesis
+wrote ``$_SDFFE_PP0P_``. The hints' register ladder (``stages/ladder.txt``) names
+those 61 by the patched synthesis's instance names, which the ECO netlist lacks,
+so eqcheck set the whole ladder aside ("ladder: budget-exhausted: 22564 compare
+points are not decided") and fell back on its own search, which found no
+relation between the registers on ASAP7, where every register drives QN and
+holds the complement of its RTL value. On IHP (Q) that search found one.
+
+- Mend: ``eco/eqcheck_map.py`` writes a copy of the ladder with each register
+  given the ECO netlist's instance name, paired by the name without its tag;
+  sources, pins and polarities stay as synthesis wrote them. It refuses (exit 1)
+  where a ladder register has no partner or several, where the partner does not
+  drive the ladder's pin, or where a netlist register is in no ladder line, and
+  exits 2 on a line it cannot read; on release 1.0's netlist it refuses for the
+  29 held write-data registers that netlist lacks. ``make eco1-equivalence`` runs
+  the unchanged equivalence step with that copy of the hints
+  (``build/checks/<kit>/eqcheck_eco1_hints``); ``tests/checks/test_eqcheck_map.py``
+  has 12 cases, 9 on bad inputs.
+- Result: ASAP7 ``Verdict: EQUIVALENT (exit 0)``, "ladder: it served", 676 compare
+  points compared, about 12 s; IHP ``Verdict: EQUIVALENT (exit 0)``. The claim of
+  the proof is unchanged: mode replace, registers free, ``scan_en`` held at 0,
+  golden x as don't care, control rule off.
+- Seen to fail: a scratch copy with one NAND2 replaced by an AND2 gave
+  NOT-EQUIVALENT (exit 1) with a 51-frame trace on ``mem1_wdata[28]``; a scratch
+  copy with CYCLES[5]'s scan input joined to bit 6's gave INCONCLUSIVE (exit 2),
+  which fails the step and names the faulty bit in the ladder's report, but gives
+  no counterexample.
+- Left: on IHP's ECO netlist the ladder still does not serve (it does on IHP's
+  patched synthesis netlist); the pass there rests on eqcheck's own search, as
+  before. Not looked into.
 
 3. What failed on the way
 -------------------------
