@@ -571,7 +571,7 @@ missing on either side stops the floorplan. The supply grid, taps, bands and
 scan order are the release's commands (sections 4 to 8) on the same outline, so
 the supply pins come out the same. ``make grade-compare-views`` checks every
 pin, the pin order and the obstructions of the grade's abstract against release
-1.0's (run of 10.9).
+1.0's (run grade-2; integration notes, section 7.2).
 
 10.4. Vt plan. Low Vt (LVT) is the default: synthesis maps with the release's
 LVT libraries alone, and every repair of the flow (placement, tree, global
@@ -580,8 +580,8 @@ only through the Vt passes (``flow/asap7_fast/vt.tcl``), at two stages:
 
 - the Vt stage, after placement and before the tree, on the estimated wires of
   the placement, with a target of +40 ps of setup at the slow corner, which
-  covers most of what the tree took from the placement's setup in release 1.0
-  (34 ps, 9.2); the ECO pass takes what remains;
+  covers what the tree took from the placement's setup in release 1.0 (34 ps,
+  9.2); the ECO pass takes what the routes take;
 - the ECO stage, on the routed layout's extracted wires, before the ECO round's
   repair, with a target of +20 ps, the round's setup margin.
 
@@ -597,9 +597,9 @@ swaps are expected to save covers the path's miss. A swap is taken to save a
 fifth of the cell's delay; the next round times what it really saved. A cell
 already chosen for a worse path counts for every path through it. Leakage: an
 SLVT cell leaks about ten times its LVT twin (OR2x4 at TT: 22.1 nW against
-2.2 nW), so the pass takes the fewest cells that cover each miss rather than
-every cell of a failing path; it does not weigh one cell's leakage against
-another's. Hold: a cell whose output has less hold slack than the guard (25 ps
+2.2 nW), so the pass takes cells only until their expected saving covers each
+miss, rather than every cell of a failing path; it does not weigh one cell's
+leakage against another's. Hold: a cell whose output has less hold slack than the guard (25 ps
 after placement, 20 ps on the routed layout, each above the hold margin that
 follows) is passed over, since a faster cell takes hold slack away. Swaps keep
 the footprint, so no cell moves and, on the routed layout, no wire changes.
@@ -619,8 +619,9 @@ cell: ``vt: stage place ended (target met): worst setup 49.38 ps, SLVT 0 of
 0 of 38552 cells``. The share is 0.00% on the final netlist (``checks/slvt_share.py``:
 39,061 cells) and in every unit (``checks/slvt_units.py``). The grade meets its
 clock in LVT because it is synthesised for it: release 1.0's netlist, mapped
-for 1,017.25 ps, reads -48.8 ps at 904.22 ps on its routed layout (loops L1
--12.2 ps, L2 -23.6 ps; run grade-start), where the grade's own netlist reads
+for 1,017.25 ps, reads -53.0 ps at 904.22 ps on its routed layout in the
+functional mode (-48.8 ps with the scan enable free; loops L1 -12.2 ps, L2 -23.6
+ps; run grade-start), where the grade's own netlist reads
 +60.4 ps after placement. Stage timing of run grade-2 (setup and hold at the
 slow | fast corner, ps; estimated wires to global route, extracted after):
 
@@ -637,7 +638,7 @@ Hold before the tree is taken with ideal clocks. The Vt stage reads the
 placement 11 ps worse than the placement stage's own report of it: reloaded,
 the same database reads +49.4 ps on the placement's wire estimate and +60.0 ps
 on global routes, which agrees with the placement stage's +60.4 ps (a scratch
-session on the database of run grade-2). The cause in the tool was not found;
+session on the database of run grade-2; its output was not kept). The cause in the tool was not found;
 the Vt pass judges by the stricter reading.
 
 10.9. The passes were run at raised targets in trial vt-trial-1 (the grade's
@@ -647,16 +648,19 @@ placement and +70 ps on the routed layout): 145 cells after placement (0.47%) to
 left 31 of them: 105 came out as LVT masters (a repair that resizes a cell
 chooses among the cells not barred, so an SLVT cell takes an LVT size) and 9
 were removed. The ECO pass swapped 33 more, and the routed layout
-read +67.2 ps against grade-2's +43.2 ps, with 64 SLVT cells (0.16%). The
-swapped cells lay on paths into the MAC accumulators, the load/store address
-registers, the ALU and shifter results, the operand registers and the register
-port's counters (run record *ASAP7 speed grade*, section 4). A first attempt of
-that trial stopped in the fill stage, which had no SLVT fill (DPL-0050); the
-grade's setup now lists it.
+read +67.2 ps against grade-2's +43.2 ps, with 64 SLVT cells (0.16%): the 31
+placement swaps that the tree left and the 33 of the ECO pass. The swapped cells
+lay on paths into the MAC's product sums and accumulators, the load/store
+address registers, the ALU and shifter results, the operand registers, and the
+register port's status flags and read data (run record *ASAP7 speed grade*,
+section 4). A first attempt of that trial stopped in the fill stage, which had
+no SLVT fill (DPL-0050; its log was not kept); the grade's setup now lists it.
 
 10.10. Besides release 1.0 (runs release-1.0 | grade-2): global routing before
-detailed routing ends with 37 | 20 gcell edges over the adjusted capacity, by 38
-| 22 tracks, all under a strap; static drop VDD 0.82% | 0.84%, VSS 1.19% | 1.08%,
+detailed routing ends with 37 | 22 gcell edges over the adjusted capacity, by 38
+| 22 tracks (the router's count, GRT-9010), 87% | 100% of them under a strap;
+signal wires on M2 to M7 and the grid on M8 and M9 in both (sign-off's routing
+check); static drop VDD 0.82% | 0.84%, VSS 1.19% | 1.08%,
 against the block's share of 1% (5.4: the grade misses it on VSS, as release 1.0
 does); power on the workload 5.837 | 6.504 mW at 1,017.25 | 904.22 ps, of which
 leakage 0.049 | 0.052 mW; cell area 5,451.7 | 5,681.3 um2, and 60.35% | 62.88%

@@ -421,19 +421,20 @@ LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC.
 The kit name of the hand-off rules is ``asap7_fast``; the typical models read
 the LVT and SLVT TT libraries. Run grade-2 (working build of commit f4a5758;
 the release commit a1573e7 has the same layouts): ``make check-handoff`` passes:
-the abstract equals the ECO stage's DEF and the GDS, the 129 pins of the
-grade's pin table lie in the GDS and the LEF as the table says, and every model
-agrees with the block at the slow and fast corners (789 ports with timing arcs,
-795 capacitances, 7115 figures per corner, none beyond the limits of 1.3.1;
-``timing views: PASS``).
+the abstract equals the ECO stage's DEF and the GDS, the 258 pins of the
+grade's pin table (129 rows, below) lie in the GDS and the LEF as the table
+says, and every model agrees with the block at the slow and fast corners (789
+ports with timing arcs, 795 capacitances, 7115 figures per corner, none beyond
+the limits of 1.3.1; ``timing views: PASS``); the typical model is read by
+OpenSTA, not compared.
 
 7.2. Footprint and pins are release 1.0's. ``make grade-compare-views``
 compares the grade's abstract with release 1.0's (``build/asap7/handoff``) as
 6.4 says: ``abstract: PASS, size, origin, pins (name, direction, use, layers,
 rectangles), pin order and obstructions the same`` and ``compare views
-asap7_fast: PASS`` (run grade-2). The grade's pin table
-(``integration_pins_asap7_fast.rst``, written from its routed DEF) equals
-release 1.0's row by row (``make grade-pins-equal``: 129 rows). The macro
+asap7_fast: PASS`` (run grade-2). The grade's pin table, written from its
+routed DEF (below), equals release 1.0's of section 2.3 row by row (``make
+grade-pins-equal``: 129 rows). The macro
 drops into the place of the 983.04 MHz macro with the same supply straps,
 feed points (section 3) and layers free for routing over it. An SLVT cell in
 the layout would add obstructions on the SLVT implant layers to the abstract,
@@ -474,5 +475,11 @@ release 1.0 (VSS 1.19%).
 netlist make them: of 1530 arcs in both, 1456 | 1421 arcs moved at the slow |
 fast corner, and the 58 arcs of ``cfg_wdata[3..31]`` are added as in release 1.1
 (6.5); ``build/asap7_fast/handoff/compare_views.txt`` has each arc. The chip
-times the grade with its own models. The pin capacitances are in
-``integration_capacitance_asap7_fast.rst``, written with the clock tables.
+times the grade with its own models.
+
+7.7. The grade's pin table and pin capacitances, written with the clock table
+(run grade-2):
+
+.. include:: integration_pins_asap7_fast.rst
+
+.. include:: integration_capacitance_asap7_fast.rst

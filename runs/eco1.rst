@@ -152,19 +152,21 @@ wrote ``$_SDFFE_PP0P_``. The hints' register ladder (``stages/ladder.txt``) name
 those 61 by the patched synthesis's instance names, which the ECO netlist lacks,
 so eqcheck set the whole ladder aside ("ladder: budget-exhausted: 22564 compare
 points are not decided") and fell back on its own search, which found no
-relation between the registers on ASAP7, where every register drives QN and
-holds the complement of its RTL value. On IHP (Q) that search found one.
+relation between the registers on ASAP7, likely because every register there
+drives QN and holds the complement of its RTL value (reasoned, not tested). On
+IHP (Q) that search found one.
 
 - Mend: ``eco/eqcheck_map.py`` writes a copy of the ladder with each register
   given the ECO netlist's instance name, paired by the name without its tag;
   sources, pins and polarities stay as synthesis wrote them. It refuses (exit 1)
   where a ladder register has no partner or several, where the partner does not
   drive the ladder's pin, or where a netlist register is in no ladder line, and
-  exits 2 on a line it cannot read; on release 1.0's netlist it refuses for the
-  29 held write-data registers that netlist lacks. ``make eco1-equivalence`` runs
+  exits 2 on a line it cannot read. In a trial on release 1.0's netlist (output
+  not kept) it refused for the 29 held write-data registers that netlist lacks;
+  the test ``test_ladder_register_missing`` holds that case on a small netlist. ``make eco1-equivalence`` runs
   the unchanged equivalence step with that copy of the hints
   (``build/checks/<kit>/eqcheck_eco1_hints``); ``tests/checks/test_eqcheck_map.py``
-  has 12 cases, 9 on bad inputs.
+  has 12 cases, 10 on bad inputs.
 - Result: ASAP7 ``Verdict: EQUIVALENT (exit 0)``, "ladder: it served", 676 compare
   points compared, about 12 s; IHP ``Verdict: EQUIVALENT (exit 0)``. The claim of
   the proof is unchanged: mode replace, registers free, ``scan_en`` held at 0,

@@ -64,16 +64,17 @@ loops).
 3.1. The grade's netlist is synthesised for 904.22 ps with the same script and
 margins: ``[FLOW-040] 28963 cells, 5501 of them registers, area 4404.6; the
 clock of 904 ps is met with 2 ps to spare, by an estimate of the layout``. With
-the scan flops: 4,805.7 um2 of cells (release 1.0: 4,733.8 um2, 28,320 cells;
-the 29 new registers of release 1.1 and faster mapping add the rest). Loop
+the scan flops: 4,805.7 um2 of cells by synthesis's counts (4,805.6 um2 by the
+floorplan's; release 1.0: 4,733.8 um2 and 28,320 cells; the 29 new registers of
+release 1.1 and the faster mapping add the rest). Loop
 estimates of synthesis: L1 +53.8 | +79.7 ps, L2 +30.4 | +22.1 ps (cluster 0 |
 1).
 
 3.2. That netlist read +60.4 ps after placement, in LVT cells alone. Mapping
-for the grade's clock closed the start's paths: the accumulate and the address
-update of 2.2 are no longer among the worst; the grade's worst paths at the end
-are the address update of cluster 1 (``ex1_lsu_areg[0]`` into
-``g_address_register[3].address_value[20]``, +43.2 ps).
+for the grade's clock closed the start's paths: the accumulate left the ten
+worst; the address update stays the worst path and now meets the clock (cluster
+1, ``ex1_lsu_areg[0]`` into ``g_address_register[3].address_value[20]``, +43.2
+ps; all ten worst at the end are address updates).
 
 4. The Vt plan and its effect
 -----------------------------
@@ -88,7 +89,12 @@ the cells under the cap of 25%.
 +49.4 ps and the ECO pass +43.3 ps, and both ended ``(target met)`` with no
 swap. The grade's final netlist is all LVT: ``slvt_share: 39061 cells (slvt 0,
 lvt 39061, rvt 0, sram 0), SLVT 0.00%``; ``checks/slvt_units.py`` gives 0 SLVT
-cells in every unit.
+cells in every unit. That table names a unit only for cells whose instance names
+carry one (registers and instantiated cells, about 5,600 of the 39,061); the
+synthesis's other cells (22,795) and the cells that the flow added (repair, hold
+and port buffers, the tree: about 10,600) are counted by name class, not by
+unit. With no SLVT cell this does not matter; with some, the swap report's end
+points (4.3) say where they work.
 
 4.3. Trial vt-trial-1 ran the grade's flow as run grade-1 had it, with SLVT fill
 and the Vt report's end points added (the ECO round's hold margin at 12 ps), in
@@ -116,10 +122,14 @@ under the target at first, none at the end); no cell was passed over for
 hold. The swaps lay on paths into: the MAC (38 cells), the load/store unit's
 address registers (32), cluster 0's operand registers (13), the ALU results
 (18), the shifter results (17), and the core side of the register port
-(``u_cfg_core.sat0``, ``sat1``, ``read_data``: 25); by cell, full adders (16), OR2x4 (12), XNOR2x2
-(10) and BUFx2 (10) led. Hold at the end was +13.8 ps, within the grade's goal.
-Not signed off; the trial shows that the passes act and what they gain: 64
-SLVT cells, 0.16% of the cells, were worth +24 ps at the end.
+(the status flags ``u_cfg_core.sat0`` and ``sat1``, 16, and ``read_data``, 9);
+of the MAC's 38, 32 end at the product sums ``ex2_sum0`` and ``ex2_sum1`` and 6
+at the accumulators. By cell, full adders (16), OR2x4 (12), XNOR2x2 (10) and
+BUFx2 (10) led. Hold at the end was +13.8 ps. Not signed off; the trial shows
+that the passes act: its ECO stage read +67.2 ps with 64 SLVT cells (0.16% of
+the cells), against grade-2's +43.2 ps with none. The two layouts differ by
+more than the swaps (the trial ran grade-1's flow, with its ECO hold margin of
+12 ps), so the difference is not the swaps' gain alone.
 
 Pictures, drawn by ``flow/stages/image_vt.py`` from the ECO stage's DEF, SLVT
 cells in red, LVT cells in grey, registers framed: ``doc/images/asap7_fast_eco_vt.png``
@@ -129,11 +139,11 @@ The swaps of the trial are in ``runs/excerpts/vt_trial1_swaps.txt``.
 
 4.4. Found by the trial: (a) the tree stage's repairs kept only 31 of the 145
 placement swaps: 105 came out as LVT masters, since a repair that resizes a
-cell chooses among the cells not barred, and 9 were removed; only the ECO
-pass's swaps hold to the end. The plan's placement pass therefore buys setup
-for the tree stage's repairs rather than for the final layout. (b) The fill
-stage stopped on its first attempt (``[ERROR DPL-0050] No fillers found for
-SLVTN``): SLVT cells need fill of their own implant beside them, and the
+cell chooses among the cells not barred, and 9 were removed; those 31 and all
+33 swaps of the ECO pass reach the end. Most of what the placement pass buys
+is therefore spent by the tree stage's repairs. (b) The fill stage stopped on
+its first attempt (``[ERROR DPL-0050] No fillers found for SLVTN``; that log was
+overwritten by the second attempt): SLVT cells need fill of their own implant beside them, and the
 grade's setup now lists SLVT fill and decap too. Neither touches the grade's
 own layouts, which have no SLVT cell.
 
@@ -185,11 +195,13 @@ no recorded figures yet): setup +43.422 ps, hold +12.386 ps. The hold goal of
 6.2. Run grade-2 (working build of commit f4a5758, whose layouts the release
 commit a1573e7 keeps; ``signoff run signoff/dsp_core_asap7_fast.toml -j 8
 --record``): ``SIGNOFF PASS dsp_core_asap7_fast: 27 passed``. Figures:
-setup +43.376 ps (SS, func and shift), hold +15.025 ps (FF; TT +22.6 ps, SS +38.0
-ps), router violations 0, DRC 0, power 6.504 mW on the
+setup +43.376 ps (SS, func; shift +657.7 ps), hold +15.025 ps (FF, the same in
+func and shift; TT +22.6 ps, SS +38.0 ps), router violations 0, DRC 0, power 6.504 mW on the
 workload at 904.22 ps (leakage 0.052 mW), static drop VDD 0.84143% (5.89 mV), VSS
-1.0767% (7.54 mV), cell area 5,681.3 um2, 62.88% of the core, 28,963 synthesised
-cells (ceiling 56,000), wire 280,609 um.
+1.0767% (7.54 mV), cell area 5,681.3 um2, 62.88% of the core, 28,942 logic cells
+by the size check (buffers and ties aside; limit 56,000), wire 280,609 um with
+none on M8 or M9 and the grid on M8 and M9 (routing check), bench goals 4 MACs
+per cycle, 1 stall cycle per cross read, MAC result in 6 cycles (goals check).
 
 6.3. Own checks of grade-2 (``make grade-own-checks``): scan flush ``pass, 16
 chains``; four-state reset ``pass`` at 0.90422 ns; loops pass (5.3); SLVT 0.00%;
@@ -206,7 +218,7 @@ Figure                              release 1.0          grade
 clock period                        1,017.25 ps          904.22 ps
 setup, sign-off                     +64.5 ps             +43.4 ps
 hold, sign-off                      +11.2 ps             +15.0 ps
-overflow, edges and tracks (a)      37, 38               20, 22
+overflow, edges and tracks (a)      37, 38               22, 22
 drop VDD, VSS (share 1%)            0.82%, 1.19%         0.84%, 1.08%
 power on the workload               5.837 mW             6.504 mW
 leakage                             0.049 mW             0.052 mW
@@ -216,18 +228,21 @@ SLVT share                          0.00%                0.00%
 =================================== ==================== ====================
 
 (a) Gcell edges over the adjusted capacity, and the tracks by which they are
-over, in the global route before detailed routing (``congestion_summary.txt``): all 20 edges lie under a grid strap, as release
-1.0's do (run record *Global-route overflow*); detailed routing ends with 0
-violations. The drop misses the block's share of 1% on VSS (Floorplan and
+over, in the global route before detailed routing, by the router's count
+(GRT-9010), as the run record *Global-route overflow* counts them. By the
+congestion map's boxes (``congestion_summary.txt``) all the grade's lie under a
+grid strap, against 87% of release 1.0's (the rest in the sample bus's edge
+columns); detailed routing ends with 0 violations. The drop misses the block's share of 1% on VSS (Floorplan and
 clocking, 5.4), as release 1.0's does; both stay listed in ``signoff/pending``.
 Power is higher by the faster clock: per cycle, 5.88 pJ against 5.94 pJ.
 
 7. What failed on the way
 -------------------------
 
-7.1. The first floorplan stopped twice: a pin's placement status given as FIXED,
-which the database names FIRM; and a region's box, which the database does not
-let go once made, so the fences are now made again with release 1.0's boxes.
+7.1. The first floorplan stopped twice (logs not kept): a pin's placement status
+given as FIXED, which the database names FIRM; and a region's box, which the
+database does not let go once made, so the fences are now made again with
+release 1.0's boxes.
 
 7.2. The hand-off's timing-view check read the grade's setup file outside the
 layout tool, where the flow library's ``flow_setting`` does not exist; the Vt
@@ -237,8 +252,8 @@ file now reads its trial settings from the environment itself.
 stage's own report of it (+49.4 against +60.4 ps), on the database reloaded with
 the same constraints and wire settings. In a scratch session the reloaded
 database read +49.4 ps on the placement's wire estimate and +60.0 ps on global
-routes, which agrees with the placement stage's own reading; the cause in the
-tool was not found. The Vt pass judges by the stricter reading.
+routes, which agrees with the placement stage's own reading (output not kept);
+the cause in the tool was not found. The Vt pass judges by the stricter reading.
 
 7.4. The abstract would count SLVT implant obstructions as a change against
 release 1.0's abstract (a scratch database with five swapped cells failed
