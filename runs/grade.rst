@@ -9,7 +9,8 @@ ps at the slow corner (SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty) unless
 a line says otherwise. Runs: ``grade-start`` (release 1.0's layout at the grade's
 clock), ``grade-1`` and ``grade-2`` (the grade's layouts and sign-off in the
 working build), ``vt-trial-1`` (the Vt passes at raised targets), and
-``release-1.2`` (the release run, its own record *Release 1.2 run*).
+``release-1.2`` (the release run, in its own record *Run release-1.2*, which
+rebuilt grade-2's layout byte for byte).
 
 1. How the grade is built
 -------------------------

@@ -55,6 +55,11 @@ release-1.1-r2,2026-12-24,e566c77,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,run
 release-1.1-r2,2026-12-24,e566c77,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release11_r2.rst
 eco1-eq-1,2026-12-24,e75afa6,asap7,eco1,,,,,,,runs/eco1.rst
 grade-start,2026-12-24,cb469a6,asap7_fast,start,-0.053026,-13.24096,0.011239,,,,runs/grade.rst
-grade-1,2026-12-24,,asap7_fast,eco,0.043422,0.0,0.012386,20,0,5675.2,runs/grade.rst
+grade-1,2026-12-24,,asap7_fast,eco,0.043422,0.0,0.012386,,0,5675.2,runs/grade.rst
 vt-trial-1,2026-12-24,,asap7_fast,eco,0.067154,0.0,0.013808,,,,runs/grade.rst
-grade-2,2026-12-24,f4a5758,asap7_fast,eco,0.043376,0.0,0.015025,20,0,5681.3,runs/grade.rst
+grade-2,2026-12-24,f4a5758,asap7_fast,eco,0.043376,0.0,0.015025,22,0,5681.3,runs/grade.rst
+release-1.2,2026-12-24,a1573e7,asap7,eco,0.064531,0.0,0.0112,,0,5451.7,runs/release12.rst
+release-1.2,2026-12-24,a1573e7,ihp,eco,0.276643,0.0,0.059082,,0,866225,runs/release12.rst
+release-1.2,2026-12-24,a1573e7,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/release12.rst
+release-1.2,2026-12-24,a1573e7,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release12.rst
+release-1.2,2026-12-24,a1573e7,asap7_fast,eco,0.043376,0.0,0.015025,22,0,5681.3,runs/release12.rst

@@ -7,22 +7,91 @@ load/store unit with modulo addressing. The clusters take one decoded bundle
 each per cycle from a sequencer and drive one data-memory port each. A
 128-bit sample bus crosses the block in two register stages, and a register
 port on its own clock holds the mode and status registers. The same RTL is
-hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
+hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz;
+release 1.2 adds a faster ASAP7 grade at 1,105.92 MHz in the same footprint.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: release 1.0 and release 1.1 (an ECO on it) signed off on both kits.**
-Release 1.1 is commit e566c77 and run `release-1.1-r2` (`runs/release11_r2.rst`):
-from a fresh clone beside the project's checkout, `make signoff` rebuilt release
-1.0 exactly (`SIGNOFF PASS` on both levels, every figure equal to release-1.0's),
-`make eco1-signoff` made the ECO and signed off both levels (it exits 2 on one own
-check, the project's eqcheck, which gives no answer on the ASAP7 ECO netlist:
-below), and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_eco1` and
-`SIGNOFF PASS dsp_core_ihp_eco1`. The release 1.1 figures below are that run's. The drop
-goal is read at the digits that release 1.0 records; at sign-off's resolution
-(1 uV) the drop is 1 uV over release 1.0's on one rail of each kit (below). An
-earlier ECO (commit 5760029, run `release-1.1`, `runs/release11.rst`) failed IHP's
-drop goal and was replaced.
+**State: releases 1.0, 1.1 and 1.2 signed off.** Release 1.2, the ASAP7 speed
+grade `dsp_core_asap7_fast` at 1,105.92 MHz, is commit a1573e7 and run
+`release-1.2` (`runs/release12.rst`): from a fresh clone beside the project's
+checkout (so that the lock is judged), `make signoff` rebuilt release 1.0
+(`SIGNOFF PASS` on both levels), `make eco1-signoff` rebuilt release 1.1
+(`SIGNOFF PASS` on both ECO levels, and now every own check too: the project's
+eqcheck proves the ASAP7 ECO netlist, below), `make grade-signoff` built and
+signed off the grade, and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_fast: 28 passed`. The
+release 1.2 figures below are that run's. Release 1.1 is commit e566c77 and run
+`release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
+run `release-1.0`.
+
+## Release 1.2: ASAP7 speed grade at 1,105.92 MHz
+
+![ASAP7 speed grade after routing and ECO, registers coloured by unit](doc/images/asap7_fast_eco.png)
+
+The level `dsp_core_asap7_fast` is the ASAP7 macro at 1,105.92 MHz (`clk` period
+904.22 ps) with release 1.1's function, built in full from synthesis to GDS by
+`make grade-layout` and signed off by `make grade-signoff` (`grade/`), in release
+1.0's outline and pins, so that it drops into the place of the 983.04 MHz
+macro. Its setup, floorplan, clock, ECO and Vt files are `flow/asap7_fast`, its
+constraints `constraints/asap7_fast/flow.sdc` (*Floorplan and clocking*, section
+10; run record "ASAP7 speed grade", `runs/grade.rst`; integration notes, section 7).
+Releases 1.0 and 1.1 are unchanged and still rebuild.
+
+Vt plan (*Floorplan and clocking*, sections 10.4 to 10.7): LVT by default (synthesis
+and every repair); SLVT only through the flow's Vt passes, after placement and on
+the routed layout, on the paths that miss a setup target, the longest stage delays
+first, cells short of hold slack passed over, a stop at 20% under the cap of 25%.
+No path of the grade missed a target, so its netlist holds no SLVT cell: it meets
+the clock in LVT because it is synthesised for it (release 1.0's netlist reads
+-53.0 ps at the grade's clock, loops -12.2 and -23.6 ps). A trial at raised
+targets (vt-trial-1) shows the passes at work: with 64 SLVT cells (0.16%) its
+routed layout read +67.2 ps against the grade's +43.2 ps (the layouts differ by
+more than the swaps); SLVT cells in red in the
+[picture](doc/images/asap7_fast_vt_trial.png), and the grade's own, with none,
+[here](doc/images/asap7_fast_eco_vt.png).
+
+| target (Requirements, section 7; the issue's own goals) | result | run release-1.2 |
+|---|---|---|
+| sign-off at the release bars | `SIGNOFF PASS dsp_core_asap7_fast` | `--release` |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps; own goal at least +10 ps | +43.376 ps (functional mode; shift +657.7 ps) | slack, goals |
+| hold at every corner in both modes; own goal at least +10 ps | +15.025 ps (FF, both modes; TT +22.6, SS +38.0) | slack, goals |
+| loops L1 and L2 in one cycle at every corner, no exception | L1 +72.3 ps, L2 +76.0 ps at SS (worse cluster); typical and fast +314.8 ps or more; no exception on either | `make grade-loops`; `checks/loop_exceptions.py` |
+| port budgets 40, 50, 55, 50% of the timing clock | 361.7, 452.1, 497.3 ps of `clk`; 5,000 ps of `cfg_clk` (integration notes, 7.3) | sdc, constrained |
+| SLVT at most 25% of cells | 0.00% (39,061 cells, all LVT): no path missed the Vt passes' targets | `make grade-slvt` |
+| static drop at most 3% per rail | VDD 0.84%, VSS 1.08% | ir; `make grade-drop` |
+| signal on M1-M7, grid on M8-M9 | signal on M2-M7, grid on M8 and M9 | routing |
+| outline 119.475 x 79.650 um (goal) | 9,516.2 um2, release 1.0's die | goals |
+| bench: 4 MACs per cycle, 1 stall per cross read, MAC result in at most 7 cycles | 4, 1, 6 | bench, goals |
+| router violations 0 (own goal) | 0 | routing, goals |
+| footprint, pins and pin order of release 1.0 | `compare views asap7_fast: PASS`; pin table equal (129 rows) | `make grade-compare-views`, `grade-pins-equal` |
+| gate simulation with the locked bench; pass-through in exactly two cycles | 24 of 24; every cycle of 48 runs compared | gatesim |
+| scan flush, four-state reset | 16 chains pass; pass at 904.22 ps | `make grade-flush`, `grade-reset` |
+| equivalence with the patched RTL | equiv, rtl pass; eqcheck EQUIVALENT | sign-off; `make grade-equivalence` |
+| hand-off views | `timing views: PASS`, LEF against DEF and GDS pass | `make grade-handoff` |
+
+Measured beside release 1.0 (release-1.0 | release-1.2; these do not hold the
+grade up): global-route overflow 37 | 22 gcell edges over the adjusted capacity
+(by 38 | 22 tracks); drop against the block's share of 1%: VSS 1.19% | 1.08%
+(missed on both), VDD 0.82% | 0.84%; power on the workload 5.837 | 6.504 mW, of
+which leakage 0.049 | 0.052 mW (5.94 | 5.88 pJ per cycle); cell area 5,451.7 |
+5,681.3 um2.
+
+Open in release 1.2:
+- Global routing ends with 22 gcell edges over the adjusted capacity by 22
+  tracks (release 1.0: 37 by 38), all under grid straps; detailed routing 0
+  violations (`grade_global_route_overflow`).
+- The drop is over the block's share of 1% on VSS, 1.08% (release 1.0: 1.19%),
+  within the limit of 3% (`grade_ir_drop_share`).
+- Weaknesses of the Vt plan, seen in the trial and not mended, since the grade
+  swaps no cell: the tree stage's repairs kept 31 of the placement pass's 145
+  swaps (a repair that resizes an SLVT cell takes an LVT size, SLVT being barred
+  there), so most of what the placement pass buys is spent before the end; an
+  SLVT cell in the layout would add implant obstructions to the abstract, which
+  the view comparison with release 1.0 counts as a change; the SLVT table by
+  unit names a unit for only about 5,600 of the 39,061 cells (the rest by name
+  class).
+- The Vt stage reads the placement 11 ps worse than the placement stage itself
+  (+49.4 against +60.4 ps); the cause in the tool was not found.
 
 ## Release 1.1: writable, saturating CYCLES and MACS
 
@@ -54,7 +123,7 @@ written (*Design review*, section 4).
 | static drop no worse than 1.0 on either rail, at 1.0's recorded digits | VDD 0.82% (0.82%), VSS 1.19% (1.19%) | VDD 0.668% (0.668%), VSS 0.575% (0.575%) | ir; `checks/drop_per_rail.py` |
 | the same at sign-off's resolution (1 uV) | VDD 5.740 mV (5.740), VSS 8.306 mV (8.305) | VDD 8.014 mV (8.013), VSS 6.903 mV (6.903) | ir |
 | counter tests in RTL and gate simulation | bench 16/16, gatesim 24/24 | bench 16/16, gatesim 24/24 | bench, gatesim |
-| equivalence with the patched RTL | equiv, rtl pass; eqcheck INCONCLUSIVE | equiv, rtl pass; eqcheck EQUIVALENT | sign-off; `make eco1-own-checks` |
+| equivalence with the patched RTL | equiv, rtl pass; eqcheck INCONCLUSIVE in that run, EQUIVALENT since commit e75afa6 | equiv, rtl pass; eqcheck EQUIVALENT | sign-off; `make eco1-own-checks` |
 | scan flush (16 chains), loops at every corner, SLVT share | pass, pass, 0.00% | pass, pass | `make eco1-own-checks` |
 | LEF and pin order unchanged | equal to 1.0's | equal to 1.0's | `make eco1-compare-views` |
 
@@ -67,10 +136,13 @@ Open in release 1.1:
   digit should count both kits as missing this target by 1 uV. Below those digits
   the figure also follows the layout: with release 1.0's currents and metal, a fill
   made anew moved ASAP7's VDD drop by 0.21 mV (`runs/eco1.rst`, section 3.4).
-- The project's own equivalence step (eqcheck) gives no answer on the ASAP7 ECO
-  netlist ("no relation between the registers was found"; IHP: EQUIVALENT): the
-  counters keep release 1.0's register names, which the synthesis hints do not
-  pair. Sign-off's equiv and rtl checks prove both netlists against the patched RTL.
+- Mended in release 1.2 (commit e75afa6, run eco1-eq-1): the project's own
+  equivalence step gave no answer on the ASAP7 ECO netlist in run release-1.1-r2,
+  since the counters keep release 1.0's register names, which the synthesis
+  hints did not pair. The hints' register ladder is now written with the ECO
+  netlist's names (`eco/eqcheck_map.py`), with the ECO database unchanged, and
+  eqcheck proves the ASAP7 ECO netlist EQUIVALENT (run record "Release 1.1 ECO",
+  section 2.5). Run release-1.2 repeats it.
 - The new registers move the mean clock arrival of `cfg_clk`, from which that
   clock's port budgets count; on IHP the register port's hold requirement at its
   pins rises by about 0.2 ns at the slow corner (integration notes, section 6).
@@ -168,8 +240,14 @@ Closed:
   layout (run drc-extra-1: 862 rules, 0 markers; `runs/excerpts/drc_extra_ihp.txt`).
 - Hand-off views checked port by port against the block's own timing, the LEF
   against the GDS, and the pin tables of the integration notes.
+- Release 1.1: both ECO levels signed off; the project's eqcheck proves both ECO
+  netlists since commit e75afa6 (run release-1.2).
+- Release 1.2: the ASAP7 speed grade at 1,105.92 MHz, built in full in release
+  1.0's footprint, signed off at the release bars in run release-1.2, with every
+  own check and the hand-off views passing; CI runs its flow through placement.
 
-Open (each with its row in `signoff/pending` where it is a figure):
+Open (each with its row in `signoff/pending` where it is a figure; the grade's
+own open items are listed in its section above):
 - Global routing still ends with gcell edges over the adjusted capacity (37 by
   38 tracks | 128 by 139), all within raw capacity, after three attempts; cause:
   the via stacks under the straps where the register files' read muxes cross
@@ -211,6 +289,9 @@ SG13G2 kits with OpenROAD-flow-scripts' platform files (`$PDK_ROOT`,
 | `make handoff` | the hand-off views of each kit (see the integration notes) |
 | `make eco1-layout` | release 1.1: release 1.0's layouts, then the ECO of both kits (`build/eco1/KIT/eco/`) |
 | `make eco1-signoff` | release 1.1: the ECO, `signoff run` on both ECO levels, the 1.1 hand-off views compared with 1.0's, then the own checks on the ECO netlists |
+| `make grade-layout` | release 1.2: the ASAP7 speed grade from synthesis to GDS (`build/asap7_fast/`), about 4 minutes |
+| `make grade-signoff` | release 1.2: the grade's layout, `signoff run` on `dsp_core_asap7_fast`, the own checks on its routed netlist, its hand-off views checked and compared with release 1.0's |
+| `make grade-start` | release 1.2: release 1.0's routed layout timed at the grade's clock |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain folder.
@@ -223,4 +304,5 @@ builds into a plain folder.
 - `doc/integration.rst`: hand-off views and what the chip teams must do.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `runs/`: the table of runs and a record of each run that decided something;
-  release 1.1 in `runs/eco1.rst` (the ECO), `runs/release11_r2.rst` (its release run) and `runs/release11.rst` (the release run of the first ECO).
+  release 1.1 in `runs/eco1.rst` (the ECO), `runs/release11_r2.rst` (its release run) and `runs/release11.rst` (the release run of the first ECO);
+  release 1.2 in `runs/grade.rst` (the grade's closure) and `runs/release12.rst` (its release run).
