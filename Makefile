@@ -122,3 +122,6 @@ include eco/eco.mk
 
 # release 1.2: the ASAP7 speed grade at 1,105.92 MHz, built in full
 include grade/grade.mk
+
+# release 1.3: an ECO-ready base of both macros and a metal-only change on it
+include r13/r13.mk

@@ -1,0 +1,14 @@
+# dsp_core_ihp_r13: the release 1.3 base (Floorplan and clocking, section 11). The
+# release's settings of the kit (flow/ihp/setup.tcl), as they are; the base adds its
+# spare plan (flow/ihp_r13/spares.plan), which the placement stage reads.
+source $flow_root/ihp/setup.tcl
+
+# the library's extraction settings are keyed by the kit's folder name: the base's wires
+# are the kit's, so its key takes the kit's scales as soon as the library sets them
+proc add_base_extraction_key {name1 name2 op} {
+  upvar #0 extraction_capacitance_scale scales
+  if {![dict exists $scales ihp_r13]} {
+    dict set scales ihp_r13 [dict get $scales ihp]
+  }
+}
+trace add variable ::extraction_capacitance_scale write add_base_extraction_key
