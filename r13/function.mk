@@ -57,7 +57,8 @@ r13-change-src: $(R13_CHANGE_SRC)/stamp
 #                           change's bench (ASAP7 RTL), each killed or listed
 #   make r13-model-tests    the locked model tests and the release 1.3 model tests on the
 #                           patched models of both copies
-#   make r13-function       all of the above (about 4 minutes at 4 threads)
+#   make r13-function       all of the above (about 2 minutes at 4 threads, with both
+#                           copies up to date; each copy's case files take 15 s more)
 # Logs: build/r13/function_base, function_change, function_rev, function_mutants,
 # function_models (the cell model copies).
 
@@ -84,16 +85,21 @@ r13-function-models: $(R13_CELL_MODELS_asap7) $(R13_CELL_MODELS_ihp)
 
 # the design's twelve runs and the REV case, on each kit's RTL files
 r13-bench: r13-src r13-function-models
+	rm -rf $(R13)/function_base
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_r13.json --models $(R13_MODELS)/asap7 \
 	  --design-runs --test rev --out $(R13)/function_base/asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp_r13.json --models $(R13_MODELS)/ihp \
 	  --design-runs --test rev --out $(R13)/function_base/ihp
 
 r13-change-bench: r13-change-src r13-function-models
+	rm -rf $(R13)/function_change
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_r13m.json --models $(R13_MODELS)/asap7 \
 	  --design-runs --test rev --out $(R13)/function_change/asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp_r13m.json --models $(R13_MODELS)/ihp \
 	  --design-runs --test rev --out $(R13)/function_change/ihp
+	@echo "the change's XERR cases on the base's RTL, which has no XERR: the run must fail"
+	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_r13m.json --models $(R13_MODELS)/asap7 \
+	  --rtl-from $(R13_SRC) --test xread --expect fail --out $(R13)/function_change/asap7_base_rtl
 
 # REV by release, with the base's bench and its REV case (build/r13/src/tests/cases/rev.txt,
 # whose records the bench checks against +rev when it is given): release 1.0 (rtl/),
@@ -106,6 +112,7 @@ R13_REV_BENCH = --bench-from $(R13_SRC) --test rev
 # release 1.1's copy is read, not built here: make eco1-src first (CI's step eco1_src);
 # a missing file fails the run
 r13-rev-releases: r13-src r13-change-src r13-function-models
+	rm -rf $(R13_REV)
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release10_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp.json --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
@@ -130,7 +137,7 @@ r13-rev-releases: r13-src r13-change-src r13-function-models
 	  --plusargs +rev=11 --expect fail --out $(R13_REV)/wrong_base_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp_r13m.json --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
 	  --plusargs +rev=10 --expect fail --out $(R13_REV)/wrong_change_ihp
-	cat $(R13_REV)/*/summary.txt | grep -v "^ok"
+	cat $(R13_REV)/*/summary.txt
 
 # mutants of the change's RTL (r13/function/mutants.txt), on a copy each, against the
 # change's bench on ASAP7's RTL files
@@ -141,10 +148,10 @@ r13-mutants: r13-change-src r13-function-models
 
 # the locked model tests on each patched model, then the release 1.3 model tests
 r13-model-tests: r13-src r13-change-src
-	cd $(R13_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
-	cd $(R13_CHANGE_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
-	R13_MODEL=$(R13_SRC)/model $(PYTHON) -m pytest -q -p no:cacheprovider r13/function/test_model_r13.py
-	R13_MODEL=$(R13_CHANGE_SRC)/model $(PYTHON) -m pytest -q -p no:cacheprovider r13/function/test_model_r13.py
+	cd $(R13_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+	cd $(R13_CHANGE_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+	R13_MODEL=$(R13_SRC)/model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider r13/function/test_model_base.py
+	R13_MODEL=$(R13_CHANGE_SRC)/model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider r13/function/test_model_change.py
 
 # each part runs to its end, and the target fails if one did
 r13-function:

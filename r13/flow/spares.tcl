@@ -410,7 +410,12 @@ proc place_revision_ties {record_file} {
   }
   set x [expr {int($x_sum / $count)}]
   set y [expr {int($y_sum / $count)}]
-  lassign [pack_cells [revision_ties] $x $y 2 [expr {4 * $dbu}] [spare_obstacles]] box
+  # two rows of eight: each row as wide as half the ties
+  set widths 0
+  foreach inst [revision_ties] {
+    incr widths [[$inst getMaster] getWidth]
+  }
+  lassign [pack_cells [revision_ties] $x $y 2 [expr {$widths / 2}] [spare_obstacles]] box
   lassign $box x0 y0 x1 y1
   set record [open $record_file w]
   puts $record [format "# revision ties beside the read-data registers of REV (centre %.3f %.3f um)" \
