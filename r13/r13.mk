@@ -4,6 +4,9 @@
 
 include r13/function.mk
 
+# the design review's open tests of release 1.1, run on the 1.3 bench (r13/review.mk)
+include r13/review.mk
+
 # ---------------------------------------------------------------------------------------
 # the base: dsp_core_asap7_r13 and dsp_core_ihp_r13, built in full from synthesis to GDS
 # with the project's flow at each kit's clock, in release 1.0's floorplan, with the spare
@@ -99,3 +102,8 @@ $(foreach base,$(R13_BASES),$(eval $(call r13_place_rules,$(base))))
 r13-place: $(foreach base,$(R13_BASES),$(BUILD)/$(base)/place/dsp_core.odb $(BUILD)/$(base)/place/dsp_core.png)
 r13-layout: $(foreach base,$(R13_BASES),$(BUILD)/$(base)/eco/dsp_core.odb $(BUILD)/$(base)/eco/dsp_core.gds \
 	$(BUILD)/$(base)/eco/dsp_core.png)
+
+# the spare and REV checks of the base (r13/checks.mk), the metal-only change's edit
+# stage (r13/change.mk)
+include r13/checks.mk
+include r13/change.mk
