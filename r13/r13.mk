@@ -107,3 +107,38 @@ r13-layout: $(foreach base,$(R13_BASES),$(BUILD)/$(base)/eco/dsp_core.odb $(BUIL
 # stage (r13/change.mk)
 include r13/checks.mk
 include r13/change.mk
+
+# ---------------------------------------------------------------------------------------
+# the metal-only change: the edit (r13/change.mk), then the routing of its touched nets in
+# a scratch session from the base's DEF under the held masks, spliced into the base's DEF
+# (r13/route.mk), into build/r13m/<kit>/route
+#   make r13-change    both kits: the change's synthesis, edit, route, GDS and pictures
+include r13/route.mk
+r13_route_call = $(call r13_route_rules,$(1),$(BUILD)/$(1)_r13/eco/dsp_core.def,$(R13M)/$(1)/edit/dsp_core.def,$(R13M)/$(1)/edit/touched_nets.txt,$(R13M)/$(1)/route)
+$(foreach kit,$(KITS),$(eval $(call r13_route_call,$(kit))))
+
+# pictures: the base with its spare cells and revision ties marked, and the change with
+# the wiring of the nets that it routed drawn over them (r13/flow/image_spares.py)
+define r13_picture_rules
+$(BUILD)/$(1)_r13/eco/dsp_core_spares.png: $(BUILD)/$(1)_r13/eco/dsp_core.odb r13/flow/image_spares.py
+	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)_r13/eco/dsp_core.def IMAGE=$$@ SCALE=$(SCALE_$(1)) \
+	klayout -zz -r r13/flow/image_spares.py > $(BUILD)/$(1)_r13/eco/image_spares.log 2>&1 \
+	  || (tail -n 5 $(BUILD)/$(1)_r13/eco/image_spares.log; exit 1)
+
+$(R13M)/$(1)/route/dsp_core_change.png: $(R13M)/$(1)/route/done r13/flow/image_spares.py
+	LYT=$(LYT_$(1)) LEFS="$(LEFS_$(1))" DEF=$(R13M)/$(1)/route/dsp_core.def IMAGE=$$@ SCALE=$(SCALE_$(1)) \
+	NETS=$(R13M)/$(1)/route/routed_nets.txt \
+	klayout -zz -r r13/flow/image_spares.py > $(R13M)/$(1)/route/image_change.log 2>&1 \
+	  || (tail -n 5 $(R13M)/$(1)/route/image_change.log; exit 1)
+
+.PHONY: r13-change-$(1)
+r13-change-$(1):
+	$$(MAKE) r13-change-synth-$(1)
+	$$(MAKE) r13-change-edit-$(1)
+	$$(MAKE) $(R13M)/$(1)/route/done $(R13M)/$(1)/route/dsp_core_change.png
+endef
+$(foreach kit,$(KITS),$(eval $(call r13_picture_rules,$(kit))))
+
+r13-layout: $(foreach kit,$(KITS),$(BUILD)/$(kit)_r13/eco/dsp_core_spares.png)
+.PHONY: r13-change
+r13-change: $(foreach kit,$(KITS),r13-change-$(kit))

@@ -47,6 +47,22 @@ dsp_core_asap7_fast,setup_slack_ns,0.043376
 dsp_core_asap7_fast,synth_cells,28963
 dsp_core_asap7_fast,timed_endpoints,22882
 dsp_core_asap7_fast,wire_length_um,280609
+dsp_core_asap7_r13,bench_mac_rf_latency_cycles,6
+dsp_core_asap7_r13,bench_macs_per_cycle,4
+dsp_core_asap7_r13,bench_xread_stall_cycles,1
+dsp_core_asap7_r13,cell_area_um2,5653.77
+dsp_core_asap7_r13,core_area_um2,9088.65
+dsp_core_asap7_r13,die_area_um2,9516.18
+dsp_core_asap7_r13,excepted_endpoints,460
+dsp_core_asap7_r13,exceptions,14
+dsp_core_asap7_r13,hold_slack_ns,0.014586
+dsp_core_asap7_r13,max_delays_ns,1.01725
+dsp_core_asap7_r13,period_ns,1.01725
+dsp_core_asap7_r13,power_mw,6.15395
+dsp_core_asap7_r13,setup_slack_ns,0.080177
+dsp_core_asap7_r13,synth_cells,28581
+dsp_core_asap7_r13,timed_endpoints,22978
+dsp_core_asap7_r13,wire_length_um,278264
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1

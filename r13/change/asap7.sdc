@@ -7,8 +7,8 @@
 # taken in the access's performed cycle, at least three clk edges after the synchronised
 # request, so the crossing is bounded like the release's other access words: one clk
 # period without clock latency. XERR is held in the spare flop that the change's table
-# names (r13/change/asap7_map.tsv: spare_c3r3_flop0)
+# names (r13/change/asap7_map.tsv: spare_c3r3_flop1)
 set r13m_crossing_bound 1017.25
-set_max_delay -ignore_clock_latency $r13m_crossing_bound -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {spare_c3r3_flop0}]
+set_max_delay -ignore_clock_latency $r13m_crossing_bound -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {spare_c3r3_flop1}]
 # no hold check across the clocks
-set_false_path -hold -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {spare_c3r3_flop0}]
+set_false_path -hold -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {spare_c3r3_flop1}]

@@ -197,7 +197,10 @@ def define_terms(layout, address):
 # the first flop's data pin).
 TEMPLATES = {
     "asap7": {
-        "flop": ("SDFHx1_ASAP7_75t_L", 0, "D", "QN", 0),
+        # the island's second spare flop: the first's data pin hangs on its tie net by a
+        # branch that the base routed through M5, a held mask, which moving the pin would
+        # take away (route_change.tcl refuses it: run r13m-asap7-1, spare_c3r3_tie5_net)
+        "flop": ("SDFHx1_ASAP7_75t_L", 1, "D", "QN", 0),
         "gates": [
             # en1 = head_xrd_en[1], from its complement
             ("r13m_xerr_en1", "INVx1_ASAP7_75t_L", 0, {"A": ("term", "head_xrd_en[1]", 0)}, "Y"),

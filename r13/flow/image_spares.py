@@ -28,9 +28,10 @@ net_names = set()
 if os.environ.get("NETS"):
     with open(os.environ["NETS"]) as handle:
         for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                net_names.add(line)
+            # a name a line, or "net NAME" as route_change.tcl's routed_nets.txt has it
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                net_names.add(words[-1].replace("\\", ""))
 
 technology = pya.Technology()
 technology.load(os.environ["LYT"])
@@ -101,9 +102,11 @@ if net_names:
                 canvas.shapes(wire_layer).insert(shape.bbox())
                 found.add(net)
                 wires += 1
+    # a net left with one pin and no wire (a tie that lost its only load) has nothing to
+    # draw: it is named in the output, not drawn
     missing = net_names - found
-    if missing:
-        raise RuntimeError(f"image_spares: no wiring found for {len(missing)} nets, e.g. {sorted(missing)[:5]}")
+    for net in sorted(missing):
+        print(f"image_spares: net {net} has no wiring in the DEF")
 
 if sum(counts.values()) == 0:
     raise RuntimeError("image_spares: the DEF has no spare cell and no revision tie")
@@ -145,7 +148,7 @@ canvas.shapes(text_layer).insert(pya.DText(f"other cells {others}", left + 1.5 *
 if net_names:
     left += step
     canvas.shapes(wire_layer).insert(pya.DBox(left, bottom, left + swatch, bottom + swatch))
-    canvas.shapes(text_layer).insert(pya.DText(f"rewired nets {len(found)}", left + 1.5 * swatch, bottom + swatch / 2))
+    canvas.shapes(text_layer).insert(pya.DText(f"rewired nets {len(found)} of {len(net_names)}", left + 1.5 * swatch, bottom + swatch / 2))
 
 cellview.layout().assign(picture)
 cellview.cell = cellview.layout().top_cell()
