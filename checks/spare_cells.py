@@ -496,6 +496,26 @@ class Faults:
                 yield f"{kind}: ... and {len(texts) - LISTED} more ({len(texts)} in all)"
 
 
+def read_used(path):
+    """The spare pins that a metal-only change connects, from its mapping table
+    (r13/change/<kit>_map.tsv: term, rtl, instance, pin, base net, net, ...): a dict of
+    (instance, pin) -> the net that the table gives it. Rows of cells other than spares
+    (the revision ties) are left to the REV check."""
+    used = {}
+    for number, line in enumerate(open(path), start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 6:
+            raise InputError(f"{path}:{number}: {len(fields)} fields, a table row has at least 6")
+        instance, pin, net = fields[2], fields[3], fields[5]
+        if instance.startswith("spare_"):
+            used[(instance, pin)] = net
+    if not used:
+        raise InputError(f"{path}: no spare pin in the table")
+    return used
+
+
 def check_record(plan, islands, cells, row_height, faults):
     """Island names, places on the grid, sizes, cell names and mix against the plan.
     Returns the islands whose mix differs from the plan's, and the largest offset of an
@@ -627,7 +647,7 @@ def check_reach(layout, kit, plan, islands, whole, faults):
     return worst, len(registers)
 
 
-def check_ties(layout, kit, plan, cells, faults):
+def check_ties(layout, kit, plan, cells, faults, used):
     """Spare gate inputs and flop D pins on ties of their own island; tie fanout and loads:
     a spare tie drives only spare gate inputs and spare flop inputs other than the clock,
     scan enable and scan input (D; on IHP the reset, from a tie-high) of its island."""
@@ -643,6 +663,13 @@ def check_ties(layout, kit, plan, cells, faults):
     for cell, pin in tied_pins:
         where = f"{cell['name']} {pin}"
         net = layout.net_of.get((cell["name"], pin))
+        # a pin that the change's table connects to logic is on the table's net; one that
+        # the table keeps on its tie (a tie net of the island) is judged as tied below
+        planned = used.get((cell["name"], pin))
+        if planned is not None and not re.match(r"^spare_.*_tie\d+_net$", planned):
+            if net != planned:
+                faults.add("used spare pin", f"{where}: on net {net}, the change's table gives {planned}")
+            continue
         if net is None:
             faults.add("untied spare input", f"{where}: no net")
             continue
@@ -679,13 +706,20 @@ def check_ties(layout, kit, plan, cells, faults):
     return fanouts
 
 
-def check_open(layout, cells, faults):
-    """Spare gate outputs and diode pins open."""
+def check_open(layout, cells, faults, used):
+    """Spare gate outputs and diode pins open, but where the change's table connects them
+    (on the net that it gives)."""
     for cell in cells.values():
         if cell["name"] not in layout.components:
             continue
         if cell["role"] == "gate":
             for pin in layout.pins_of_master(cell["name"], "OUTPUT"):
+                if (cell["name"], pin) in used:
+                    net = layout.net_of.get((cell["name"], pin))
+                    if net != used[(cell["name"], pin)]:
+                        faults.add("used spare pin", f"{cell['name']} {pin}: on net {net}, the change's table gives "
+                                   f"{used[(cell['name'], pin)]}")
+                    continue
                 if not open_pin(layout, cell["name"], pin):
                     net = layout.net_of[(cell["name"], pin)]
                     others = [f"{i} {p}" for i, p in layout.nets[net] if (i, p) != (cell["name"], pin)]
@@ -818,6 +852,8 @@ def main(arguments):
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF")
     parser.add_argument("--dont-touch", required=True, help="dump of r13/checks/dont_touch_dump.tcl")
     parser.add_argument("--lef", action="append", required=True, help="a LEF of the kit (again for each)")
+    parser.add_argument("--used", help="a metal-only change's mapping table: the spare pins that it connects; "
+                        "the islands that hold them count as used, not whole, for the reach")
     options = parser.parse_args(arguments)
 
     faults = Faults()
@@ -829,11 +865,21 @@ def main(arguments):
         lef_pins = read_lef_pins(options.lef)
         layout = Layout(options.def_path, lef_pins, sizes)
         differing, grid_offset = check_record(plan, islands, cells, layout.row_height(), faults)
+        used = read_used(options.used) if options.used else {}
         whole = check_presence(layout, islands, cells, differing, faults)
+        used_islands = sorted({cells[instance]["island"] for instance, pin in used if instance in cells})
+        for instance, pin in used:
+            if instance not in cells:
+                faults.add("used spare pin", f"{instance} {pin}: the change's table names no spare of the record")
+        whole = [name for name in whole if name not in used_islands]
         check_places(layout, islands, cells, faults)
-        worst, registers = check_reach(layout, options.kit, plan, islands, whole, faults)
-        fanouts = check_ties(layout, options.kit, plan, cells, faults)
-        check_open(layout, cells, faults)
+        # the reach is the base's property: on a change, the registers that the used
+        # islands leave out of reach are listed as a finding, not judged (the change may
+        # use any island); the rest of the check is judged as on the base
+        reach_faults = Faults() if used else faults
+        worst, registers = check_reach(layout, options.kit, plan, islands, whole, reach_faults)
+        fanouts = check_ties(layout, options.kit, plan, cells, faults, used)
+        check_open(layout, cells, faults, used)
         check_dont_touch(flags, cells, faults)
         check_flops(layout, options.kit, cells, faults)
         lines = summary(plan, islands, whole, cells, layout, worst, registers, fanouts, grid_offset)
@@ -849,7 +895,13 @@ def main(arguments):
     if faults.count():
         print(f"spare_cells: FAIL, {faults.count()} faults ({', '.join(f'{len(t)} {k}' for k, t in faults.items.items())})")
         return 1
-    print(f"spare_cells: pass, {len(cells)} spare cells in {len(islands)} whole islands")
+    if used:
+        print(f"spare_cells: {len(used)} spare pins connected by the change, in islands {', '.join(used_islands)}")
+        for line in reach_faults.lines():
+            print(f"spare_cells: finding, not judged on a change: {line}")
+        print(f"spare_cells: {reach_faults.count()} registers beyond the reach of a whole island once "
+              f"{', '.join(used_islands)} is used (finding)")
+    print(f"spare_cells: pass, {len(cells)} spare cells in {len(islands)} islands, {len(whole)} whole")
     return 0
 
 

@@ -203,9 +203,12 @@ specification* (sections 1.5, 5.2 and 6.2).
 they assert, and the run that passed them: the sign-off runs of the ECO
 configurations, checks design and bench, both kits (runs
 ``eco1-bench-asap7`` and ``eco1-bench-ihp``). In both runs every design
-and bench run passed. These are RTL simulations at a ``cfg_clk`` period of
-10 ns with each kit's ``clk``; no gate-level run of the routed ECO netlists
-and no other ``cfg_clk`` period was run. The bench refuses a case file
+and bench run passed. These are RTL simulations at each kit's functional
+periods, ``clk`` and ``cfg_clk`` 1.01725 | 5.08626 and 10 | 20 ns (the IHP
+configuration's runs pass a ``cfg_clk`` period of 20 ns). The gate simulation
+of the ECO levels' sign-off runs the same bench on the routed ECO netlists,
+the counter tests of ``register_port`` among its runs (24 of 24 on both kits;
+run record "Run release-1.1", section 3.4). The bench refuses a case file
 without the release 1.1 record. Earlier runs of the patched bench opened
 the release 1.0 case files and ran no release 1.1 check, so they are not
 cited. Where a cell's proposed test is not covered, or only in part, the
@@ -248,8 +251,21 @@ Severity: as in sections 1 and 2; low means wording.
        ``eco1-bench-ihp``). Covered in part: the performed cycle is not
        logged but fixed by the read rule, which assumes that a phase-fixed
        access is performed a fixed number of cycles after its request (4.6).
-       Item 3, CNT_EN changed by a MODE write between a product's cycle and
-       its add cycle, is not tested.
+
+       Item 3, release 1.3: run ``review13-bench``, test ``r1_mode_add``,
+       eight clock pairs (4.8). A planned MODE write clears or sets CNT_EN;
+       stall rises S cycles after the request level's cycle, S from 1 to 60:
+       the write is served for S up to 2 and refused after, in both
+       directions, at every pair, so it is performed in the first frozen
+       cycle. With S = 2, one MPY pair (4 products) offered D cycles from the
+       request level's cycle, D from -12 to 60, MACS at 0x1000: for every D
+       exactly one direction counts the pair (0x1004, the model's value), the
+       other leaves 0x1000; the clearing write counts the pairs up to D = -2,
+       whose products are made in the cycle before the write's cycle and added
+       at the edge that ends it, at every pair. A write in the products' own
+       cycle cannot be made: MODE writes are served only while FROZEN
+       (interface 8.3) and frozen cycles make no products (8.7). Fails on a
+       copy whose clearing write drops the products it meets (4.10).
    * - ECO-R2
      - ``cfg_wdata[31:3]`` is not read in 1.0, so a top may have tied it
        off and the netlist holds no register for it; a counter write then
@@ -299,11 +315,24 @@ Severity: as in sections 1 and 2; low means wording.
        outcomes (written word in 182 runs, old word in the 2 held-request
        runs). Passed in the sign-off runs of the ECO configurations, checks
        design and bench, both kits (runs ``eco1-bench-asap7`` and
-       ``eco1-bench-ihp``). Covered in part: the shift ratio was not run
-       (4.3). A reset that falls one ``cfg_clk`` cycle or more after the
-       request cannot stop the access, so the old word comes only from the
-       held-request runs. The host changing its pins in the first cycle of
-       ``cfg_rst_n``, with its request pending, is not tested (4.6).
+       ``eco1-bench-ihp``).
+
+       Release 1.3: run ``review13-bench``, test ``r3_pins_second``, eight
+       clock pairs including the shift ratio: ``cfg_rst_n`` at its minimum
+       length 0 to 6 ``cfg_clk`` cycles after the request of a counter write
+       (0xA5A5_5A5A over 0x1111_1111), each counter, stall high, the host
+       lowering its request at the reset and driving a MODE write of 0 from
+       the reset's second cycle: the counter reads the old word (delay 0, 2
+       runs) or the written word (12 runs), the other counter, MODE and
+       STATUS unchanged, at every pair. Test ``r12_id_after`` (ECO-R12) makes
+       ``cntreset``'s checks at every pair, with the reset 0 to 40 ``clk``
+       cycles after the request and CNT_EN clear. Listed miss, run
+       ``review13-r3-first``: with the pins changed in the reset's first
+       cycle and the reset one ``cfg_clk`` cycle after the request, the port
+       starts the access with the new pins and performs a MODE write of 0
+       (MODE reads 0 instead of 1), at all eight pairs; delays 0 and 2 to 6
+       pass. Interface 10.4 ("whatever the host drives during the reset")
+       does not hold for that cycle (4.6).
    * - ECO-R4
      - A counter write performed in the cycle that ends at the first reset
        edge: the winner is not written, and a write term above the reset
@@ -318,12 +347,22 @@ Severity: as in sections 1 and 2; low means wording.
        each counter (182 runs); the host must get ``cfg_ack`` with data 0,
        then CYCLES and MACS must read 0 and MODE 0x1. Passed in the sign-off
        runs of the ECO configurations, checks design and bench, both kits
-       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Covered in part:
-       no fall before the request was run; on the IHP clock a phase-fixed
-       access is performed about 5 cycles after its request (``macsweep``),
-       so the earliest falls of the proposed sweep were not reached. The
-       write and the reset at one edge are not told apart: the mutant
-       ``write_beats_reset`` survives (4.6).
+       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+
+       Release 1.3: run ``review13-bench``, test ``r4_reset_sweep``, eight
+       clock pairs: ``rst_n`` at its minimum length falling F cycles from the
+       request level's cycle of a planned counter write, F from -(minimum +
+       6) to 40, each counter, stall high, CNT_EN clear: every access
+       acknowledged with read data 0; the counter reads the written word for
+       the earliest falls (up to F = -22 | -10 at the functional pairs, the
+       request raised while the reset flag is seen and served after it) and
+       0 after, with one change; the other counter 0 and MODE 1. The run
+       with F = 2 has the write performed in the cycle that ends at the
+       first reset edge (the write's cycle from ECO-R1's sweep): 0.
+       ``write_beats_reset`` is proven equivalent under the minimum length
+       (4.11), so no bench within the interface's rules can tell it apart.
+       Fails on a copy in which ``rst_n`` does not enable the CYCLES clock
+       gate (4.10).
    * - ECO-R5
      - A counter clock gate enabled by CNT_EN alone loses a write made with
        CNT_EN clear, which a clean start needs.
@@ -360,10 +399,21 @@ Severity: as in sections 1 and 2; low means wording.
        0xFFFF_FFFF after at least 40 counted cycles and again about 640
        cycles later; a write of 0 then counts on from 0. Passed in the
        sign-off runs of the ECO configurations, checks design and bench,
-       both kits (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Covered
-       in part: 0xFFFF_FFFE + 4, and 0xFFFF_FFFF, 0xFFFF_FFFD and
-       0xFFFF_FFFB + 2, were not run in the bench (only in the model
-       tests); CYCLES was not started from 0xFFFF_FFFD.
+       both kits (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+
+       Release 1.3: run ``review13-bench``, test ``r6_stop``, eight clock
+       pairs: MACS written with each of 0xFFFF_FFF8 to 0xFFFF_FFFF, then one
+       pair of 2 and of 4 products (16 runs, among them 0xFFFF_FFFE + 4, and
+       0xFFFF_FFFF, 0xFFFF_FFFD and 0xFFFF_FFFB + 2), each against the model.
+       CYCLES written with 0xFFFF_FFFD, 0xFFFF_FFFF, 0, 0xFFFF_FFF0 and with
+       0xFFFF_FFFF - n + J, J from -3 to 3, where n is the number of counting
+       cycles to a read planned with the write (16 to 333 by pair): the read
+       returns min(word + n, 0xFFFF_FFFF), from three below all ones through
+       exactly all ones to three counts past the stop, at every pair. The
+       rule is the bench's; the generator checked it against the model for
+       these words and every n up to 400. p = 1 and 3 cannot be made. Fails
+       on copies with CYCLES stopping one early and with MACS wrapping
+       (4.10).
    * - ECO-R7
      - If the product count were a pipeline register held by a freeze, MACS
        would add the last products again in every frozen and cross-read
@@ -380,9 +430,21 @@ Severity: as in sections 1 and 2; low means wording.
        pair's products reads back exactly, and MACS read frozen after each
        pair must equal the model's value. Passed in the sign-off runs of the
        ECO configurations, checks design and bench, both kits (runs
-       ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Not run: the 200-cycle
-       freeze (the freezes last a few accesses), and MACS over cross-read
-       cycles with random stalls (64 pairs).
+       ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+
+       Release 1.3: run ``review13-bench``, eight clock pairs. Test
+       ``r7_long_freeze``: CNT_EN set, MACS at 0x1000, one MPY pair offered 1
+       to 24 cycles after a start and a 200-cycle freeze from cycle 12 (up to
+       315 cycles at 1.01725 | 20, where two reads take longer): two reads
+       inside the freeze agree; the freeze held the pair in flight in 16 runs
+       and came after its count in 8; after it MACS is 0x1004 (the model's),
+       each product once. Test ``review13_macs`` on the base's bench: three
+       random timing-safe programs of 64 pairs with MAC operations and cross
+       reads (45 to 48 of 64 pairs), random stalls (one of 1 to 6 cycles
+       starts in 15% of the cycles), one 200-cycle stall and CNT_EN set: MACS
+       at both drain freezes equals the model's count, and every memory
+       request the model's. Both fail on a copy whose product count is not
+       qualified by the freeze (4.10).
    * - ECO-R8
      - Two writes are two accesses, tens of cycles apart, so CYCLES and MACS
        start at different points; CYCLES also counts freeze tails.
@@ -390,8 +452,18 @@ Severity: as in sections 1 and 2; low means wording.
      - Documented: start and stop procedure in interface 8.7 (raise
        ``stall``, clear CNT_EN, write both, set CNT_EN, lower ``stall``),
        with the frozen cycles that CYCLES includes.
-     - Not covered: the start and stop procedure is documented (interface
-       8.7), not tested; the release 1.1 bench does not run it.
+     - Release 1.3: run ``review13-bench``, test ``r8_profile``, eight clock
+       pairs: the procedure of interface 8.7 twice (counters from 0, and
+       CYCLES from 0x100 with MACS from 0xFFFF_FF00), 100 frozen cycles after
+       the start write and before the stop write, 40 pairs with MPY in one or
+       both clusters, with gaps of 0 to 3 cycles, and 8 no-op pairs: MACS
+       equals the model's count (134 and 138 products); CYCLES lies within
+       the bounds that the two MODE writes' request and acknowledge cycles
+       give (383 within 334 to 432 at 1.01725 | 10; 323 within 315 to 331 at
+       10 | 10); both hold 200 cycles after the stop. The bounds are the
+       bench's, not the model's. Fails on a copy whose CYCLES leaves out
+       frozen cycles (4.10). The release 1.1 bench does not run the
+       procedure.
    * - ECO-R9
      - A reading of 0xFFFF_FFFF has no defined meaning, and "saturation" is
        also the word for SAT0 and SAT1.
@@ -436,14 +508,25 @@ Severity: as in sections 1 and 2; low means wording.
        (run ``register_port``) no longer holds for 1.1; it is to be retired
        and listed in the 1.1 bench, not left to fail.
      - bench ``register_port`` (release 1.1 bench): the read-back check with
-       CNT_EN clear returns each written word exactly; the probe's own
-       sequence (read CYCLES, write its complement, read back) is not run as
-       such. The 1.0 entries for CYCLES and MACS in the ignored-write check
-       are removed; the release 1.1 ignored-write check writes 0xFFFF_FFFF
-       to ID, RF0, RF1+5, 0x005 and 0x7FF and requires both counters to keep
-       their words, ERR clear and ID to read back. Passed in the sign-off
-       runs of the ECO configurations, checks design and bench, both kits
-       (runs ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+       CNT_EN clear returns each written word exactly. The 1.0 entries for
+       CYCLES and MACS in the ignored-write check are removed; the release 1.1
+       ignored-write check writes 0xFFFF_FFFF to ID, RF0, RF1+5, 0x005 and
+       0x7FF and requires both counters to keep their words, ERR clear and ID
+       to read back. Passed in the sign-off runs of the ECO configurations,
+       checks design and bench, both kits (runs ``eco1-bench-asap7`` and
+       ``eco1-bench-ihp``).
+
+       Release 1.3 answers the row with REV (ID bits 15:8). Run
+       ``review13-bench``, test ``r11_rev_base``, eight clock pairs: ID reads
+       0xD5C0_1018 (REV 0x10, NREGS 24) after both resets, while frozen,
+       after an ignored write of 0xFFFF_FFFF to ID, and after each reset
+       alone; the probe of interface 8.7 (read CYCLES, write its complement,
+       read back) returns the written word. Run ``review13-rev``: on the
+       release 1.0 RTL ID reads 0xD5C0_0018 and the probe returns the old
+       word; on release 1.1's, 0xD5C0_0018 and the written word (ASAP7 and
+       IHP functional pairs). REV tells release 1.3 from 1.0 to 1.2; only the
+       probe tells 1.1 from 1.0. Fails on a copy with REV 0x00, and each
+       probe fails on the other release's RTL (4.10).
    * - ECO-R12
      - A port stage added for the data or the load changes the bound of
        interface 7.6 and the shift ``cfg_rst_n`` length of 10.5 (9 to 10).
@@ -457,9 +540,17 @@ Severity: as in sections 1 and 2; low means wording.
        accesses after it must return their registers' values (the two
        counters, MODE, STATUS). Passed in the sign-off runs of the ECO
        configurations, checks design and bench, both kits (runs
-       ``eco1-bench-asap7`` and ``eco1-bench-ihp``). Not run: the shift-mode
-       minimum (the shift ratio was not run), and a read of ID as the first
-       access after the reset.
+       ``eco1-bench-asap7`` and ``eco1-bench-ihp``).
+
+       Release 1.3: run ``review13-bench``, test ``r12_id_after``, eight
+       clock pairs including 10 | 10 and 40 | 40 (minimums 8 and 9):
+       ``cfg_rst_n``, both resets, then ``rst_n``, each at its minimum
+       length 0 to 40 ``clk`` cycles after the request of a counter write,
+       each counter (246 runs a pair); the first access after the reset,
+       raised as early as the port allows, reads ID exactly; then the counter
+       (old or written word after ``cfg_rst_n``, else 0), the other counter,
+       MODE and STATUS. The bench does not see an acknowledge two
+       ``cfg_clk`` stages later (a port stage); it sees three (4.10, 4.6).
    * - ECO-R13
      - Interface text made wrong by 1.1: sections 2.3, 8.1, 8.3, 8.7, 8.8,
        9.1, 10.3 and 10.4.
@@ -476,36 +567,125 @@ counters (ECO-R10), an ID revision field and the review's form of the probe
 (ECO-R11), and the restriction of the 9.1 FROZEN row (ECO-R13). The reasons
 are in the rows.
 
-4.5. Open: the tests that the table marks as not run or run in part
-(ECO-R1 item 3, ECO-R3, ECO-R4, ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12) and
-``cfg_clk`` periods other than 10 ns. The sign-off of the ECO levels, whose gate
-simulation runs the same bench on the routed ECO netlists, is recorded in the run
-records "Release 1.1 ECO" and "Run release-1.1".
+4.5. Open: the host changing its pins in the first ``cfg_clk`` cycle of
+``cfg_rst_n``, one cycle after raising its request (listed miss, ECO-R3; run
+``review13-r3-first``); ``satclear`` at the pairs of 4.12; gate-level runs of
+the review tests. The tests that release 1.1 left not run or run in part were
+run on the release 1.3 base (4.7 to 4.12).
 
-4.6. Listed weaknesses of the release 1.1 bench:
+4.6. Listed weaknesses of the release 1.1 bench and of the release 1.3 review
+runs:
 
-- The mutant ``write_beats_reset`` (a counter write wins over the retimed
-  reset at the same edge) survives ``register_port`` (run ``mutants3``).
-  By reasoning it is equivalent under the minimum reset length: the
-  retimed reset lasts as long as ``rst_n`` is low (at least 34 | 16
-  cycles), ``active`` is cleared at the first reset edge and ``core_hold``
-  blocks ``accept`` while the reset is active, so a write can meet only the
-  first reset edge and the next reset edge clears the counter. Only an
-  ``rst_n`` pulse of one ``clk`` cycle, below the minimum, would tell the
-  two apart. Not proven formally.
-- By reasoning from the RTL, a host that changes its pins in the first
-  ``cfg_clk`` cycle of ``cfg_rst_n``, with its request pending, can start
-  an access with the new pins: the start condition still fires at the edge
-  that first samples ``cfg_rst_n`` low. Interface 7.2 asks the host to hold
-  its pins until ``cfg_ack``; 10.4 is silent (ECO-R3). Not tested.
-- ``countwrite`` (CYCLES) and the write alignment of ``macsweep`` assume
-  that an access raised in the fixed phase window is performed a fixed
-  number of ``clk`` cycles after its request, as the release 1.0 check
-  ``sat_clear_sweep`` does. A netlist whose synchroniser resolved
-  differently between two accesses would fail these checks, not pass them.
+- The mutant ``write_beats_reset`` is proven equivalent to the base under a
+  minimum retimed reset of 2 ``clk`` cycles with ``scan_en`` low (4.11); the
+  proof covers the register port's ``clk`` side as a module with free inputs,
+  on the RTL with the ASAP7 wrappers, not a netlist.
+- A host that changes its pins in the first ``cfg_clk`` cycle of
+  ``cfg_rst_n``, one cycle after raising its request, starts an access with
+  the new pins: the start condition still fires at the edge that first samples
+  ``cfg_rst_n`` low, and the held registers take the pins there. Run
+  ``review13-r3-first`` fails at delay 1 at every pair. Interface 7.2 asks the
+  host to hold its pins until ``cfg_ack``; 10.4 says "whatever the host drives
+  during the reset". Not mended: the RTL and the interface text are left as
+  they are.
+- ``countwrite`` (CYCLES), the write alignment of ``macsweep`` and
+  ``satclear`` assume that an access raised in the release bench's phase
+  window is performed a fixed number of ``clk`` cycles after its request. That
+  window fixes the first ``cfg_clk`` rising edge after the request, while the
+  request level rises at the second; at 1.01725 | 20 the second edge falls on
+  either side of a ``clk`` edge and these checks fail (4.12). At equal periods
+  the release bench's clocks start before its plusargs are read (both first
+  delays taken as 0), so ``cfg_clk`` and ``clk`` rise at the same instants,
+  the phase plusarg has no effect, and the window finds no edge. The review
+  bench fixes the request level's edge and starts its clocks after reading its
+  settings.
+- The review bench's ECO-R12 test does not see an acknowledge path two
+  ``cfg_clk`` stages longer (one port stage in each direction of the argument
+  of ECO-R12), nor a port that starts without waiting for the acknowledge to
+  fall (run ``review13-survivors``): in RTL the synchronisers resolve in two
+  cycles, not the three of interface 10.5, and the port's restart after its
+  reset adds cycles. The slack in the 10.5 lengths is not bounded by a run.
+- The rules for CYCLES (the word plus the counting cycles, stopping at all
+  ones) and for the ECO-R8 bounds are written in the benches; the review
+  generator checked the CYCLES rule against the model over the range used.
 - With this port, a ``cfg_rst_n`` that falls one ``cfg_clk`` cycle or more
   after the request cannot stop the access; the "not performed" outcome of
-  ECO-R3 is reached only by the held-request runs.
-- The rule for counting CYCLES (the word plus the elapsed cycles, stopping
-  at all ones) is written in the bench, not taken from the model; the
-  model's tests check the same rule.
+  ECO-R3 is reached only by a reset that falls with the request.
+
+4.7. The tests that release 1.1 left not run or run in part (ECO-R1 item 3,
+ECO-R3, ECO-R4, ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12) were run on the
+release 1.3 base (release 1.1's function with REV) with a bench of their own,
+``review13_tb``, beside the base's bench. It uses the ports only, reads case files written from the model,
+and counts its assertions: a run passes only with BENCH PASS as its last line
+and at least one check made. The base's own bench (``dsp_core_tb``) ran its
+thirteen tests at the same clock pairs, and the MACS programs of ECO-R7. All
+runs are RTL simulations in poppy, four-state, with each kit's cell models; no
+gate-level run was made.
+
+4.8. Clock pairs (``clk`` | ``cfg_clk`` period, ns; the kit's RTL wrappers):
+1.01725 | 10 (ASAP7 func), 10 | 10 (ASAP7 shift), 10.1 | 10 (shift ratio with
+1% drift), 1.01725 | 20, 5.08626 | 20 (IHP func), 40 | 40 (IHP shift), 40.4 |
+40, and 5.08626 | 10. The minimum reset lengths follow interface 10.5 from the
+periods: ``rst_n`` 34, 8, 7, 63, 16, 8, 7, 10 ``clk`` cycles; ``cfg_rst_n`` 4,
+9, 9, 4, 5, 9, 9, 6 ``cfg_clk`` cycles. At equal periods the phase of
+``cfg_clk`` is set so that the port's request level rises 35% of a ``clk``
+period after a ``clk`` edge.
+
+4.9. Planned accesses. The review bench raises a request at a ``cfg_clk``
+falling edge chosen ahead of time so that the port's request level, which
+rises 1.5 ``cfg_clk`` periods later, lies 30% to 45% of a ``clk`` period after
+a ``clk`` edge, and counts cycles from the cycle of that edge. At every pair a
+MODE write so planned is performed three cycles after it (ECO-R1 item 3), so
+events can be placed before a request as well as after it. The release bench's
+window fixes the first rising edge instead; at 1.01725 | 20 the second edge
+then falls on either side of a ``clk`` edge and the performed cycle moves by
+one (4.6).
+
+4.10. Each review test was seen to fail once on a broken copy of the RTL, one
+textual change each (run ``review13-mutants``, 14 runs, all failed): ECO-R1
+item 3, a MODE write clearing CNT_EN drops the products added at the edge that
+ends it; ECO-R3, the held access registers load from the pins during
+``cfg_rst_n`` (10 | 10); ECO-R4, ``rst_n`` no longer enables the CYCLES clock
+gate; ECO-R6, CYCLES stops at 0xFFFF_FFFE, and MACS wraps; ECO-R7, the product
+count is not qualified by the freeze (both the review test and the MACS
+programs); ECO-R8, CYCLES leaves out frozen cycles; ECO-R11, REV reads 0x00,
+and each release's probe run on another release's RTL; ECO-R12, the
+acknowledge passes three more ``cfg_clk`` stages (a write requested before
+``rst_n`` is performed after it), and six more at 10 | 10 (the ID read after
+``cfg_rst_n`` ends with a stale acknowledge, read data 0). Not caught (run
+``review13-survivors``, kept on record): two more stages, and a port that
+starts without waiting for the acknowledge to fall (4.6).
+
+4.11. The mutant ``write_beats_reset`` was proven equivalent to the base under
+the minimum reset length (run ``review13-proof``, SymbiYosys with abc pdr,
+unbounded). The miter holds the base's ``dsp_cfg_core`` with the ASAP7
+wrappers and a copy whose counter registers take the write before the retimed
+reset, in both counters and in each alone; rst comes from ``rst_n`` through
+one flip-flop as in ``dsp_core``, and every other input of the module is free
+in every step. Assumptions, and nothing else: every run of the retimed reset
+is at least 2 ``clk`` cycles long (weaker than every length of 10.5; also
+proven at 8, 16 and 34); both copies start from the same state, any state;
+``clk`` toggles in every solver step, the clock gates modelled as the ASAP7
+cell builds them (latch and AND); ``scan_en`` is low (interface 11.1). The
+outputs of the two copies are equal in every step. Since the rest of
+``dsp_core`` is the same in both designs and sees only these outputs, the
+ports of ``dsp_core`` are equal. The same miter gives a counterexample with a
+reset of one cycle (a write of 8 to CYCLES meets a one-cycle reset and is read
+back), with ``scan_en`` free (the read gate, held open in the reset's second
+cycle, loads the mutant's counter), and for a control fault (``rst_n`` sets
+CYCLES to 1); a cover run reaches a counter write in the cycle that ends at the
+first reset edge and the two copies' counters differing, so the assumptions
+leave the case reachable. The RTL's two four-phase assertions were left out of
+both copies, since the proof's reader does not take them; they hold no logic.
+
+4.12. The release bench at the other clock pairs (run ``review13-periods``, 13
+tests at 8 pairs): 99 of 104 runs passed. ``register_port`` failed at 10 | 10
+and 40 | 40 (its phase window finds no edge, 4.6), and in its set-and-clear
+sweep of SAT0 and SAT1 at 10.1 | 10, 40.4 | 40 and 1.01725 | 20 (two
+neighbouring offsets read a single flag set). These are taken as limits of
+that bench, which assumes a fixed performed cycle (4.6), not of the design; a
+run shows it only in part: at these pairs ``review13_tb`` ran the counter
+checks that ``register_port`` makes with phase-fixed accesses (ECO-R1, R6) and
+the checks of ``cntreset`` (ECO-R3, R12) and passed. The set-and-clear sweep
+of SAT0 and SAT1 (``satclear``) was not run at these five pairs, so the rule
+that a set wins over a clear (interface 9.1) has no passing run there.

@@ -67,7 +67,7 @@ scan_in                        in    16     N    both     40%
 scan_out                       out   16     N    both     40%
 ============================== ===== ====== ==== ======== ===========
 
-2.2. ``BW`` is the bundle width of ``dsp_pkg``, 97 bits at NREGS = 16
+2.2. ``BW`` is the bundle width of ``dsp_pkg``, 106 bits at NREGS = 24
 (*dsp_core specification*, section 1.2). ``bndK_data`` carries a
 ``bundle_t`` in the bit order of section 2.1 of that document.
 
@@ -139,7 +139,11 @@ cycle runs in the first cycle in which ``stall_q`` is low. If ``stall_q``
 rises after the cross-read cycle has run, the pair waits for ``stall_q`` to
 fall and then leaves without a second cross-read cycle.
 
-4.7. ``xrd_port`` codes 6 and 7 are reserved and must not be used.
+4.7. ``xrd_port`` codes 6 and 7 are reserved and must not be used. From
+release 1.3's change (REV 0x11, section 8.9) on, a pair that leaves the input
+buffers for RR (3.4) with ``xrd_en`` set and ``xrd_port`` 6 or 7 in either
+bundle sets STATUS.XERR (8.5). The change adds nothing else to such a pair's
+behaviour, which this document does not define.
 
 4.8. STATUS.FROZEN (section 8) shows ``stall_q``.
 
@@ -233,10 +237,14 @@ clear.
 ======== ======= ===== ==========================================================
 addr     name    acc   content
 ======== ======= ===== ==========================================================
-0x000    ID      R     0xD5C0_0000 + NREGS (0xD5C0_0010 at NREGS = 16)
+0x000    ID      R     bits 31:16 0xD5C0; bits 15:8 REV (section 8.9); bits 7:0
+                       NREGS: 0xD5C0_0018 in releases 1.0 to 1.2, 0xD5C0_1018
+                       in the release 1.3 base and 0xD5C0_1118 after its change
+                       (NREGS = 24)
 0x001    MODE    RW    bit 0 FRAC (reset 1), bit 1 CNT_EN (reset 0)
-0x002    STATUS  RW1C  bit 0 SAT0, bit 1 SAT1, bit 2 ERR (sticky, write 1 to
-                       clear); bit 8 FROZEN (read only, ``stall_q``)
+0x002    STATUS  RW1C  bit 0 SAT0, bit 1 SAT1, bit 2 ERR, bit 3 XERR (release
+                       1.3's change), each sticky, write 1 to clear; bit 8
+                       FROZEN (read only, ``stall_q``)
 0x003    CYCLES  RW    ``clk`` cycles counted while CNT_EN, 32 bits, stops at
                        0xFFFF_FFFF; a write loads bits 31:0 (section 8.7)
 0x004    MACS    RW    products accumulated (MPY, MAC, MSU halves) in both
@@ -248,7 +256,8 @@ others           R     read 0, writes are ignored
 ======== ======= ===== ==========================================================
 
 8.2. Bits not listed read 0. In a write to MODE or STATUS, write data bits
-other than those listed are ignored. A write to CYCLES or MACS loads all 32
+other than those listed are ignored: a STATUS write reads bits 0 to 3, and bit
+3 only from release 1.3's change on. A write to CYCLES or MACS loads all 32
 bits.
 
 8.3. MODE writes and register-file reads are served only while FROZEN is set
@@ -263,7 +272,13 @@ meant to be made with the pipeline empty.
 
 8.5. SAT0 and SAT1 are set in every cycle in which cluster 0 or 1 reports a
 saturation (*dsp_core specification*, section 5). ERR is set by a refused
-access (8.3).
+access (8.3), and by nothing else. XERR (release 1.3's change) is set at each
+edge at which a pair leaves the input buffers for RR (3.4) with ``xrd_en`` set
+and ``xrd_port`` 6 or 7 in either bundle (4.7): not while the pair waits at
+the heads, in its cross-read cycle (4.5) or under a stall (4.6), but at the
+edge at which it leaves. A reserved code sets no ERR, and a refused access no
+XERR. Each flag is cleared by a STATUS write with its own bit set, and by
+``rst_n`` (10.2); ``cfg_rst_n`` does not clear them (10.4).
 
 8.6. A register-file read returns the register as written, with no bypass.
 Results of bundles still in the frozen pipeline are not yet in the register
@@ -322,14 +337,35 @@ a write. ``cfg_rst_n`` does not touch them (10.4).
   CNT_EN. MACS holds the products of the bundles that have passed EX3; to
   count every bundle, the sequencer drains the pipeline with no-op bundles
   before raising ``stall``.
-- Release probe. ID is the same in releases 1.0 and 1.1. With CNT_EN clear,
-  read CYCLES (value V), write CYCLES with V XOR 0xFFFF_FFFF, and read it
-  again: release 1.1 returns the written value, release 1.0 returns V. The
-  probe changes CYCLES, so it is made before the start of a profile.
+- Release probe. Read REV, ID bits 15:8 (section 8.9): it needs no access
+  but the read and changes nothing. REV 0x00 stands for releases 1.0 to 1.2,
+  which ID does not tell apart. Only there is the counter probe needed: with
+  CNT_EN clear, read CYCLES (value V), write CYCLES with V XOR 0xFFFF_FFFF,
+  and read it again: releases 1.1 and 1.2 return the written value, release
+  1.0 returns V. That probe changes CYCLES, so it is made before the start of
+  a profile.
 
 8.8. Writes to ID, RF0, RF1 and unmapped addresses are ignored and do not set
 ERR. Writes to CYCLES and MACS are served (8.7); release 1.0 ignored them
 (section 12).
+
+8.9. Revision. ID bits 15:8 hold REV = {base revision, metal revision}, four
+bits each. The base revision counts all-layer releases from release 1.3 on;
+the metal revision counts metal-only changes on that base.
+
+========================================= ====== ==================
+release                                   REV    ID (NREGS = 24)
+========================================= ====== ==================
+1.0, 1.1, 1.2                             0x00   0xD5C0_0018
+1.3 base (levels ``dsp_core_*_r13``)      0x10   0xD5C0_1018
+1.3 change (levels ``dsp_core_*_r13m``)   0x11   0xD5C0_1118
+========================================= ====== ==================
+
+8.10. Each REV bit is driven by one of a pair of tie cells of its own, one
+tie-high and one tie-low, placed beside the register port's read multiplexer
+(*Floorplan and clocking*, section 11.7), so that a metal-only change sets any
+REV value. REV is read only: a write to ID is ignored and sets no ERR (8.8);
+neither reset changes it.
 
 9. Requests that meet
 ---------------------
@@ -350,10 +386,19 @@ cross-read cycle          ``stall_q`` rises in the  the stall wins; the cycle ru
                           same cycle                after ``stall_q`` falls (4.6)
 input buffer              bundle taken and pair     both happen at the same edge
                           leaves at one edge
-SAT0, SAT1, ERR           set and write 1 to clear  the flag stays set
+SAT0, SAT1, ERR, XERR     set and write 1 to clear  the flag stays set: the set wins
                           in one cycle
+XERR                      a pair with a reserved    they meet: pairs leave the
+                          code leaves the buffers,  buffers while the port serves an
+                          and a write 1 to clear    access. The set wins, and XERR
+                          XERR, in one cycle        is set after that edge
 ERR                       refused access and write  never meet: accesses are served
                           1 to clear ERR            one at a time
+ERR, XERR                 refused access and        independent: each sets its own
+                          reserved code             flag, and a clear of one leaves
+                                                    the other
+XERR                      set and retimed reset     the reset wins: 0 after that
+                          at one edge               edge (10.2)
 CYCLES, MACS              read and count in one     the read returns the value before
                           cycle                     that cycle's count (8.7)
 CYCLES, MACS              write and count in one    the written value is loaded and
@@ -392,9 +437,9 @@ active (the edge after the first edge at which ``rst_n`` is sampled low):
   pipelines, the cross-read state and every memory request are cleared,
   whatever ``stall`` and the cross-read cycle do, because the reset enables
   every clock gate of resettable registers;
-- MODE is 0x1, SAT0, SAT1, ERR, CYCLES and MACS are 0, also after a write
-  performed in the cycle that ends at that edge (9.1), and the ``clk`` side
-  of the register port is idle;
+- MODE is 0x1, SAT0, SAT1, ERR, XERR (release 1.3's change), CYCLES and MACS
+  are 0, also after a write performed in the cycle that ends at that edge
+  (9.1), and the ``clk`` side of the register port is idle;
 - register-file entries and accumulators keep no defined value
   (*dsp_core specification*, section 3.3); address registers are 0;
 - ``bndK_ready`` is low after every edge at which ``rst_n`` is sampled low,
@@ -532,3 +577,42 @@ one from open pins, into bits 31:3.
 1.0 by the probe of section 8.7. Software for release 1.0 that wrote to
 0x003 or 0x004, which section 8.8 of release 1.0 allowed, now loads the
 counters.
+
+13. Changes in release 1.3
+--------------------------
+
+13.1. Release 1.3 is a new all-layer base of both macros with release 1.1's
+function and the revision field REV (levels ``dsp_core_asap7_r13`` and
+``dsp_core_ihp_r13``), and one metal-only change on it (levels
+``dsp_core_asap7_r13m`` and ``dsp_core_ihp_r13m``). Release 1.2 (the ASAP7
+speed grade) has release 1.1's function and reads REV 0x00.
+
+13.2. The base changes ID only:
+
+- ID bits 15:8 carry REV, 0x10 (section 8.9); they read 0 in releases 1.0 to
+  1.2. Sections 8.1, 8.7 (release probe), 8.9 and 8.10.
+
+13.3. The metal-only change (REV 0x11):
+
+- STATUS bit 3, XERR: sticky, write 1 to clear, cleared by ``rst_n``, set
+  when a pair leaves the input buffers with ``xrd_en`` set and ``xrd_port`` 6
+  or 7 in either bundle; a set wins over a clear in the same cycle. Sections
+  4.7, 8.1, 8.2, 8.5, 9.1 and 10.2.
+- ERR keeps its meaning: a refused access (8.3) alone sets it.
+- A STATUS write now reads write data bit 3, from the held access registers
+  of section 7.8, as the counter writes of release 1.1 read bits 31:0.
+- REV 0x11: REV bit 0 is moved from its tie-low to its tie-high by metal.
+
+13.4. Unchanged in both: the ports, their widths and budgets (sections 1 and
+2.1), the LEF outline, the pins and the pin order of both macros; the access
+time bound of section 7.6 and the reset lengths of section 10.5, since no port
+stage is added; MODE, CYCLES, MACS and the register-file reads; SAT0, SAT1,
+ERR and FROZEN; the reset values, with XERR 0.
+
+13.5. Software. Read REV to tell the releases apart (8.7, 8.9); REV 0x00 means
+release 1.0, 1.1 or 1.2, and only then is the counter probe of 8.7 needed.
+Software written for releases 1.0 to 1.2 that compares ID with 0xD5C0_0018
+must mask bits 15:8 to run on release 1.3. Software that writes 0xFFFF_FFFF to
+STATUS to clear every flag also clears XERR from release 1.3's change on;
+software that reads STATUS under a mask of its own sees XERR only if the mask
+holds bit 3.

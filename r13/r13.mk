@@ -70,6 +70,8 @@ $(BUILD)/$(1)_r13/floorplan/inputs.sha256: r13/flow/release_floorplan.tcl flow/$
 $(BUILD)/$(1)_r13/floorplan/dsp_core.odb: export RELEASE_FLOORPLAN_DEF = $(BUILD)/$(1)/floorplan/dsp_core.def
 endef
 $(foreach kit,$(KITS),$(eval $(call r13_floorplan_rules,$(kit))))
+# the DEF is written with the database (grade/grade.mk gives ASAP7's rule)
+$(BUILD)/ihp/floorplan/dsp_core.def: $(BUILD)/ihp/floorplan/dsp_core.odb
 
 # the base's placement stage: as the release's stage rule, with r13/flow/place.tcl, the
 # spare procedures and the kit's spare plan
@@ -114,8 +116,12 @@ include r13/change.mk
 # (r13/route.mk), into build/r13m/<kit>/route
 #   make r13-change    both kits: the change's synthesis, edit, route, GDS and pictures
 include r13/route.mk
-r13_route_call = $(call r13_route_rules,$(1),$(BUILD)/$(1)_r13/eco/dsp_core.def,$(R13M)/$(1)/edit/dsp_core.def,$(R13M)/$(1)/edit/touched_nets.txt,$(R13M)/$(1)/route)
+# the nets to route: the edit's touched nets, and the base's nets that the change's list
+# for the kit (r13/change/<kit>_access_nets.txt, where there is one) names for pin access
+r13_route_call = $(call r13_route_rules,$(1),$(BUILD)/$(1)_r13/eco/dsp_core.def,$(R13M)/$(1)/edit/dsp_core.def,$(R13M)/$(1)/edit/route_nets.txt,$(R13M)/$(1)/route)
 $(foreach kit,$(KITS),$(eval $(call r13_route_call,$(kit))))
+$(foreach kit,$(KITS),$(eval $(R13M)/$(kit)/edit/route_nets.txt: $(R13M)/$(kit)/edit/touched_nets.txt $(wildcard r13/change/$(kit)_access_nets.txt) ; \
+  cat $$^ > $$@))
 
 # pictures: the base with its spare cells and revision ties marked, and the change with
 # the wiring of the nets that it routed drawn over them (r13/flow/image_spares.py)
@@ -142,3 +148,10 @@ $(foreach kit,$(KITS),$(eval $(call r13_picture_rules,$(kit))))
 r13-layout: $(foreach kit,$(KITS),$(BUILD)/$(kit)_r13/eco/dsp_core_spares.png)
 .PHONY: r13-change
 r13-change: $(foreach kit,$(KITS),r13-change-$(kit))
+
+# sign-off of the bases, their own checks, hand-off views and comparison with release 1.0
+# (r13/signoff.mk)
+include r13/signoff.mk
+
+# sign-off of the metal-only change, its own checks and hand-off views (r13/change_signoff.mk)
+include r13/change_signoff.mk

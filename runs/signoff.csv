@@ -95,3 +95,19 @@ dsp_core_ihp_eco1,setup_slack_ns,0.276899
 dsp_core_ihp_eco1,synth_cells,44536
 dsp_core_ihp_eco1,timed_endpoints,22946
 dsp_core_ihp_eco1,wire_length_um,4.0138e+06
+dsp_core_ihp_r13,bench_mac_rf_latency_cycles,6
+dsp_core_ihp_r13,bench_macs_per_cycle,4
+dsp_core_ihp_r13,bench_xread_stall_cycles,1
+dsp_core_ihp_r13,cell_area_um2,886957
+dsp_core_ihp_r13,core_area_um2,1.40051e+06
+dsp_core_ihp_r13,die_area_um2,1.43772e+06
+dsp_core_ihp_r13,excepted_endpoints,460
+dsp_core_ihp_r13,exceptions,14
+dsp_core_ihp_r13,hold_slack_ns,0.06048
+dsp_core_ihp_r13,max_delays_ns,5.08626
+dsp_core_ihp_r13,period_ns,5.08626
+dsp_core_ihp_r13,power_mw,44.157
+dsp_core_ihp_r13,setup_slack_ns,0.316783
+dsp_core_ihp_r13,synth_cells,44817
+dsp_core_ihp_r13,timed_endpoints,23106
+dsp_core_ihp_r13,wire_length_um,3.92114e+06

@@ -152,3 +152,51 @@ sources.VSS = [
   ["TopMetal1", 1457.680, 977.020]
 ]
 
+# what the metal-only change keeps of the base: its signed-off database (after fill, final
+# and the flow's ECO stage), every cell in its place, fill included, the clock tree, the
+# ports, pins, pin order and outline, and every shape on the held masks (Architecture
+# plan, section 9)
+[frozen]
+start = "build/ihp_r13/eco/dsp_core.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+reason = "release 1.3 metal-only change (XERR, REV 0x11): spare cells of island c3r5 (eleven gates, the island's tie-high and the flop spare_c3r5_flop0) and the revision tie-high of bit 0 are reconnected, no cell is added, removed, moved or resized, and the touched nets are routed on Metal1 to Metal4 under the held masks"
+
+# the change's own targets (release 1.3): no cell added, removed, moved or resized; no more
+# nets rerouted than the forecast: the edit's touched nets (build/r13m/ihp/edit/
+# touched_nets.txt: 15 tapped nets of the base, 4 spare tie nets that lose pins, the 2
+# nets of REV bit 0 and 12 new gate outputs, 33) and the 2 nets of the base routed again
+# for pin access (r13/change/ihp_access_nets.txt), 35 in all; the plan's forecast was
+# about fifteen; setup and hold no more than 20 ps under the base's sign-off and at least
+# +10 ps (base, run r13-1: setup +316.78 ps, hold +60.48 ps)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2968
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0405
+
+[[goal]]
+figure = "router_violations"
+max = 0

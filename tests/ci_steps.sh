@@ -75,6 +75,11 @@ step grade_equivalence make equivalence-place KIT=asap7 DESIGN_JSON=designs/dsp_
   SYNTH_DIR=build/asap7_fast/synth EQ_PLACE_NETLIST=build/asap7_fast/place/dsp_core.v \
   EQ_PLACE_DIR=build/checks/asap7_fast/eqcheck_place
 
+# release 1.3: the base's and the change's steps (r13/ci_steps.sh), after the place step,
+# whose release 1.0 floorplans give the base its outline, pins and fences
+source r13/ci_steps.sh
+r13_change_steps
+
 echo "failed steps:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

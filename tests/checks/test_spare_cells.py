@@ -264,7 +264,7 @@ class Fixture:
         lines.append(f"end {len(self.flags) if self.dump_end is None else self.dump_end}")
         return "\n".join(lines) + "\n"
 
-    def run(self, tmp_path, edit=None):
+    def run(self, tmp_path, edit=None, used=None):
         files = {
             "plan": ("spares.plan", "\n".join(self.plan) + "\n"),
             "record": ("spares.txt", self.record_text()),
@@ -282,6 +282,14 @@ class Fixture:
         command = [sys.executable, str(SCRIPT), "--kit", self.kit, "--plan", str(paths["plan"]),
                    "--record", str(paths["record"]), "--def", str(paths["def"]),
                    "--dont-touch", str(paths["dump"]), "--lef", str(paths["lef"])]
+        if used is not None:
+            # a change's mapping table: term, rtl, instance, pin, base net, net
+            table = tmp_path / "map.tsv"
+            lines = ["# term\trtl\tinstance\tpin\tbase_net\tnet"]
+            for instance, pin, net in used:
+                lines.append(f"t\tr\t{instance}\t{pin}\t-\t{net}")
+            table.write_text("\n".join(lines) + "\n")
+            command += ["--used", str(table)]
         return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -320,7 +328,7 @@ def test_good_layout_passes_with_figures(tmp_path):
     result = Fixture().run(tmp_path)
     output = result.stdout + result.stderr
     assert result.returncode == 0, output
-    assert "spare_cells: pass, 24 spare cells in 4 whole islands" in output
+    assert "spare_cells: pass, 24 spare cells in 4 islands, 4 whole" in output
     assert row(result, "spare cells") == "24 (12 gate, 8 flop, 4 tie)"
     # area: per island two NAND2 0.324, one INV 0.162, two flops 1.242, one tie 0.162, by 0.27
     area = 4 * 0.27 * (2 * 0.324 + 0.162 + 2 * 1.242 + 0.162)
@@ -339,7 +347,7 @@ def test_good_ihp_layout_passes(tmp_path):
     result = Fixture("ihp").run(tmp_path)
     output = result.stdout + result.stderr
     assert result.returncode == 0, output
-    assert "36 spare cells in 4 whole islands" in output
+    assert "36 spare cells in 4 islands, 4 whole" in output
     assert row(result, "spare cells") == "36 (12 gate, 8 flop, 4 tie, 4 tiehi, 8 diode)"
 
 
@@ -863,3 +871,46 @@ def test_missing_dump_file_fails(tmp_path):
                "--dont-touch", str(tmp_path / "dont_touch.txt"), "--lef", str(tmp_path / "cells.lef")]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 2
+
+
+# ---------------------------------------------------------------------------------------
+# a metal-only change's used spares (--used): the pins that its table connects
+
+
+def changed_fixture():
+    # spare_c1r1_gate0 (a NAND2) takes din on A and drives a new net read by gate1's B
+    fixture = Fixture()
+    fixture.disconnect("spare_c1r1_gate0", "A")
+    fixture.connect("din", ("spare_c1r1_gate0", "A"))
+    fixture.disconnect("spare_c1r1_gate1", "B")
+    fixture.connect("chg_y", ("spare_c1r1_gate0", "Y"), ("spare_c1r1_gate1", "B"))
+    return fixture
+
+
+def test_change_without_table_fails(tmp_path):
+    fixture = changed_fixture()
+    expect_fail(fixture.run(tmp_path), "untied spare input")
+
+
+def test_change_with_table_passes(tmp_path):
+    fixture = changed_fixture()
+    used = [("spare_c1r1_gate0", "A", "din"), ("spare_c1r1_gate0", "Y", "chg_y"),
+            ("spare_c1r1_gate1", "B", "chg_y"), ("spare_c1r1_gate0", "B", "spare_c1r1_tie0_net")]
+    result = fixture.run(tmp_path, used=used)
+    output = result.stdout + result.stderr
+    assert result.returncode == 0, output
+    assert "4 spare pins connected by the change, in islands c1r1" in output, output
+
+
+def test_change_pin_off_its_table_net_fails(tmp_path):
+    fixture = changed_fixture()
+    used = [("spare_c1r1_gate0", "A", "rst_n"), ("spare_c1r1_gate0", "Y", "chg_y"),
+            ("spare_c1r1_gate1", "B", "chg_y")]
+    expect_fail(fixture.run(tmp_path, used=used), "used spare pin", "the change's table gives rst_n")
+
+
+def test_change_table_naming_no_spare_fails(tmp_path):
+    fixture = changed_fixture()
+    used = [("spare_c1r1_gate0", "A", "din"), ("spare_c1r1_gate0", "Y", "chg_y"),
+            ("spare_c1r1_gate1", "B", "chg_y"), ("spare_c9r9_gate0", "A", "din")]
+    expect_fail(fixture.run(tmp_path, used=used), "used spare pin", "names no spare of the record")
