@@ -160,13 +160,13 @@ sources.VSS = [
 start = "build/ihp_r13/eco/dsp_core.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "release 1.3 metal-only change (XERR, REV 0x11): spare cells of island c3r5 (eleven gates, the island's tie-high and the flop spare_c3r5_flop0) and the revision tie-high of bit 0 are reconnected, no cell is added, removed, moved or resized, and the touched nets are routed on Metal1 to Metal4 under the held masks"
+reason = "release 1.3 metal-only change (XERR, REV 0x11): spare cells of island c3r5 (eleven gates and the flop spare_c3r5_flop0) and the revision tie-high of bit 0 are reconnected, no cell is added, removed, moved or resized, and the touched nets are routed on Metal1 to Metal4 under the held masks"
 
 # the change's own targets (release 1.3): no cell added, removed, moved or resized; no more
 # nets rerouted than the forecast: the edit's touched nets (build/r13m/ihp/edit/
-# touched_nets.txt: 15 tapped nets of the base, 4 spare tie nets that lose pins, the 2
-# nets of REV bit 0 and 12 new gate outputs, 33) and the 2 nets of the base routed again
-# for pin access (r13/change/ihp_access_nets.txt), 35 in all; the plan's forecast was
+# touched_nets.txt: 14 tapped nets of the base, 4 spare tie nets that lose pins, the 2
+# nets of REV bit 0 and 11 new gate outputs, 31) and the 2 nets of the base routed again
+# for pin access (r13/change/ihp_access_nets.txt), 33 in all; the plan's forecast was
 # about fifteen; setup and hold no more than 20 ps under the base's sign-off and at least
 # +10 ps (base, run r13-1: setup +316.78 ps, hold +60.48 ps)
 [[goal]]
@@ -187,7 +187,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 33
 
 [[goal]]
 figure = "setup_slack_ns"

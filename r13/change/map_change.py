@@ -234,6 +234,8 @@ TEMPLATES = {
         # the flop's data pin and read_data[3]'s data pin take these nets
         "flop_data": "r13m_xerr_d",
         "read_data": "r13m_read_data3_d",
+        # the taps of read_data[3] weigh twice in the choice of island
+        "read_weight": 2,
     },
     # IHP (island mix of flow/ihp_r13/spares.plan): inverting gates and a mux, the
     # registers' Q true. A head register at the Liberty's fanout limit of 8 is tapped
@@ -252,12 +254,10 @@ TEMPLATES = {
              {"A": ("term", "head_xrd_en[0]", 1), "B": ("term", "head_xrd_port[0][2]", 1)}, "Y"),
             # en & port[2] of bundle 0
             ("r13m_xerr_hit0", "sg13g2_inv_1", 0, {"A": ("net", "r13m_xerr_hit0_n")}, "Y"),
-            # !(port[2] & port[1]) of bundle 1: an OAI21 with one OR input on its tie-low
-            # is a NAND2 (the island's two NAND2s serve bundle 0 and the clear)
-            ("r13m_xerr_port1_n", "sg13g2_o21ai_1", 0,
-             {"A1": ("term", "head_xrd_port[1][2]", 1), "A2": ("tie",), "B1": ("term", "head_xrd_port[1][1]", 1)}, "Y"),
-            # port[2] & port[1] of bundle 1
-            ("r13m_xerr_port1", "sg13g2_inv_1", 1, {"A": ("net", "r13m_xerr_port1_n")}, "Y"),
+            # port[2] & port[1] of bundle 1: the mux with its 0 input on the tie-low (the
+            # island's two NAND2s serve bundle 0 and the clear)
+            ("r13m_xerr_port1", "sg13g2_mux2_1", 0,
+             {"S": ("term", "head_xrd_port[1][2]", 1), "A0": ("tie",), "A1": ("term", "head_xrd_port[1][1]", 1)}, "X"),
             # !(reserved[0] | reserved[1])
             ("r13m_xerr_reserved_n", "sg13g2_a221oi_1", 0,
              {"A1": ("net", "r13m_xerr_hit0"), "A2": ("term", "head_xrd_port[0][1]", 1),
@@ -278,15 +278,26 @@ TEMPLATES = {
             # !(xerr & is_status)
             ("r13m_xerr_read_n", "sg13g2_a21oi_1", 0,
              {"A1": ("flop",), "A2": ("term", "is_status", 1), "B1": ("tie",)}, "Y"),
-            # xerr & is_status & !access_we
-            ("r13m_xerr_read", "sg13g2_nor2_1", 1,
-             {"A": ("net", "r13m_xerr_read_n"), "B": ("term", "access_we", 1)}, "Y"),
-            # read_data[3]'s next value: 1 where XERR reads, else the base's
-            ("r13m_read_data3_d", "sg13g2_mux2_1", 0,
-             {"S": ("net", "r13m_xerr_read"), "A0": ("read",), "A1": ("tiehi",)}, "X"),
+            # read_data[3]'s next value is the base's gate that drives its data pin (an OAI21,
+            # Y = !((A1 | A2) & B1), the register file's read arriving on A2), with B1 held
+            # low where XERR reads: B1' = B1 & !(xerr & is_status & !access_we), so that
+            # Y' = Y | xerr & is_status & !access_we. The late read path keeps its gate;
+            # the change's two gates stand on B1 alone (run r13m-ihp-1 put a mux on the data
+            # pin, whose 0.36 ns on the register file's read path missed setup by 6 ps; run
+            # r13m-ihp-2 put an inverter and an OAI21 there, -126 ps)
+            ("r13m_read_b1_n", "sg13g2_o21ai_1", 0,
+             {"A1": ("net", "r13m_xerr_read_n"), "A2": ("term", "access_we", 1), "B1": ("read",)}, "Y"),
+            ("r13m_read_data3_d", "sg13g2_inv_1", 1, {"A": ("net", "r13m_read_b1_n")}, "Y"),
         ],
         "flop_data": "r13m_xerr_d",
         "read_data": "r13m_read_data3_d",
+        # the change's read term goes onto this input of the gate that drives read_data[3]'s
+        # data pin, which must be of this master
+        "read_at": ("B1", "sg13g2_o21ai_1"),
+        # the taps of read_data[3] weigh ten times in the choice of island: its data path
+        # from the register file's read mux is the change's one path near the clock (run
+        # r13m-ihp-1: -6 ps with the island 108 um from the register)
+        "read_weight": 10,
     },
 }
 
@@ -466,6 +477,22 @@ def build_table(base, template, terms, bits, options):
     read_net = base.logic.instances[read_register]["pins"].get("D")
     if read_net is None:
         raise MapError(f"{read_register} has no data net")
+    # where the change's read term goes: read_data[3]'s data pin, or an input of the gate
+    # that drives it (template "read_at")
+    read_target = (read_register, "D")
+    if template.get("read_at"):
+        read_pin, read_master = template["read_at"]
+        driver = base.logic.driver.get(read_net)
+        if driver is None:
+            raise MapError(f"read_data[3]'s data net {read_net} has no driver")
+        driver_cell = base.logic.instances[driver[0]]["cell"]
+        if driver_cell != read_master:
+            raise MapError(f"read_data[3]'s data net {read_net} is driven by {driver[0]} ({driver_cell}), "
+                           f"not by a {read_master}")
+        read_target = (driver[0], read_pin)
+        read_net = base.logic.instances[driver[0]]["pins"].get(read_pin)
+        if read_net is None:
+            raise MapError(f"{driver[0]} has no net on {read_pin}")
 
     # islands that hold the template's cells, ranked by the length of the taps from the
     # island's centre to the nearest cell of each chosen copy, and of its output to
@@ -484,7 +511,7 @@ def build_table(base, template, terms, bits, options):
         length = 0.0
         for nets in wanted.values():
             length += choose_copy(base, nets, centre)[1]
-        length += base.distance_to_net(read_net, centre) * 2
+        length += base.distance_to_net(read_net, centre) * template["read_weight"]
         ranking.append((length, island))
     if not ranking:
         raise MapError("no island holds the template's cells")
@@ -544,8 +571,9 @@ def build_table(base, template, terms, bits, options):
                 taps.add(net)
             elif kind == "read":
                 net = read_net
-                term = "read_data[3] next value of the base"
-                rtl = f"the net on {read_register} D in the base"
+                term = "read_data[3] next value of the base" if read_target[1] == "D" else \
+                    f"{read_target[0]} {read_target[1]} of the base"
+                rtl = f"the net on {read_target[0]} {read_target[1]} in the base"
                 distance = f"{base.distance_to_net(net, point):.1f}"
                 taps.add(net)
             else:
@@ -566,12 +594,14 @@ def build_table(base, template, terms, bits, options):
     sense = "xerr" if template["flop"][4] else "!xerr"
     rows.append((sense, f"u_cfg_core.xerr ({sense}), kept on the scan chain", flop, flop_output_pin,
                  flop_output, flop_output, "-", flop_master))
-    # read_data[3]'s data pin
-    reader = base.place(read_register)
+    # read_data[3]'s data pin, or the input of its driver that the template names
+    reader = base.place(read_target[0])
     spare_point = base.place(gate_cells[-1])
-    rows.append(("read_data[3] next", "base's | xerr & is_status & !access_we", read_register, "D", read_net,
+    function = "base's | xerr & is_status & !access_we" if read_target[1] == "D" else \
+        "base's & !(xerr & is_status & !access_we), so that read_data[3]'s next is base's | xerr & is_status & !access_we"
+    rows.append(("read_data[3] next", function, read_target[0], read_target[1], read_net,
                  template["read_data"], f"{abs(reader[0] - spare_point[0]) + abs(reader[1] - spare_point[1]):.1f}",
-                 base.logic.instances[read_register]["cell"]))
+                 base.logic.instances[read_target[0]]["cell"]))
 
     # REV bit 0: tie-high onto the bit's net, tie-low onto the tie-high's former net
     ties = REV_TIES[base.kit]
@@ -596,6 +626,7 @@ def build_table(base, template, terms, bits, options):
     summary = {
         "island": island,
         "ranking": ranking[:6],
+        "read_weight": template["read_weight"],
         "taps": len(taps),
         "tap_nets": sorted(taps),
         "new": len(template["gates"]),
@@ -713,9 +744,21 @@ def check_table(base, template, terms, rows, is_status, pop, bits):
         raise MapError(f"self-check: the flop's data differs from xerr_next in "
                        f"{bin(got ^ expected).count('1')} of {CHECK_PATTERNS} patterns")
     read_register = logic.register("u_cfg_core.read_data[3]")
-    old = logic.evaluate(logic.instances[read_register]["pins"]["D"], values, mask, cache, free)
+    data_net = logic.instances[read_register]["pins"]["D"]
+    old = logic.evaluate(data_net, values, mask, cache, free)
     expected = old | (xerr & status & (mask & ~rtl["u_cfg_core.access_we"]))
     got = nets[template["read_data"]]
+    if template.get("read_at"):
+        # the driver of the data pin, its other inputs as in the base and the template's
+        # input on the change's net: its output is read_data[3]'s next value
+        read_pin = template["read_at"][0]
+        driver, driver_pin = logic.driver[data_net]
+        inputs = {}
+        for pin, net in logic.instances[driver]["pins"].items():
+            if pin == driver_pin:
+                continue
+            inputs[pin] = got if pin == read_pin else logic.evaluate(net, values, mask, cache, free)
+        got = logic.cell_output(logic.instances[driver]["cell"], driver_pin, inputs, mask)
     if got != expected:
         raise MapError(f"self-check: read_data[3]'s data differs in {bin(got ^ expected).count('1')} "
                        f"of {CHECK_PATTERNS} patterns")
@@ -733,7 +776,7 @@ def write_table(options, rows, summary):
                      f"{summary['bits']['xrd_port[2]']}, xrd_port[1] {summary['bits']['xrd_port[1]']}\n")
         reason = "given on the command line" if summary["forced"] else "the shortest taps"
         handle.write(f"# island {summary['island']} ({reason}); islands by the length of the taps from the island's "
-                     f"centre to each tapped net's nearest cell, read_data[3] counted twice (um): "
+                     f"centre to each tapped net's nearest cell, read_data[3] counted {summary['read_weight']} times (um): "
                      + ", ".join(f"{island} {length:.1f}" for length, island in summary["ranking"]) + "\n")
         handle.write(f"# nets tapped ({summary['taps']}): {' '.join(summary['tap_nets'])}\n")
         handle.write(f"# tie nets that lose pins ({summary['ties']}): {' '.join(summary['tie_nets'])}\n")
