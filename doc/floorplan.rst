@@ -665,3 +665,81 @@ against the block's share of 1% (5.4: the grade misses it on VSS, as release 1.0
 does); power on the workload 5.837 | 6.504 mW at 1,017.25 | 904.22 ps, of which
 leakage 0.049 | 0.052 mW; cell area 5,451.7 | 5,681.3 um2, and 60.35% | 62.88%
 of the core at the end.
+
+11. Release 1.3 base: spare cells and revision ties
+---------------------------------------------------
+
+11.1. The levels ``dsp_core_asap7_r13`` and ``dsp_core_ihp_r13`` are the
+release 1.3 base: release 1.1's function with the revision field REV
+(*dsp_core interface*, section 8.9), built in full from synthesis to GDS by
+``make r13-layout`` (``r13/r13.mk``) at each kit's clock (983.04 | 196.608 MHz)
+with the release's constraints and release 1.1's counter crossing, into
+``build/<kit>_r13/<stage>``. Setup, clock and ECO files (``flow/<kit>_r13``)
+are the release's; the placement stage is ``r13/flow/place.tcl``, the release's
+with the spare and revision-tie steps of 11.4 and 11.7.
+
+11.2. The outline, every signal pin and both pass-through fences are release
+1.0's: the floorplan (``r13/flow/release_floorplan.tcl``) reads release 1.0's die
+and rows from its floorplan DEF and gives them to the release's floorplan file in
+place of its sizing from the netlist's area, then gives each of the 795 signal
+pins the shape of the same pin and makes the fences again with release 1.0's
+boxes, as the speed grade does (10.2, 10.3). The supply grid, taps, bands and
+scan order are the release's commands.
+
+11.3. Spare islands lie on a regular grid over the core, 6 columns by 4 rows |
+8 columns by 7 rows: pitch 19.548 x 19.372 um | 181.62 x 137.70 um, the core's
+width and height over the counts, each island in the middle of its grid square.
+An island is packed into two rows, at most 5.4 | 42 um wide. A point midway
+between four islands is (19.548 - 5.4) / 2 + (19.372 - 0.54) / 2 = 16.5 um |
+(181.62 - 42) / 2 + (137.70 - 7.56) / 2 = 134.9 um (Manhattan) from the nearest
+island, within the reach of 20 | 150 um that the plan gives every register
+(Architecture plan, section 9). The plan files are ``flow/<kit>_r13/spares.plan``.
+
+11.4. The islands stay out of the pass-through's fences. On ASAP7 none meets a
+fence. On IHP two would (c0r1 and c7r1, beside the fences of the west and east
+edges); each is moved along its rows out of the fence, away from the fence's
+side of the core, by up to 39.5 um.
+
+11.5. Mix of each island, among the kit's usable cells (the release's
+``dont_use`` bars ASAP7's xp and x1p sizes) and in the order of the base's
+own synthesised netlist's histogram (``build/<kit>_r13/synth/dsp_core.v``):
+
+- ASAP7 (18 gates): INVx1 x3 (3,865 in the netlist; inversions of QN and of
+  selects), AO32x1, AO221x1, AO21x1 x2 (3,660, 2,315, 874: the netlist's AND-OR
+  forms; AO21 with an inverter makes a sticky bit), AO22x1 x2 (the substitute
+  for a two-input mux, which the kit lacks in usable sizes), OA21x2, XOR2x2,
+  OR2x2 x2, AND2x2 x2, AND3x1, NOR2x1, NAND2x1 (plain gates for decodes and
+  enables), each at the smallest usable size;
+- IHP (12 gates): inv_1 x2, nand2_1 x2, nor2_1 x2 (3,924, 3,030, 2,800),
+  a22oi_1, o21ai_1, a21oi_1, a221oi_1 (8,114, 4,570, 1,461, 2,129: the
+  netlist's AND-OR-invert forms), xnor2_1 (1,625), mux2_1;
+- two scan flops per island (SDFHx1 | sdfrbpq_1, the netlist's own flop);
+- tie cells: every gate input and each flop's data input tied low, at most 8
+  pins a tie (IHP's Liberty fanout limit, kept on ASAP7 too): 7 | 4 tie-lows,
+  and on IHP a tie-high for the flops' reset pins;
+- IHP only: four antenna diodes (``sg13g2_antennanp``), which a metal-only
+  change may connect where its wires break the antenna rule (design review,
+  DR-15).
+
+11.6. Spare cells are inserted by the placement stage after the first global
+placement and before the scan stitch and legalisation
+(``r13/flow/spares.tcl``), named ``spare_<island>_gate<k>``, ``_flop<k>``,
+``_tie<k>`` and ``_diode<k>``, on legal sites and fixed (status FIRM), so that the
+later global placement works round them and legalisation leaves them. Spare
+gates, ties and tie nets are dont_touch; their outputs are left open. Spare flops
+are not dont_touch: their clock pins are on the ``clk`` net, so the tree builds
+them in as sinks; their scan enable is on ``scan_en``, and the stitch puts them
+in the chains by location; their data input is tied. Using one therefore changes
+neither the tree nor the chains (design review, DR-14). The stage writes the
+islands and their cells to ``build/<kit>_r13/place/spares.txt``.
+
+11.7. Revision ties. Each REV bit has a tie-high and a tie-low of its own,
+instantiated in the RTL through the kit wrapper ``dsp_rev_bit`` (16 cells,
+``u_cfg_core.u_rev_<bit>.u_tie_hi`` and ``u_tie_lo``), kept by synthesis, which
+does not fold them into the read mux. The placement stage makes them and their
+nets dont_touch before tie repair, which would otherwise merge and move ties,
+and after the last global placement, before legalisation, places the 16 side by
+side, each pair together, in two rows of eight, at the centre of the read-data
+registers of REV (``u_cfg_core.read_data[15:8]``), fixed (design review, DR-16).
+Each bit's net goes to one tie of its pair, so any REV value is set by metal
+alone.

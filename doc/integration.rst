@@ -483,3 +483,68 @@ times the grade with its own models.
 .. include:: integration_pins_asap7_fast.rst
 
 .. include:: integration_capacitance_asap7_fast.rst
+
+8. Release 1.3 views: the ECO-ready base and its metal-only change
+------------------------------------------------------------------
+
+8.1. Release 1.3 is a new all-layer base of both macros, ``dsp_core_asap7_r13``
+and ``dsp_core_ihp_r13``, with release 1.1's function, spare cells and the
+revision field REV, and a metal-only change on that base, ``dsp_core_asap7_r13m``
+and ``dsp_core_ihp_r13m`` (*Architecture plan*, section 9; *Floorplan and
+clocking*, section 11). Both are drop-ins for release 1.0: the same outline,
+signal and supply pins, pin order and layers free over the block. ``make
+r13-compare-views-<kit>`` compares the base's abstract with release 1.0's as
+6.4 says (``compare views asap7_r13: PASS``, ``compare views ihp_r13: PASS``,
+working build of runs r13-1), and the base's pin tables equal release 1.0's of
+section 2.3 row by row (``make r13-pins-equal-<kit>``: 129 rows each).
+
+8.2. REV by release (ID bits 15:8; *dsp_core interface*, sections 8.9 and 8.10):
+
+======================================== ====== ===================
+release                                  REV    ID (NREGS = 24)
+======================================== ====== ===================
+1.0, 1.1, 1.2                            0x00   0xD5C0_0018
+1.3 base (``dsp_core_<kit>_r13``)        0x10   0xD5C0_1018
+1.3 change (``dsp_core_<kit>_r13m``)     0x11   0xD5C0_1118
+======================================== ====== ===================
+
+Software tells the releases apart by reading REV; only for REV 0x00 is the
+counter probe of interface 8.7 needed.
+
+8.3. XERR (release 1.3's change; interface 8.5): STATUS bit 3, sticky, written
+1 to clear, cleared by ``rst_n``, set when a pair leaves the input buffers for
+RR with ``xrd_en`` set and ``xrd_port`` 6 or 7 in either bundle. ERR keeps its
+meaning (a refused access). The base reads STATUS bit 3 as 0 and ignores write
+data bit 3.
+
+8.4. Spare cells. Each base holds islands of spare cells on a regular grid over
+the core, 6 x 4 | 8 x 7 islands, outside the pass-through's fences, each with the
+same mix: 18 | 12 gates, two scan flops, tie cells, and on IHP four antenna
+diodes; 648 | 1,288 cells, 65.8 | 16,866.7 um2 (Floorplan and clocking, 11.3 to
+11.6). Every register of the base lies within 20 | 150 um of a whole island
+(worst 15.4 | 132.7 um; ``make r13-spare-check-<kit>``). Spare gates are
+dont_touch with inputs tied and outputs open; spare flops are sinks of the ``clk``
+tree, on the scan chains, data tied low. The integrator sees the spares only as
+cells of the block: they add no port and change no budget.
+
+8.5. How a metal-only fix is asked for: the change is written as a patch of the
+base's RTL (as ``r13/change_rtl.patch`` is), with its bench cases, and mapped onto
+the spare cells of one island near the logic that it touches
+(``r13/change/map_change.py``). It may change only the wiring below the held
+masks: ASAP7 M1 to M4 with V0 to V3 | IHP Metal1 to Metal4 with Cont and Via1 to
+Via3; M5 to M9 with V4 to V9 | Metal5, TopMetal1, TopMetal2 with Via4, TopVia1
+and TopVia2 are held. It adds, removes, moves and resizes no cell, fill
+included, and keeps the clock tree; its REV's metal revision counts up. Sign-off's
+frozen check judges each of these against the base's signed-off layout. A fix
+that needs more than one island's cells, a flop with another clock, or logic on a
+path near the clock costs more: on IHP the islands lie up to about 115 um from
+the register port's read mux, and the change's read term took the read path's
+slack from +316.8 ps to about 0 ps (run record *Release 1.3*, section 4).
+
+8.6. The hand-off views of the base and of the change are written and checked
+as section 1 says: ``make r13-handoff-<kit>`` from the base's ECO stage
+(``build/<kit>_r13/handoff``) and ``make r13m-handoff-<kit>`` from the change's
+final stage (``build/r13m/<kit>_r13/handoff``), each with GDS, LEF, Liberty at
+slow, typical and fast, netlist, SPEF of each corner and SDC. The change's views
+differ from the base's only in the timing of the paths through its nets; its
+abstract, pins and obstructions are the base's.

@@ -58,7 +58,7 @@ r13m-signoff-$(1):
 	$$(MAKE) -k r13m-signoff-level-$(1) r13m-own-checks-$(1) r13m-handoff-$(1) r13m-compare-views-$(1)
 
 r13m-signoff-level-$(1):
-	signoff run $(call r13m_config,$(1)) -j 8
+	signoff run $(call r13m_config,$(1)) -j 8 $$(R13_SIGNOFF_FLAGS)
 
 # ---- the own checks, each a target of its own (make -k runs all). The change's bench on
 # the routed netlist and the pass-through in two cycles are sign-off's gatesim check (the

@@ -70,9 +70,12 @@ r13_change_steps() {
   step r13m_design_ihp signoff run signoff/dsp_core_ihp_r13m.toml --only lock,design -j 8 \
     --out build/ci/r13m_design_ihp
   step r13m_edit_place_asap7 make r13-change-edit-place-asap7
-  step r13m_edit_place_ihp make r13-change-edit-place-ihp
   step r13m_early_asap7 signoff run signoff/dsp_core_asap7_r13m.toml --early build/r13m/asap7/edit/place/dsp_core.def \
     --out build/ci/r13m_early_asap7
-  step r13m_early_ihp signoff run signoff/dsp_core_ihp_r13m.toml --early build/r13m/ihp/edit/place/dsp_core.def \
-    --out build/ci/r13m_early_ihp
+  # left out: the IHP change's dry run and its early checks. The change's table on IHP
+  # taps bundle 1's xrd_port[1] through a repair buffer's copy that only the routed base
+  # has (the head register itself drives 8 loads, the Liberty's fanout limit); on the
+  # placed base every copy is at the limit, so the dry run stops (map_change: every copy
+  # of u_buf1.head[103] is at the fanout limit), and CI does not build the routed base.
+  # The IHP change is judged by make r13m-signoff on the routed base
 }

@@ -53,8 +53,11 @@ r13-signoff: r13-layout
 $(foreach kit,$(R13_KITS),r13-signoff-$(kit)): r13-signoff-%:
 	$(MAKE) -k r13-signoff-level-$* r13-own-checks-$* r13-handoff-$* r13-compare-views-$*
 
+# R13_SIGNOFF_FLAGS adds flags to each level's run: the release run gives --release, so
+# that the level is judged at the release bars in its one run
+R13_SIGNOFF_FLAGS ?=
 $(foreach kit,$(R13_KITS),r13-signoff-level-$(kit)): r13-signoff-level-%:
-	signoff run $(call r13_config,$*) -j 8
+	signoff run $(call r13_config,$*) -j 8 $(R13_SIGNOFF_FLAGS)
 
 # ---- the own checks ------------------------------------------------------------------
 # each a target of its own, so that make -k runs all and reports each failure. The pass-

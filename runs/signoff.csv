@@ -63,6 +63,22 @@ dsp_core_asap7_r13,setup_slack_ns,0.080177
 dsp_core_asap7_r13,synth_cells,28581
 dsp_core_asap7_r13,timed_endpoints,22978
 dsp_core_asap7_r13,wire_length_um,278264
+dsp_core_asap7_r13m,bench_mac_rf_latency_cycles,6
+dsp_core_asap7_r13m,bench_macs_per_cycle,4
+dsp_core_asap7_r13m,bench_xread_stall_cycles,1
+dsp_core_asap7_r13m,cell_area_um2,5653.77
+dsp_core_asap7_r13m,core_area_um2,9088.65
+dsp_core_asap7_r13m,die_area_um2,9516.18
+dsp_core_asap7_r13m,excepted_endpoints,464
+dsp_core_asap7_r13m,exceptions,16
+dsp_core_asap7_r13m,hold_slack_ns,0.014586
+dsp_core_asap7_r13m,max_delays_ns,1.01725
+dsp_core_asap7_r13m,period_ns,1.01725
+dsp_core_asap7_r13m,power_mw,6.15411
+dsp_core_asap7_r13m,setup_slack_ns,0.080177
+dsp_core_asap7_r13m,synth_cells,28479
+dsp_core_asap7_r13m,timed_endpoints,22980
+dsp_core_asap7_r13m,wire_length_um,278429
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
@@ -111,3 +127,19 @@ dsp_core_ihp_r13,setup_slack_ns,0.316783
 dsp_core_ihp_r13,synth_cells,44817
 dsp_core_ihp_r13,timed_endpoints,23106
 dsp_core_ihp_r13,wire_length_um,3.92114e+06
+dsp_core_ihp_r13m,bench_mac_rf_latency_cycles,6
+dsp_core_ihp_r13m,bench_macs_per_cycle,4
+dsp_core_ihp_r13m,bench_xread_stall_cycles,1
+dsp_core_ihp_r13m,cell_area_um2,886957
+dsp_core_ihp_r13m,core_area_um2,1.40051e+06
+dsp_core_ihp_r13m,die_area_um2,1.43772e+06
+dsp_core_ihp_r13m,excepted_endpoints,464
+dsp_core_ihp_r13m,exceptions,16
+dsp_core_ihp_r13m,hold_slack_ns,0.06048
+dsp_core_ihp_r13m,max_delays_ns,5.08626
+dsp_core_ihp_r13m,period_ns,5.08626
+dsp_core_ihp_r13m,power_mw,44.1581
+dsp_core_ihp_r13m,setup_slack_ns,0.00037
+dsp_core_ihp_r13m,synth_cells,44046
+dsp_core_ihp_r13m,timed_endpoints,23108
+dsp_core_ihp_r13m,wire_length_um,3.92307e+06
