@@ -689,3 +689,80 @@ checks that ``register_port`` makes with phase-fixed accesses (ECO-R1, R6) and
 the checks of ``cntreset`` (ECO-R3, R12) and passed. The set-and-clear sweep
 of SAT0 and SAT1 (``satclear``) was not run at these five pairs, so the rule
 that a set wins over a clear (interface 9.1) has no passing run there.
+
+5. Review of the release 1.3 plan
+---------------------------------
+
+5.1. The plan of release 1.3 (*Architecture plan*, section 9) was reviewed once as
+first written, when the change set STATUS.ERR and the spare flops had their clocks
+tied low; its findings DR-13 to DR-17 are folded into the plan. Each row gives the
+fix as taken and the test or run that answers it, with its result. Runs are those
+of the run record *Release 1.3* (working build) unless a cell names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev.
+     - fix as taken
+     - test or run, and result
+   * - DR-13
+     - The router cannot keep the upper masks on a routed database: the flow's
+       ECO stage re-routes neighbours and clock trunks.
+     - high
+     - The change is routed in a scratch session from the base's DEF, every
+       other net special wiring with its exact shapes, the touched nets' old
+       wiring kept as ordinary wire; new wire held to M2 to M4 | Metal2 to
+       Metal4 by the global route's layers, net layer ranges and a bar on V4 |
+       Via4 (the router at top layer M4 | Metal4 re-routes every net with wire
+       above it); the wiring is spliced into the base's DEF.
+     - Sign-off's frozen check of ``dsp_core_<kit>_r13m`` (ports, pins, pin
+       order, outline, placement, base layers, clock tree, the held layers,
+       cells added, removed, moved and resized 0, nets rerouted within the
+       edit's forecast of 30 | 33): pass on both kits (runs r13m-1 |
+       r13m-ihp-3). ``held_layers.py``: XOR 0 on every held layer; masks changed
+       M2 to M4 and V1 to V3 | Metal2 to Metal4 and Via1 to Via3 only. Hold no
+       more than 5 | 20 ps under the base's: +14.586 ps | +60.48 ps, equal to
+       the base's.
+   * - DR-14
+     - Spare flops fail the project's own scan and equivalence checks, and a
+       used one would add a clock sink.
+     - medium
+     - Spare flops are sinks of the ``clk`` tree, stitched into the chains,
+       data tied, not dont_touch; ``checks/spare_registers.py`` names each after
+       checking its tie, clock, chain place and that nothing else reads it.
+     - On both routed bases: the chain check with 48 | 112 spares named, the
+       scan flush through all 16 chains, eqcheck EQUIVALENT with the spares
+       named first; each fails naming the spare when one spare's data pin is
+       moved onto a net of the design. The change's frozen clock-tree check
+       passes with ``spare_c3r3_flop1`` | ``spare_c3r5_flop0`` in use.
+   * - DR-15
+     - IHP change wires break the antenna rule with no legal remedy.
+     - medium
+     - Four antenna diodes in each IHP island (224); the change script checks
+       the touched nets' antennas and joins an island's diode to a failing net.
+     - Sign-off's antenna check of ``dsp_core_ihp_r13m``: pass (run
+       r13m-ihp-3); the change's own check found no failing net, so no diode
+       was used. A diode's connection was exercised only on a trial of release
+       1.0's layout with a forced net (run record *Release 1.3*, section 3).
+   * - DR-16
+     - Revision ties folded or moved by the flow.
+     - low
+     - Tie pairs instantiated through the kit wrapper ``dsp_rev_bit``, made
+       dont_touch before tie repair, placed side by side beside the read-data
+       registers of REV.
+     - ``checks/rev_ties.py`` on both routed bases: 16 ties, 8 nets, REV 0x10;
+       on both routed changes REV 0x11. The check fails on a netlist with two
+       REV bits swapped and on a wrong expected value (its tests).
+   * - DR-17
+     - ERR would no longer tell a refused access from a reserved code.
+     - low
+     - A new sticky bit XERR, STATUS bit 3, on a spare flop; a set wins over a
+       clear; ERR unchanged; the interface's tables give it (sections 8 and 9).
+     - The change's bench (``make r13-change-bench``, both kits' RTL): each
+       reserved code in either cluster and both, under a stall, during a
+       cross-read freeze, a clear in the cycle of a set (``xerrsweep``), reset;
+       29 of 29 mutants of the change killed. Gate simulation of the routed
+       change in sign-off's gatesim check: pass on both kits.

@@ -743,3 +743,38 @@ side, each pair together, in two rows of eight, at the centre of the read-data
 registers of REV (``u_cfg_core.read_data[15:8]``), fixed (design review, DR-16).
 Each bit's net goes to one tie of its pair, so any REV value is set by metal
 alone.
+
+11.8. Result in runs r13-1 (working build; the release run rebuilds the same
+layouts): 24 | 56 islands, all whole, 648 | 1,288 spare cells (432 | 672 gates,
+48 | 112 flops, 168 | 280 ties, 0 | 224 diodes), 65.8 | 16,866.7 um2 of cells,
+1.71% | 2.12% of the other connected cells; the worst register lies 15.4 | 132.7
+um from a whole island (``make r13-spare-check-<kit>``). The largest spare tie
+fanout is 8. The islands' places differ from the grid by at most 0.24 | 39.5 um
+(the IHP islands moved out of the fences). The base's picture with the spares
+marked:
+
+.. image:: images/asap7_r13_spares.png
+
+.. image:: images/ihp_r13_spares.png
+
+11.9. The revision ties sit in two rows of eight, each within 1.5 | 3.8 um of a
+read-data register of REV (``make r13-rev-check-<kit>``). On IHP the eight
+registers spread over 89 um, so a tie lies up to 89 um from its own bit's
+register; each REV net runs 61 to 109 um to the mux gate that it feeds (6 to 14
+um on ASAP7).
+
+11.10. Besides release 1.0 (runs release-1.0 | r13-1): setup +64.5 | +80.2 ps
+(ASAP7), +276.6 | +316.8 ps (IHP); global routing ends with 37 by 38 | 24 by 24
+gcell edges by tracks over the adjusted capacity on ASAP7, and 128 by 139 | 234
+by 258 on IHP, where the spare islands' cells stand in rows that the release's
+logic had to itself; cell area 5,451.7 | 5,653.8 um2 and 866,225 | 886,957 um2,
+the base holding release 1.1's change as well as the spares (run record
+*Release 1.3*, section 1.5).
+
+11.11. A metal-only change uses the island nearest the logic that it touches
+(``r13/change/map_change.py``). On IHP the islands' pitch, set by the reach of
+150 um, leaves the register port's read mux 115 um from the nearest island; the
+change's read term on that path cost the read path's whole slack (run record
+*Release 1.3*, section 4). A base meant for such changes would hold an island
+beside the register port, or reserved STATUS bits in the read mux with tie pairs
+of their own, as REV has.
