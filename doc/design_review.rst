@@ -722,7 +722,7 @@ of the run record *Release 1.3* (working build) unless a cell names another.
        order, outline, placement, base layers, clock tree, the held layers,
        cells added, removed, moved and resized 0, nets rerouted within the
        edit's forecast of 30 | 33): pass on both kits (runs r13m-1 |
-       r13m-ihp-3). ``held_layers.py``: XOR 0 on every held layer; masks changed
+       r13m-ihp-5). ``held_layers.py``: XOR 0 on every held layer; masks changed
        M2 to M4 and V1 to V3 | Metal2 to Metal4 and Via1 to Via3 only. Hold no
        more than 5 | 20 ps under the base's: +14.586 ps | +60.48 ps, equal to
        the base's.
@@ -744,7 +744,7 @@ of the run record *Release 1.3* (working build) unless a cell names another.
      - Four antenna diodes in each IHP island (224); the change script checks
        the touched nets' antennas and joins an island's diode to a failing net.
      - Sign-off's antenna check of ``dsp_core_ihp_r13m``: pass (run
-       r13m-ihp-3); the change's own check found no failing net, so no diode
+       r13m-ihp-5); the change's own check found no failing net, so no diode
        was used. A diode's connection was exercised only on a trial of release
        1.0's layout with a forced net (run record *Release 1.3*, section 3).
    * - DR-16

@@ -773,8 +773,9 @@ the base holding release 1.1's change as well as the spares (run record
 
 11.11. A metal-only change uses the island nearest the logic that it touches
 (``r13/change/map_change.py``). On IHP the islands' pitch, set by the reach of
-150 um, leaves the register port's read mux 115 um from the nearest island; the
-change's read term on that path cost the read path's whole slack (run record
-*Release 1.3*, section 4). A base meant for such changes would hold an island
+150 um, leaves the register port's read mux 115 um from the nearest island; a
+read term placed on the read path cost that path's whole slack, and the change
+kept the base's timing only with its gates off every path near the clock (run
+record *Release 1.3*, section 4). A base meant for such changes would hold an island
 beside the register port, or reserved STATUS bits in the read mux with tie pairs
 of their own, as REV has.

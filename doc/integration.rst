@@ -538,8 +538,9 @@ included, and keeps the clock tree; its REV's metal revision counts up. Sign-off
 frozen check judges each of these against the base's signed-off layout. A fix
 that needs more than one island's cells, a flop with another clock, or logic on a
 path near the clock costs more: on IHP the islands lie up to about 115 um from
-the register port's read mux, and the change's read term took the read path's
-slack from +316.8 ps to about 0 ps (run record *Release 1.3*, section 4).
+the register port's read mux, and the change kept the base's timing only once
+its gates stood off every path near the clock and its taps used repair buffers'
+copies (run record *Release 1.3*, section 4).
 
 8.6. The hand-off views of the base and of the change are written and checked
 as section 1 says: ``make r13-handoff-<kit>`` from the base's ECO stage

@@ -12,8 +12,8 @@ fast corner, in ps unless a line says otherwise. Runs of the working build:
 with ``--record``; the floorplan and setup files were later changed in their text
 only, and a rebuild from an empty folder gave both ECO-stage DEFs byte for byte),
 ``r13m-asap7-1`` (the ASAP7 change's first route, refused), ``r13m-1`` (the ASAP7
-change signed off), ``r13m-ihp-1`` to ``r13m-ihp-3`` (the IHP change's three
-attempts on its one near-critical path). The release run is recorded in *Run
+change signed off), ``r13m-ihp-1`` to ``r13m-ihp-5`` (the IHP change's attempts on
+its paths near the clock; the fifth signed off). The release run is recorded in *Run
 release-1.3*.
 
 1. The base
@@ -140,10 +140,11 @@ REV bit 0                            u_rev_0 ties      the bit's net moves to th
 read_data[3]), eleven gates and ``spare_c3r5_flop0``: NAND2, INV (bundle 0's
 en & port[2]), MUX2 with 0 on its tie-low (bundle 1's port[2] & port[1]), A221OI
 and XNOR2 (reserved), NAND2 (!clear), A22OI and NOR2 (the sticky next value with
-the reset), A21OI (!(xerr & is_status)), and an OAI21 and an INV on the B1 input
-of the base's OAI21 that drives read_data[3]'s data pin (2.5). Bundle 1's
-``xrd_port[1]`` is tapped through a repair buffer's copy: the head register drives
-8 loads, the Liberty's fanout limit.
+the reset), A21OI (!(xerr & is_status)), and an INV and an OAI21 that OR the read
+term into the B1 input of the base's A21OI two gates before read_data[3]'s data
+pin (section 4). Terms that a repair buffer copies are tapped at the copy, not at
+the register's own output; bundle 1's ``xrd_port[1]`` has to be, since its head
+register drives 8 loads, the Liberty's fanout limit.
 
 2.4. Touched nets: 30 | 31 (14 | 14 tapped nets of the base, 5 | 4 spare tie nets
 that lose pins, the 2 nets of REV bit 0, 9 | 11 new gate outputs), against the
@@ -181,20 +182,22 @@ spare gate ``spare_c3r5_gate6`` output, each under a fixed Metal2 wire of anothe
 net. Those two nets (``_37569_``, ``net59600``) are routed again beside the
 change's, their connections unchanged (``r13/change/ihp_access_nets.txt``).
 
-3.4. Results (runs r13m-1 | r13m-ihp-3): 30 | 33 nets routed, 0 router
+3.4. Results (runs r13m-1 | r13m-ihp-5): 30 | 33 nets routed, 0 router
 violations, no held shape changed (M5 to M9, V4 to V9 | Metal5, TopMetal1,
 TopMetal2, Via4, TopVia1, TopVia2: XOR 0), 0 antenna faults on the touched nets
 and no diode used, about 8 s a route. The masks that changed, against the base's
 GDS (``make r13m-masks-<kit>``): M2, V1, V2, M3, V3, M4 | Metal2, Via1, Via2,
 Metal3, Via3, Metal4; every other layer equal.
 
-4. The IHP change's timing: three attempts
--------------------------------------------
+4. The IHP change's timing: five attempts
+------------------------------------------
 
 4.1. read_data[3]'s next value joins the two clusters' register-file reads for
 the register port, both near the clock (the base's slack there about +0.3 ns),
 and the only island within reach lies 108 um from the register's data pin, so
-any gate on either read path brings a detour of about 216 um.
+any gate on either read path brings a detour of about 216 um. A tap adds a load
+and a branch of up to 200 um to a net of the base, which slows the base's paths
+through that net.
 
 4.2. Run r13m-ihp-1: a MUX2 on the data pin (1 where XERR reads): flow setup -6.1
 ps. Run r13m-ihp-2: an inverter and an OAI21 there, the read register's taps
@@ -202,17 +205,30 @@ weighing ten times in the choice of island (still c3r5): -126.1 ps, the OAI21's
 slow edge raising the flop's setup time. Run r13m-ihp-3: the read term on the B1
 input of the base's OAI21 that drives the data pin, B1' = B1 & !(xerr &
 is_status & !access_we), so that the pin's value becomes the base's | XERR's read
-and the A2 read path keeps its gates: flow setup +0.09 ps; sign-off +0.37 ps.
+and the A2 read path keeps its gates: flow setup +0.09 ps; sign-off +0.37 ps, 28
+checks passing and the change's own setup goals (at least +296.8 ps, the base's
+less 20 ps, and at least +10 ps) missed. B1 itself came from the second cluster's
+read through the base's A21OI (Y = !((A1 & A2) | B1), the read on A1).
 
-4.3. Sign-off of run r13m-ihp-3: 28 checks pass, frozen (13 items) and equiv among
-them, setup +0.37 ps within the limit, hold +60.48 ps; the goal of setup at least
-+296.8 ps (the base's less 20 ps) and the goal of +10 ps are missed, and listed
-(``dsp_core_ihp_r13m:goals:setup_slack_ns``). What it would take: an island within
-about 40 um of the register port's read mux; a reserved STATUS bit in the base's
-read mux with a tie pair of its own, as REV has, so that XERR's read needs no
-gate on the read path; or an OR2 and an inverter more in the island, to steer the
-read register's scan select (select = scan_en | read term, scan input = !scan_en
-| chain) and keep every gate off its data path.
+4.3. Run r13m-ihp-4: the read term ORed into that A21OI's B1 input, B1' = B1 |
+xerr & is_status & !access_we, so that neither read path passes a gate of the
+change (the mapping walks back from the data pin through the OAI21's and the
+A21OI's B1 inputs, ``read_at`` in the table's template, and the self-check times
+the two base gates with the new input): flow setup +218.4 ps. The worst path was
+then the base's, from ``u_buf1.head[105]`` (``xrd_en`` of bundle 1) to a register
+file's clock gate, slowed by the change's tap of 101 um on that register's own
+output.
+
+4.4. Run r13m-ihp-5: the terms are tapped at a repair buffer's copy where one
+exists (``prefer_copies`` in the template), so that the registers' own outputs keep
+their loads: flow setup +316.5 ps and hold +60.2 ps, the base's, the worst path
+the base's own (``u_buf1.head[17]`` to ``u_cl1.ex1_operand[33]``); eqcheck
+EQUIVALENT; 33 nets routed, 0 router violations, no held shape changed. Its
+sign-off is 5.1's. The lesson for the plan: on IHP the islands' pitch leaves the
+register port's read mux 115 um from the nearest island, and only a change whose
+gates stand off every path near the clock keeps the base's timing; a base meant
+for such changes would hold an island beside the register port, or reserved
+STATUS bits in the read mux with tie pairs of their own, as REV has.
 
 5. Sign-off of the change
 -------------------------
@@ -222,8 +238,9 @@ read register's scan select (select = scan_en | read term, scan input = !scan_en
 the held layers equal, cells added, removed, moved, resized 0, nets rerouted
 within 30), equiv pass against the resynthesised change RTL, setup +80.177 ps and
 hold +14.586 ps, the base's, router violations 0, drop 1.106% as the base's,
-gate simulation with the change's bench. ``dsp_core_ihp_r13m``: as 4.3; its
-antenna check passes.
+gate simulation with the change's bench. ``dsp_core_ihp_r13m`` (run r13m-ihp-5):
+see the run record *Run release-1.3* and the README for its figures; its antenna
+check passes.
 
 5.2. Own checks on the routed changes (``make r13m-own-checks-<kit>``, working
 build): the spare check with the change's used pins (37 | 41 spare pins on the
@@ -231,7 +248,8 @@ table's nets, every other spare as in the base; the used island no longer whole,
 and 6 | 0 registers then beyond 20 | 150 um of a whole island, a finding); REV
 0x11 from 16 ties on eight nets; scan flush through all 16 chains with the
 change's flop on its chain; four-state reset; loops at every corner; SLVT 0.00%;
-eqcheck EQUIVALENT against the change's RTL; masks as 3.4. All pass.
+eqcheck EQUIVALENT against the change's RTL; masks as 3.4. All pass (runs
+r13m-1 and r13m-ihp-5).
 
 6. What failed on the way
 -------------------------
@@ -246,14 +264,13 @@ eqcheck EQUIVALENT against the change's RTL; masks as 3.4. All pass.
   file through a variable that a plain timing session lacks); the setup files now
   find it by their own place.
 - The ASAP7 change's first route (3.2), IHP's pin access (3.3), the IHP timing
-  (4). A first sign-off of the ASAP7 base failed its gate simulation while the
+  (4: four layouts before the fifth). A first sign-off of the ASAP7 base failed its gate simulation while the
   bench's case files were being regenerated beside it; its rerun passed.
 
 7. Not done or not kept
 -----------------------
 
-- The IHP change's setup goals (4.3) and the ASAP7 base's timing-view check
-  (1.6) are open.
+- The ASAP7 base's timing-view check (1.6) is open.
 - CI runs no dry run of the IHP change: on the placed base every copy of the
   tapped ``xrd_port[1]`` register is at the fanout limit.
 - Logs of the failed first attempts were overwritten by the runs that followed;

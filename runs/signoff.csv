@@ -139,7 +139,7 @@ dsp_core_ihp_r13m,hold_slack_ns,0.06048
 dsp_core_ihp_r13m,max_delays_ns,5.08626
 dsp_core_ihp_r13m,period_ns,5.08626
 dsp_core_ihp_r13m,power_mw,44.1581
-dsp_core_ihp_r13m,setup_slack_ns,0.00037
+dsp_core_ihp_r13m,setup_slack_ns,0.316783
 dsp_core_ihp_r13m,synth_cells,44046
 dsp_core_ihp_r13m,timed_endpoints,23108
-dsp_core_ihp_r13m,wire_length_um,3.92307e+06
+dsp_core_ihp_r13m,wire_length_um,3.92316e+06

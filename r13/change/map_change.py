@@ -278,22 +278,27 @@ TEMPLATES = {
             # !(xerr & is_status)
             ("r13m_xerr_read_n", "sg13g2_a21oi_1", 0,
              {"A1": ("flop",), "A2": ("term", "is_status", 1), "B1": ("tie",)}, "Y"),
-            # read_data[3]'s next value is the base's gate that drives its data pin (an OAI21,
-            # Y = !((A1 | A2) & B1), the register file's read arriving on A2), with B1 held
-            # low where XERR reads: B1' = B1 & !(xerr & is_status & !access_we), so that
-            # Y' = Y | xerr & is_status & !access_we. The late read path keeps its gate;
-            # the change's two gates stand on B1 alone (run r13m-ihp-1 put a mux on the data
-            # pin, whose 0.36 ns on the register file's read path missed setup by 6 ps; run
-            # r13m-ihp-2 put an inverter and an OAI21 there, -126 ps)
-            ("r13m_read_b1_n", "sg13g2_o21ai_1", 0,
-             {"A1": ("net", "r13m_xerr_read_n"), "A2": ("term", "access_we", 1), "B1": ("read",)}, "Y"),
-            ("r13m_read_data3_d", "sg13g2_inv_1", 1, {"A": ("net", "r13m_read_b1_n")}, "Y"),
+            # read_data[3]'s next value comes from the base's OAI21 on its data pin, Y = !((A1
+            # | A2) & B1), whose B1 is the base's A21OI, Y = !((A1 & A2) | B1), the register
+            # file's read arriving on the A21OI's A1 and the OAI21's A2. The change ORs its
+            # read term into the A21OI's B1: B1' = B1 | xerr & is_status & !access_we, so
+            # that the A21OI's output is held low and the OAI21's high where XERR reads,
+            # and both read paths keep their gates (run r13m-ihp-1 put a mux on the data
+            # pin: -6 ps; r13m-ihp-2 an inverter and an OAI21 there: -126 ps; r13m-ihp-3
+            # the term on the OAI21's B1, one gate on the second read path: +0.37 ps)
+            ("r13m_read_b1_n", "sg13g2_inv_1", 1, {"A": ("read",)}, "Y"),
+            ("r13m_read_data3_d", "sg13g2_o21ai_1", 0,
+             {"A1": ("net", "r13m_xerr_read_n"), "A2": ("term", "access_we", 1), "B1": ("net", "r13m_read_b1_n")}, "Y"),
         ],
         "flop_data": "r13m_xerr_d",
         "read_data": "r13m_read_data3_d",
-        # the change's read term goes onto this input of the gate that drives read_data[3]'s
-        # data pin, which must be of this master
-        "read_at": ("B1", "sg13g2_o21ai_1"),
+        # the change's read term goes onto the input reached by walking back from
+        # read_data[3]'s data pin through these (pin, master) levels
+        "read_at": [("B1", "sg13g2_o21ai_1"), ("B1", "sg13g2_a21oi_1")],
+        # a term that a repair buffer copies is tapped at the copy: in run r13m-ihp-4 the
+        # tap on u_buf1.head[105]'s own output (xrd_en of bundle 1, 101 um of new wire)
+        # took the register-file clock gates' enable path from the base's +316 ps to +218 ps
+        "prefer_copies": True,
         # the taps of read_data[3] weigh ten times in the choice of island: its data path
         # from the register file's read mux is the change's one path near the clock (run
         # r13m-ihp-1: -6 ps with the island 108 um from the register)
@@ -396,22 +401,24 @@ def candidates(base, terms, name, polarity):
     return found
 
 
-def choose_copy(base, nets, point):
+def choose_copy(base, nets, point, prefer_copies=False):
     """The copy to tap: not a hold pad's where another exists, within the kit's fanout
-    limit, nearest to the point."""
+    limit, nearest to the point; with prefer_copies, a repair buffer's copy before a
+    register's own output, whose first gates lie on the base's paths from the register."""
     limit = FANOUT_LIMIT[base.kit]
     usable = []
     for net in nets:
         driver = base.logic.driver.get(net)
         pad = driver is not None and HOLD_PAD.match(driver[0]) is not None
+        register = prefer_copies and net in base.logic.register_of_net
         loads = len(base.logic.loads.get(net, []))
         if limit is not None and loads + 1 > limit:
             continue
-        usable.append((pad, base.distance_to_net(net, point), net))
+        usable.append((pad, register, base.distance_to_net(net, point), net))
     if not usable:
         raise MapError(f"every copy of {', '.join(nets)} is at the fanout limit")
     usable.sort()
-    return usable[0][2], usable[0][1]
+    return usable[0][3], usable[0][2]
 
 
 def main(arguments):
@@ -480,15 +487,16 @@ def build_table(base, template, terms, bits, options):
     # where the change's read term goes: read_data[3]'s data pin, or an input of the gate
     # that drives it (template "read_at")
     read_target = (read_register, "D")
-    if template.get("read_at"):
-        read_pin, read_master = template["read_at"]
+    # each level: the gate driving the net reached so far must be of the level's master,
+    # and the walk goes on through the level's input pin
+    for read_pin, read_master in template.get("read_at", []):
         driver = base.logic.driver.get(read_net)
         if driver is None:
-            raise MapError(f"read_data[3]'s data net {read_net} has no driver")
+            raise MapError(f"net {read_net} on read_data[3]'s data path has no driver")
         driver_cell = base.logic.instances[driver[0]]["cell"]
         if driver_cell != read_master:
-            raise MapError(f"read_data[3]'s data net {read_net} is driven by {driver[0]} ({driver_cell}), "
-                           f"not by a {read_master}")
+            raise MapError(f"net {read_net} on read_data[3]'s data path is driven by {driver[0]} "
+                           f"({driver_cell}), not by a {read_master}")
         read_target = (driver[0], read_pin)
         read_net = base.logic.instances[driver[0]]["pins"].get(read_pin)
         if read_net is None:
@@ -510,7 +518,7 @@ def build_table(base, template, terms, bits, options):
         centre = island_centre(box)
         length = 0.0
         for nets in wanted.values():
-            length += choose_copy(base, nets, centre)[1]
+            length += choose_copy(base, nets, centre, template.get("prefer_copies", False))[1]
         length += base.distance_to_net(read_net, centre) * template["read_weight"]
         ranking.append((length, island))
     if not ranking:
@@ -544,7 +552,7 @@ def build_table(base, template, terms, bits, options):
             kind = source[0]
             distance = "-"
             if kind == "term":
-                net, length = choose_copy(base, wanted[(source[1], source[2])], point)
+                net, length = choose_copy(base, wanted[(source[1], source[2])], point, template.get("prefer_copies", False))
                 term = source[1] if source[2] else f"!({source[1]})"
                 rtl = term_rtl(source[1], bits)
                 distance = f"{length:.1f}"
@@ -598,7 +606,7 @@ def build_table(base, template, terms, bits, options):
     reader = base.place(read_target[0])
     spare_point = base.place(gate_cells[-1])
     function = "base's | xerr & is_status & !access_we" if read_target[1] == "D" else \
-        "base's & !(xerr & is_status & !access_we), so that read_data[3]'s next is base's | xerr & is_status & !access_we"
+        "the template's read term on this input, so that read_data[3]'s next is base's | xerr & is_status & !access_we"
     rows.append(("read_data[3] next", function, read_target[0], read_target[1], read_net,
                  template["read_data"], f"{abs(reader[0] - spare_point[0]) + abs(reader[1] - spare_point[1]):.1f}",
                  base.logic.instances[read_target[0]]["cell"]))
@@ -748,16 +756,21 @@ def check_table(base, template, terms, rows, is_status, pop, bits):
     old = logic.evaluate(data_net, values, mask, cache, free)
     expected = old | (xerr & status & (mask & ~rtl["u_cfg_core.access_we"]))
     got = nets[template["read_data"]]
-    if template.get("read_at"):
-        # the driver of the data pin, its other inputs as in the base and the template's
-        # input on the change's net: its output is read_data[3]'s next value
-        read_pin = template["read_at"][0]
-        driver, driver_pin = logic.driver[data_net]
+    # the gates of the read_at walk, from the data pin back, each with its other inputs
+    # as in the base and the walk's input on the net below it: the first one's output
+    # is read_data[3]'s next value
+    chain = []
+    net = data_net
+    for read_pin, _ in template.get("read_at", []):
+        driver, driver_pin = logic.driver[net]
+        chain.append((driver, driver_pin, read_pin))
+        net = logic.instances[driver]["pins"][read_pin]
+    for driver, driver_pin, read_pin in reversed(chain):
         inputs = {}
-        for pin, net in logic.instances[driver]["pins"].items():
+        for pin, pin_net in logic.instances[driver]["pins"].items():
             if pin == driver_pin:
                 continue
-            inputs[pin] = got if pin == read_pin else logic.evaluate(net, values, mask, cache, free)
+            inputs[pin] = got if pin == read_pin else logic.evaluate(pin_net, values, mask, cache, free)
         got = logic.cell_output(logic.instances[driver]["cell"], driver_pin, inputs, mask)
     if got != expected:
         raise MapError(f"self-check: read_data[3]'s data differs in {bin(got ^ expected).count('1')} "
