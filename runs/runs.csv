@@ -63,3 +63,12 @@ release-1.2,2026-12-24,a1573e7,ihp,eco,0.276643,0.0,0.059082,,0,866225,runs/rele
 release-1.2,2026-12-24,a1573e7,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/release12.rst
 release-1.2,2026-12-24,a1573e7,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release12.rst
 release-1.2,2026-12-24,a1573e7,asap7_fast,eco,0.043376,0.0,0.015025,22,0,5681.3,runs/release12.rst
+r13-1,2026-12-24,1e000ea,asap7,eco,0.080177,0.0,0.014586,24,0,5653.8,runs/r13.rst
+r13-1,2026-12-24,1e000ea,ihp,eco,0.316783,0.0,0.06048,234,0,886957,runs/r13.rst
+r13m-asap7-1,2026-12-24,efc0dd8,asap7,route,,,,,,,runs/r13.rst
+r13m-1,2026-12-24,228824b,asap7,change,0.080177,0.0,0.014586,,0,5653.8,runs/r13.rst
+r13m-ihp-1,2026-12-24,8194193,ihp,change_final,-0.006145,-0.006146,0.060168,,,,runs/r13.rst
+r13m-ihp-2,2026-12-24,8194193 (uncommitted table),ihp,change_final,-0.126063,-0.126064,0.060168,,,,runs/r13.rst
+r13m-ihp-3,2026-12-24,4834880,ihp,change,0.00037,,0.06048,,0,886957,runs/r13.rst
+r13m-ihp-4,2026-12-24,0c4fa96 (uncommitted table),ihp,change_final,0.218361,0.0,0.060168,,,,runs/r13.rst
+r13m-ihp-5,2026-12-24,90266f4,ihp,change,0.31678,0.0,0.06048,,0,886957,runs/r13.rst
