@@ -562,10 +562,11 @@ Severity: as in sections 1 and 2; low means wording.
      - none for the wording. The three documents were built with docutils
        without errors, which checks the markup only.
 
-4.4. Not acted on as the review proposed: a new access type for the
-counters (ECO-R10), an ID revision field and the review's form of the probe
+4.4. Not acted on in release 1.1 as the review proposed: a new access type for
+the counters (ECO-R10), an ID revision field and the review's form of the probe
 (ECO-R11), and the restriction of the 9.1 FROZEN row (ECO-R13). The reasons
-are in the rows.
+are in the rows. Release 1.3 adds the revision field (REV, ID bits 15:8;
+*dsp_core interface*, section 8.9), which makes the probe a read of ID.
 
 4.5. Open: the host changing its pins in the first ``cfg_clk`` cycle of
 ``cfg_rst_n``, one cycle after raising its request (listed miss, ECO-R3; run

@@ -24,6 +24,72 @@ release 1.2 figures below are that run's. Release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
 run `release-1.0`.
 
+## Release 1.3: ECO-ready base and a metal-only change
+
+![IHP base with its spare islands marked, and the metal-only change's routed nets in white](doc/images/ihp_r13m_change.png)
+
+Release 1.3 is a new all-layer base of both macros, `dsp_core_asap7_r13` and
+`dsp_core_ihp_r13`: release 1.1's function, the revision field REV in ID bits
+15:8 (0x10; each bit from a tie pair of its own, so that metal alone sets it) and
+islands of spare cells on a regular grid, in release 1.0's outline and pins. On
+it, a metal-only change, `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m`: STATUS
+bit 3, XERR (a pair leaving the input buffers with a reserved cross-read port),
+and REV 0x11, made by reconnecting the spare cells of one island and routing the
+touched nets under the held masks (*Architecture plan*, section 9; run record
+*Release 1.3*, `runs/r13.rst`; *Floorplan and clocking*, section 11; integration
+notes, section 8; interface, sections 8.9, 8.10 and 13). Releases 1.0, 1.1 and 1.2
+are unchanged and still rebuild. The release commit is 90266f4; its release run
+`release-1.3` (`runs/release13.rst`) is recorded below. The figures of this table
+are the working build's sign-off runs of the same layouts (r13-1 for the bases,
+r13m-1 | r13m-ihp-5 for the change).
+
+| target (issue 18; Requirements, section 7) | ASAP7 | IHP | check |
+|---|---|---|---|
+| base: sign-off | `SIGNOFF PASS dsp_core_asap7_r13: 27 passed` | `SIGNOFF PASS dsp_core_ihp_r13: 28 passed` | sign-off |
+| base setup: at least +10 ps, at most 10 / 50 ps under 1.0 (+64.5 / +276.6) | +80.2 ps | +316.8 ps | slack, goals |
+| base hold: at least +10 ps | +14.6 ps | +60.5 ps | slack, goals |
+| spares: about 2% of logic cells, every register within 20 / 150 um of a whole island | 648 cells, 65.8 um2, 1.71%; worst 15.4 um | 1,288 cells, 16,866.7 um2, 2.12%; worst 132.7 um | `make r13-spare-check-KIT` |
+| REV: 16 ties, 8 nets, 0x10 | pass | pass | `make r13-rev-check-KIT` |
+| spares in chains, flush, eqcheck, reset, loops, drop | pass; 48 spare flops named | pass; 112 named | `make r13-own-checks-KIT` |
+| footprint, pins and pin order of 1.0 | `compare views asap7_r13: PASS`; 129 pin rows equal | `compare views ihp_r13: PASS`; equal | `make r13-compare-views-KIT` |
+| change: sign-off, frozen (placement, base layers, clock tree, held layers) and equiv | `SIGNOFF PASS dsp_core_asap7_r13m: 28 passed` | `SIGNOFF PASS dsp_core_ihp_r13m: 29 passed` | sign-off |
+| change: cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | frozen |
+| change: nets rerouted, at most the edit's forecast | within 30 (forecast 30) | within 33 (forecast 33) | frozen, goals |
+| change: setup and hold no more than 5 / 20 ps under the base's | +80.177, +14.586 ps (equal) | +316.78, +60.48 ps (equal) | slack, goals |
+| change: held masks unchanged; masks altered | M2, V1, V2, M3, V3, M4 only | Metal2, Via1, Via2, Metal3, Via3, Metal4 only | `make r13m-masks-KIT`, frozen |
+| change: antenna (DR-15) | no antenna rules in the kit | pass, no diode needed | sign-off, route step |
+| change: bench (REV on each release, XERR cases) and mutants | 13/13 RTL, gatesim pass; 29/29 mutants killed | 13/13 RTL, gatesim pass | `make r13-function` |
+| change: own checks (spares, REV 0x11, flush, reset, loops, eqcheck) | pass | pass | `make r13m-own-checks-KIT` |
+
+Measured beside release 1.0 (release-1.0 | release 1.3 base; these do not hold
+the base up): global-route overflow 37 by 38 | 24 by 24 on ASAP7 and 128 by 139 |
+234 by 258 on IHP (gcell edges by tracks; `r13_global_route_overflow`); drop on the
+worse rail 1.19% | 1.106% and 0.668% | 0.7185%, over the block's share on both
+(`r13_ir_drop_share`); power on the workload 5.837 | 6.154 mW and 43.10 | 44.16
+mW, of which the spares and revision ties 0.060 | 0.959 mW (almost all the spare
+flops' clock pins) and leakage 0.051 | 0.0116 mW; cell area 5,451.7 | 5,653.8 um2
+and 866,225 | 886,957 um2 (the base also holds release 1.1's change).
+
+Open in release 1.3:
+- The ASAP7 base's timing views miss the hand-off check's 5 ps limit on six
+  figures at the slow corner (the model 6.3 to 7.7 ps more pessimistic than the
+  block at `bnd0_valid`, `bnd1_valid` and `bnd1_data[11]`); cause not found
+  (`r13_handoff_timing_views`). IHP's pass.
+- The change touched 30 | 31 nets of the base and new (plus 2 IHP nets routed
+  again for pin access), against the plan's forecast of about fifteen: XERR reads
+  14 separate signals of the base.
+- Deviations from the plan's wording, with reasons in the run record: the router's
+  top layer stays the kit's signal top, new wire being held to M4 | Metal4 by
+  layer ranges and a cut bar (at top layer M4 it re-routes every net above it);
+  the REV check measures each tie against the nearest of the eight read-data
+  registers (its first reading, each bit's own register, failed on IHP).
+- The IHP change needed five layouts: a gate on a read path near the clock, 108
+  um from the only island in reach, cost that path's slack; the plan's island
+  pitch on IHP leaves the register port 115 um from any island.
+- CI runs no dry run of the IHP change (the placed base has no copy of a tapped
+  register within the fanout limit); ECO-R3's first-cycle case (design review,
+  4.5) fails on the 1.3 bench and stays listed.
+
 ## Release 1.2: ASAP7 speed grade at 1,105.92 MHz
 
 ![ASAP7 speed grade after routing and ECO, registers coloured by unit](doc/images/asap7_fast_eco.png)
@@ -292,6 +358,12 @@ SG13G2 kits with OpenROAD-flow-scripts' platform files (`$PDK_ROOT`,
 | `make grade-layout` | release 1.2: the ASAP7 speed grade from synthesis to GDS (`build/asap7_fast/`), about 4 minutes |
 | `make grade-signoff` | release 1.2: the grade's layout, `signoff run` on `dsp_core_asap7_fast`, the own checks on its routed netlist, its hand-off views checked and compared with release 1.0's |
 | `make grade-start` | release 1.2: release 1.0's routed layout timed at the grade's clock |
+| `make r13-function` | release 1.3: the base's and the change's benches on both kits' RTL, REV on each release's RTL, the change's mutants, the model tests |
+| `make r13-layout` | release 1.3: both bases from synthesis to GDS with the spare islands and revision ties (`build/KIT_r13/`), and their pictures |
+| `make r13-signoff` | release 1.3: the bases' layouts, `signoff run` on each base level, the own checks (spares, REV, chains, flush, reset, loops, drop, eqcheck, pins), hand-off views checked and compared with release 1.0's |
+| `make r13-change` | release 1.3: the metal-only change of both kits: its synthesis, the edit on the base's database (`r13/change/KIT_map.tsv`), the route under the held masks and the splice (`build/r13m/KIT/route/`) |
+| `make r13m-signoff` | release 1.3: the change, `signoff run` on each change level, the own checks (spares with the used pins, REV 0x11, flush, reset, loops, drop, eqcheck, masks altered) and the hand-off views |
+| `make review13` | release 1.3: the design review's release 1.1 open tests on the 1.3 bench, and the proof of the mutant `write_beats_reset`; it exits 1, since two of its targets are listed misses (ECO-R3's first-cycle case; the release bench at other clock pairs: design review, 4.5 and 4.12) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain folder.
@@ -305,4 +377,5 @@ builds into a plain folder.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `runs/`: the table of runs and a record of each run that decided something;
   release 1.1 in `runs/eco1.rst` (the ECO), `runs/release11_r2.rst` (its release run) and `runs/release11.rst` (the release run of the first ECO);
-  release 1.2 in `runs/grade.rst` (the grade's closure) and `runs/release12.rst` (its release run).
+  release 1.2 in `runs/grade.rst` (the grade's closure) and `runs/release12.rst` (its release run);
+  release 1.3 in `runs/r13.rst` (the base, the change's mapping and routing) and `runs/release13.rst` (its release run).
