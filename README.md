@@ -38,10 +38,11 @@ and REV 0x11, made by reconnecting the spare cells of one island and routing the
 touched nets under the held masks (*Architecture plan*, section 9; run record
 *Release 1.3*, `runs/r13.rst`; *Floorplan and clocking*, section 11; integration
 notes, section 8; interface, sections 8.9, 8.10 and 13). Releases 1.0, 1.1 and 1.2
-are unchanged and still rebuild. The release commit is 90266f4; its release run
-`release-1.3` (`runs/release13.rst`) is recorded below. The figures of this table
-are the working build's sign-off runs of the same layouts (r13-1 for the bases,
-r13m-1 | r13m-ihp-5 for the change).
+are unchanged and still rebuild. The release commit is 90266f4. The figures of
+this table are the working build's sign-off runs of the same layouts (r13-1 for
+the bases, r13m-1 | r13m-ihp-5 for the change); the release run `release-1.3`,
+from a fresh clone of 90266f4, was still running when this text was written, and
+its record `runs/release13.rst` is added when it ends.
 
 | target (issue 18; Requirements, section 7) | ASAP7 | IHP | check |
 |---|---|---|---|
