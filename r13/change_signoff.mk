@@ -163,6 +163,7 @@ $(foreach kit,$(KITS),$(eval $(call r13m_signoff_rules,$(kit))))
 # the change's pin table is the base's (the change moves no pin): check-handoff compares
 # the GDS with the committed table of the base
 r13m_handoff_vars = HANDOFF_KITS=$(1)_r13 HANDOFF_BUILD=$(R13M) \
+	LAYOUT_RUN="$(R13_HANDOFF_RUN)" HANDOFF_SCRIPTS="$(HANDOFF_SCRIPTS) r13/flow/run_joint_off.sh" \
 	HANDOFF_SDC_$(1)_r13=$(R13M)/$(1)/flow.sdc \
 	HANDOFF_LYT_$(1)_r13=$(HANDOFF_LYT_$(1)) \
 	HANDOFF_TYPICAL_LIBS_$(1)_r13="$(HANDOFF_TYPICAL_LIBS_$(1))" \

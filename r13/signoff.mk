@@ -171,9 +171,15 @@ $(foreach kit,$(R13_KITS),r13-equivalence-$(kit)): r13-equivalence-%: $(R13_SRC)
 # IHP. R13_HANDOFF_BUILD moves the folder that handoff.mk reads the eco stage from and
 # writes the views to (a scratch folder with a link to the ECO stage, for trials)
 R13_HANDOFF_BUILD ?= $(BUILD)
+# the views' layout sessions (abstract, constraints, timing models) run with the timer's
+# joint switching of a gate's inputs off, as sign-off's timer times them: with laypnr's
+# default the ASAP7 base's slow model read 6.3 to 7.7 ps more pessimistic than the block
+# at three ports (r13/flow/run_joint_off.sh; run record "Release 1.3", section 1.6)
+R13_HANDOFF_RUN = r13/flow/run_joint_off.sh $(LAYOUT_RUN)
 R13_TYPICAL_LIB_COUNT_asap7 = 5
 R13_TYPICAL_LIB_COUNT_ihp = 1
 r13_handoff_vars = HANDOFF_KITS=$(1)_r13 HANDOFF_BUILD=$(R13_HANDOFF_BUILD) \
+	LAYOUT_RUN="$(R13_HANDOFF_RUN)" HANDOFF_SCRIPTS="$(HANDOFF_SCRIPTS) r13/flow/run_joint_off.sh" \
 	HANDOFF_SDC_$(1)_r13=$(SDC_$(1)_r13) \
 	HANDOFF_LYT_$(1)_r13=$(HANDOFF_LYT_$(1)) \
 	HANDOFF_TYPICAL_LIBS_$(1)_r13="$(HANDOFF_TYPICAL_LIBS_$(1))" \
