@@ -98,12 +98,30 @@ L1 +717 ps at the slow corner); SLVT share 0.00% (ASAP7); the drop per rail with
 3% (VDD 0.89%, VSS 1.11% on ASAP7); eqcheck EQUIVALENT against the base's RTL,
 with the spares named first; the spare and REV checks; pins equal to release
 1.0's (129 rows each). Hand-off views (``make r13-handoff-<kit>``): LEF and GDS
-checks pass on both; the timing views pass on IHP and fail on ASAP7, where the
-slow model is 6.3 to 7.7 ps more pessimistic than the block on six figures of
-three ports (``bnd0_valid`` and ``bnd1_valid`` setup, ``bnd1_data[11]`` hold)
-against a limit of 5 ps; the cause was not found (``r13_handoff_timing_views``
-in ``signoff/pending``). The view comparison with release 1.0 passes on both
-(``compare views asap7_r13: PASS``, ``compare views ihp_r13: PASS``).
+checks pass on both. The timing views passed on IHP and, at first (commit
+90266f4), failed on ASAP7, where the slow model was 6.3 to 7.7 ps more
+pessimistic than the block on six figures of three ports (``bnd0_valid`` and
+``bnd1_valid`` setup, ``bnd1_data[11]`` hold) against a limit of 5 ps. The view
+comparison with release 1.0 passes on both (``compare views asap7_r13: PASS``,
+``compare views ihp_r13: PASS``).
+
+1.7. Cause and fix of the ASAP7 timing-view miss (commit 3a271f7). The models are
+written by laypnr, whose timer times the inputs of a gate that carry one signal
+as switching together (``set_joint_inputs 1``, its default); sign-off's timer and
+the check's own block timing (OpenSTA) time them one by one, as the run record
+"Correlation of the flow's timing with sign-off", item 9, found for the flow's
+slack. A probe on a working-build rebuild of the base at commit 3255704 wrote the
+slow model once more with ``set_joint_inputs 0`` before ``write_timing_model``
+and ran the check on it: every figure of the slow corner then agreed, worst
+setup difference +0.12 ps and hold -0.13 ps (before: +6.36 and +7.66 ps). The
+release 1.3 hand-off now runs its layout sessions through
+``r13/flow/run_joint_off.sh``, which sets the timer so before sourcing the
+session's script; releases 1.0 to 1.2's hand-off and every layout stage are as
+they were. On the same rebuilt base, ``make r13-handoff-asap7`` then gave
+``timing views: PASS`` at both corners (worst differences 0.12 and 0.13 ps), with
+the LEF, GDS, SDC and netlist byte for byte as before and only the three
+Liberty models changed. The release run ``release-1.3`` (run record "Run
+release-1.3") judged all four new levels' views with it.
 
 2. The change's mapping
 -----------------------
@@ -270,7 +288,7 @@ r13m-1 and r13m-ihp-5).
 7. Not done or not kept
 -----------------------
 
-- The ASAP7 base's timing-view check (1.6) is open.
+- The ASAP7 base's timing-view check (1.6) failed until the cause was found (1.7).
 - CI runs no dry run of the IHP change: on the placed base every copy of the
   tapped ``xrd_port[1]`` register is at the fanout limit.
 - Logs of the failed first attempts were overwritten by the runs that followed;

@@ -72,3 +72,13 @@ r13m-ihp-2,2026-12-24,8194193 (uncommitted table),ihp,change_final,-0.126063,-0.
 r13m-ihp-3,2026-12-24,4834880,ihp,change,0.00037,,0.06048,,0,886957,runs/r13.rst
 r13m-ihp-4,2026-12-24,0c4fa96 (uncommitted table),ihp,change_final,0.218361,0.0,0.060168,,,,runs/r13.rst
 r13m-ihp-5,2026-12-24,90266f4,ihp,change,0.31678,0.0,0.06048,,0,886957,runs/r13.rst
+release-1.3,2026-12-24,3a271f7,asap7,eco,0.064531,0.0,0.0112,,0,5451.7,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,ihp,eco,0.276643,0.0,0.059082,,0,866225,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,asap7_fast,eco,0.043376,0.0,0.015025,,0,5681.3,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,asap7_r13,eco,0.080177,0.0,0.014586,24,0,5653.8,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,ihp_r13,eco,0.316783,0.0,0.06048,234,0,886957,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,asap7_r13m,change,0.080177,0.0,0.014586,,0,5653.8,runs/release13.rst
+release-1.3,2026-12-24,3a271f7,ihp_r13m,change,0.31678,0.0,0.06048,,0,886957,runs/release13.rst
+r13-handoff-probe,2026-12-24,3255704,asap7,handoff,,,,,,,runs/r13.rst

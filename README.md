@@ -12,17 +12,20 @@ release 1.2 adds a faster ASAP7 grade at 1,105.92 MHz in the same footprint.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: releases 1.0, 1.1 and 1.2 signed off.** Release 1.2, the ASAP7 speed
-grade `dsp_core_asap7_fast` at 1,105.92 MHz, is commit a1573e7 and run
-`release-1.2` (`runs/release12.rst`): from a fresh clone beside the project's
-checkout (so that the lock is judged), `make signoff` rebuilt release 1.0
-(`SIGNOFF PASS` on both levels), `make eco1-signoff` rebuilt release 1.1
-(`SIGNOFF PASS` on both ECO levels, and now every own check too: the project's
-eqcheck proves the ASAP7 ECO netlist, below), `make grade-signoff` built and
-signed off the grade, and `signoff run --release` gave `SIGNOFF PASS dsp_core_asap7_fast: 28 passed`. The
-release 1.2 figures below are that run's. Release 1.1 is commit e566c77 and run
+**State: releases 1.0, 1.1, 1.2 and 1.3 signed off.** Release 1.3, the
+ECO-ready bases `dsp_core_asap7_r13` and `dsp_core_ihp_r13` and the metal-only
+change `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m` on them, is commit 3a271f7
+and run `release-1.3` (`runs/release13.rst`): from a fresh clone beside the
+project's checkout (so that the lock is judged), `make signoff`, `make
+eco1-signoff` and `make grade-signoff` rebuilt and signed off releases 1.0, 1.1
+and 1.2 as before, `make r13-function` passed, and `make r13-signoff` and `make
+r13m-signoff` with `--release` gave `SIGNOFF PASS` on all four new levels, with
+every own check, hand-off check and view comparison passing (exit 0 each). The
+release 1.3 figures below are that run's. Release 1.2 is commit a1573e7 and run
+`release-1.2` (`runs/release12.rst`); release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
-run `release-1.0`.
+run `release-1.0`. CI (`.ci/run`) on a clean clone of 3a271f7 with an empty
+HOME: 45 of 45 steps passed in 24 min 11 s.
 
 ## Release 1.3: ECO-ready base and a metal-only change
 
@@ -38,24 +41,25 @@ and REV 0x11, made by reconnecting the spare cells of one island and routing the
 touched nets under the held masks (*Architecture plan*, section 9; run record
 *Release 1.3*, `runs/r13.rst`; *Floorplan and clocking*, section 11; integration
 notes, section 8; interface, sections 8.9, 8.10 and 13). Releases 1.0, 1.1 and 1.2
-are unchanged and still rebuild. The release commit is 90266f4. The figures of
-this table are the working build's sign-off runs of the same layouts (r13-1 for
-the bases, r13m-1 | r13m-ihp-5 for the change); the release run `release-1.3`,
-from a fresh clone of 90266f4, was still running when this text was written, and
-its record `runs/release13.rst` is added when it ends.
+are unchanged and still rebuild. The release commit is 3a271f7 (90266f4, whose
+layouts it keeps, with the hand-off's timing models written as sign-off times
+them). The figures of this table are the release run `release-1.3`'s
+(`runs/release13.rst`), from a fresh clone of 3a271f7 with `--release`; they
+equal those of the working build's runs r13-1, r13m-1 and r13m-ihp-5.
 
 | target (issue 18; Requirements, section 7) | ASAP7 | IHP | check |
 |---|---|---|---|
-| base: sign-off | `SIGNOFF PASS dsp_core_asap7_r13: 27 passed` | `SIGNOFF PASS dsp_core_ihp_r13: 28 passed` | sign-off |
+| base: sign-off at the release bars | `SIGNOFF PASS dsp_core_asap7_r13: 28 passed` | `SIGNOFF PASS dsp_core_ihp_r13: 29 passed` | `--release` |
 | base setup: at least +10 ps, at most 10 / 50 ps under 1.0 (+64.5 / +276.6) | +80.2 ps | +316.8 ps | slack, goals |
 | base hold: at least +10 ps | +14.6 ps | +60.5 ps | slack, goals |
 | spares: about 2% of logic cells, every register within 20 / 150 um of a whole island | 648 cells, 65.8 um2, 1.71%; worst 15.4 um | 1,288 cells, 16,866.7 um2, 2.12%; worst 132.7 um | `make r13-spare-check-KIT` |
 | REV: 16 ties, 8 nets, 0x10 | pass | pass | `make r13-rev-check-KIT` |
 | spares in chains, flush, eqcheck, reset, loops, drop | pass; 48 spare flops named | pass; 112 named | `make r13-own-checks-KIT` |
 | footprint, pins and pin order of 1.0 | `compare views asap7_r13: PASS`; 129 pin rows equal | `compare views ihp_r13: PASS`; equal | `make r13-compare-views-KIT` |
-| change: sign-off, frozen (placement, base layers, clock tree, held layers) and equiv | `SIGNOFF PASS dsp_core_asap7_r13m: 28 passed` | `SIGNOFF PASS dsp_core_ihp_r13m: 29 passed` | sign-off |
+| hand-off views of base and change (GDS, LEF, Liberty slow/typical/fast, netlist, SPEF, SDC) | `handoff lef`, `handoff gds`, `timing views`: PASS on both levels | PASS on both levels | `make r13-handoff-KIT`, `r13m-handoff-KIT` |
+| change: sign-off at the release bars, frozen (placement, base layers, clock tree, held layers) and equiv | `SIGNOFF PASS dsp_core_asap7_r13m: 29 passed` | `SIGNOFF PASS dsp_core_ihp_r13m: 30 passed` | `--release` |
 | change: cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | frozen |
-| change: nets rerouted, at most the edit's forecast | within 30 (forecast 30) | within 33 (forecast 33) | frozen, goals |
+| change: nets rerouted, at most the edit's forecast | 29 (forecast 30) | 32 (forecast 33) | frozen, goals |
 | change: setup and hold no more than 5 / 20 ps under the base's | +80.177, +14.586 ps (equal) | +316.78, +60.48 ps (equal) | slack, goals |
 | change: held masks unchanged; masks altered | M2, V1, V2, M3, V3, M4 only | Metal2, Via1, Via2, Metal3, Via3, Metal4 only | `make r13m-masks-KIT`, frozen |
 | change: antenna (DR-15) | no antenna rules in the kit | pass, no diode needed | sign-off, route step |
@@ -72,10 +76,6 @@ flops' clock pins) and leakage 0.051 | 0.0116 mW; cell area 5,451.7 | 5,653.8 um
 and 866,225 | 886,957 um2 (the base also holds release 1.1's change).
 
 Open in release 1.3:
-- The ASAP7 base's timing views miss the hand-off check's 5 ps limit on six
-  figures at the slow corner (the model 6.3 to 7.7 ps more pessimistic than the
-  block at `bnd0_valid`, `bnd1_valid` and `bnd1_data[11]`); cause not found
-  (`r13_handoff_timing_views`). IHP's pass.
 - The change touched 30 | 31 nets of the base and new (plus 2 IHP nets routed
   again for pin access), against the plan's forecast of about fifteen: XERR reads
   14 separate signals of the base.
@@ -90,6 +90,15 @@ Open in release 1.3:
 - CI runs no dry run of the IHP change (the placed base has no copy of a tapped
   register within the fanout limit); ECO-R3's first-cycle case (design review,
   4.5) fails on the 1.3 bench and stays listed.
+- CI takes 24 min 11 s on 3a271f7, over the 20-minute aim: the 1.3 steps (the
+  bases' placement, about 3 minutes, and the early sign-off of each new level)
+  add 8 to 10 minutes; no step was left out for time (the IHP dry run is left
+  out for the reason above).
+- The hand-off's timing models of release 1.3 are written with the timer's joint
+  switching of a gate's inputs off (`r13/flow/run_joint_off.sh`), as sign-off
+  times them; the layout stages keep laypnr's default, which reads ASAP7 setup
+  7 to 11 ps worse than sign-off (run record "Correlation of the flow's timing
+  with sign-off", item 18). Releases 1.0 to 1.2's models are written as before.
 
 ## Release 1.2: ASAP7 speed grade at 1,105.92 MHz
 
