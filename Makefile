@@ -125,3 +125,6 @@ include grade/grade.mk
 
 # release 1.3: an ECO-ready base of both macros and a metal-only change on it
 include r13/r13.mk
+
+# release 1.4: a low-power IHP base (dsp_core_ihp_lp)
+include r14/r14.mk

@@ -80,6 +80,9 @@ step grade_equivalence make equivalence-place KIT=asap7 DESIGN_JSON=designs/dsp_
 source r13/ci_steps.sh
 r13_change_steps
 
+# release 1.4: the low-power IHP base's steps (r14/ci_steps.sh)
+source r14/ci_steps.sh
+
 echo "failed steps:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

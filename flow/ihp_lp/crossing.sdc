@@ -1,0 +1,13 @@
+# dsp_core_ihp_lp: the crossing that release 1.3's metal-only change added, now in the
+# level's RTL (XERR, STATUS bit 3; Architecture plan, section 10), read after release
+# 1.1's flow constraints (build/eco1/ihp/flow.sdc, and its synthesis file); times in ns as
+# there. XERR's clear reads the held write word's bit 3 (u_cfg.hold_wdata[3], cfg_clk), as
+# release 1.1's counter writes read the word: it is launched when the access starts and
+# taken in the access's performed cycle, at least three clk edges after the synchronised
+# request, so the crossing is bounded like the release's other access words: one clk
+# period without clock latency. Release 1.3's change bounds the same crossing at its
+# spare flop (r13/change/ihp.sdc); here XERR is the RTL's own register
+set lp_crossing_bound 5.08626
+set_max_delay -ignore_clock_latency $lp_crossing_bound -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {u_cfg_core.xerr*}]
+# no hold check across the clocks
+set_false_path -hold -from [get_cells {u_cfg.hold_wdata*}] -to [get_cells {u_cfg_core.xerr*}]
