@@ -1,6 +1,7 @@
 # release 1.4: the own checks of the low-power IHP base dsp_core_ihp_lp (issue 21,
 # section 4; Architecture plan, section 10), on its layout of the stage given as STAGE
-# (eco, the signed-off stage, unless told otherwise; CI gives STAGE=place where a check
+# (the level's last stage R14_LAST, the signed-off one: recover, or eco with RECOVER=0,
+# unless told otherwise; CI gives STAGE=place where a check
 # means something before routing). Modelled on release 1.3's own checks of the IHP base
 # (r13/checks.mk, r13/signoff.mk); the scripts that the island clock gate changes are
 # copies in r14/checks, the others are the project's checks/ scripts as release 1.3 runs
@@ -39,7 +40,7 @@
 # sub-makes read the same top makefile (as r13/change.mk's do)
 R14_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-R14_CHECK_STAGE = $(or $(STAGE),eco)
+R14_CHECK_STAGE = $(or $(STAGE),$(R14_LAST))
 # the layout checked (another folder, such as a trial's, may be given) and the tag that
 # names its report folders
 R14_CHECK_ROOT ?= $(or $(R14_LAYOUT),$(BUILD)/ihp_lp)

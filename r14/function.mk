@@ -126,13 +126,13 @@ r14-function:
 #   functions in both copies (yosys-smtbmc, Yices; R14_CLUSTER_BUDGET s for each of the
 #   base case and the induction step)
 # Then the checks refused once: a mutant of the register file that loads 0 for W3
-# (f1_w3_select_zero) must FAIL, and a cluster whose ALU operands load at frozen edges
-# (d_alu_enable_one) must not pass.
+# (f1_w3_select_zero) must FAIL, and a cluster whose R5 operand loads at frozen edges
+# (c_enable_one) must not pass.
 #   make r14-unit-equiv     about 8 minutes (the cluster's induction step takes 5)
 #   make r14-diffsim        random differential simulation of dsp_core, release 1.3's change
 #                           against release 1.4, every output at every edge, four seeds of
 #                           200,000 cycles (no proof: it stands beside the cluster's
-#                           equivalence), then a mutant (d_alu_enable_one) that must differ
+#                           equivalence), then a mutant (c_enable_one) that must differ
 R14_EQUIV_BUDGET ?= 120
 R14_CLUSTER_BUDGET ?= 900
 R14_EQUIV_FRAMES ?= 30
@@ -165,7 +165,7 @@ r14-equiv-refused: r14-src r13-change-src
 	$(PYTHON) r14/function/unit_equiv.py --gold $(R13_CHANGE_SRC)/rtl --gate $(R14)/function_equiv_refused/mutant/rtl \
 	  --unit dsp_regfile --expect FAIL --budget 60 --out $(R14)/function_equiv_refused/dsp_regfile
 	$(PYTHON) r14/function/mutants.py --list r14/function/mutants.txt --src $(R14_SRC) --design $(R14_DESIGN) \
-	  --models $(R14_MODELS) --out $(R14)/function_equiv_refused --copy d_alu_enable_one $(R14)/function_equiv_refused/cluster_mutant
+	  --models $(R14_MODELS) --out $(R14)/function_equiv_refused --copy c_enable_one $(R14)/function_equiv_refused/cluster_mutant
 	$(PYTHON) r14/function/cluster_equiv.py --gold $(R13_CHANGE_SRC)/rtl --gate $(R14)/function_equiv_refused/cluster_mutant/rtl \
 	  --expect UNDECIDED --budget $(R14_CLUSTER_BUDGET) --out $(R14)/function_equiv_refused/dsp_cluster
 
@@ -174,7 +174,7 @@ R14_DIFFSIM = $(PYTHON) r14/function/diff_sim.py --models $(R14_MODELS) --gold $
 r14-diffsim: r14-src r13-change-src r13-function-models
 	$(R14_DIFFSIM) --gate $(R14_SRC)/rtl --cycles 200000 --seed 1 --seed 2 --seed 3 --seed 4 --out $(R14)/function_diffsim
 	$(PYTHON) r14/function/mutants.py --list r14/function/mutants.txt --src $(R14_SRC) --design $(R14_DESIGN) \
-	  --models $(R14_MODELS) --out $(R14)/function_diffsim_refused --copy d_alu_enable_one $(R14)/function_diffsim_refused/mutant
+	  --models $(R14_MODELS) --out $(R14)/function_diffsim_refused --copy c_enable_one $(R14)/function_diffsim_refused/mutant
 	$(R14_DIFFSIM) --gate $(R14)/function_diffsim_refused/mutant/rtl --cycles 50000 --seed 1 --expect fail \
 	  --out $(R14)/function_diffsim_refused/run
 
@@ -196,6 +196,9 @@ r14-mutant-proofs: r14-src r13-function-models
 #   make r14-forecast       flops stopped per busy cycle and the fit's saving of each
 #                           measure, from RTL simulation of the workload run on release
 #                           1.3's change and release 1.4 (r14/function/forecast.py)
+#                           It was run on the RTL that still held measure d (its
+#                           forecast is in the run record); it reads measure d's enables
+#                           and stops on the level's RTL, which dropped that measure
 # the release 1.3 base's sign-off folder (make r13-signoff; run release-1.3's was read)
 R14_RELEASE13_SIGNOFF ?= $(BUILD)/signoff/dsp_core_ihp_r13
 .PHONY: r14-power-lines r14-forecast

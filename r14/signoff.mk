@@ -21,13 +21,12 @@
 include r14/checks.mk
 
 R14_CONFIG = signoff/dsp_core_ihp_lp.toml
-# the stage whose views are handed off: the ECO stage, the signed-off one, unless told
-# otherwise (R14_HANDOFF_STAGE=recover where the level is signed off on the power recovery
-# stage, as sign-off's -D stage=recover). handoff.mk reads the stage of its kit named
+# the stage whose views are handed off: the level's last stage R14_LAST (r14/layout.mk),
+# the signed-off one: the power recovery stage, as the level's configuration reads it. handoff.mk reads the stage of its kit named
 # eco from HANDOFF_BUILD and writes the views beside it: for another stage, the views are
 # made in build/r14/handoff_<stage>, whose ihp_lp/eco is a link to that stage's folder.
 # R14_HANDOFF_BUILD may name another such scratch folder, for trials
-R14_HANDOFF_STAGE ?= eco
+R14_HANDOFF_STAGE ?= $(R14_LAST)
 R14_HANDOFF_BUILD ?= $(if $(filter eco,$(R14_HANDOFF_STAGE)),$(BUILD),$(BUILD)/r14/handoff_$(R14_HANDOFF_STAGE))
 
 .PHONY: r14-signoff r14-signoff-level r14-handoff r14-compare-views r14-pin-table r14-pins-table-equal

@@ -18,7 +18,10 @@ The island gate (plan roles clockgate, gatelo, gatehi; one of each per island, o
   open in shift and the chains shift through the spare flops;
 - its enable GATE on a net whose one driver is the output of the island's gatelo tie,
   with no other pin on that net (so that the gate is closed in function, and a metal
-  change alone opens it by moving GATE to the pair's tie-high);
+  change alone opens it by moving GATE to the pair's tie-high); or, where the plan names
+  a net with 'gate_enable' (the level's plan: rst, since sign-off leaves flops behind a
+  tie-closed gate untimed), GATE traced back through buffers and an even count of
+  inverters to that net, and the gatelo tie's output open as well;
 - the island's gatehi tie output open (no net, or a net with no other pin);
 - its output GCLK on a net with exactly the clock pins of the island's two spare flops
   and nothing else (no buffer, no other sink);
@@ -136,8 +139,8 @@ def to_count(word, where):
 def read_plan(path):
     """The spare plan: pitch, origin, reach, tie_fanout and the cells of one island."""
     arity = {"pitch": 3, "origin": 3, "reach": 2, "tie_fanout": 2, "cell": 4,
-             "island_rows": 2, "island_width": 2}
-    optional = ("island_rows", "island_width")
+             "island_rows": 2, "island_width": 2, "gate_enable": 2}
+    optional = ("island_rows", "island_width", "gate_enable")
     plan = {"cells": []}
     for number, words in words_of(path):
         where = f"{path}, line {number}"
@@ -156,6 +159,10 @@ def read_plan(path):
             plan[key] = to_count(words[1], where)
         elif key == "island_width":
             plan[key] = to_number(words[1], where)
+        elif key == "gate_enable":
+            # the net that holds the island gates' GATE in function, in place of the
+            # island's tie-low (r14/flow/spares.tcl)
+            plan[key] = words[1]
         else:
             role, master, count = words[1], words[2], to_count(words[3], where)
             if role not in ROLES:
@@ -181,6 +188,8 @@ def read_plan(path):
     if plan["gated"] and any(count != 1 for count in gate_counts.values()):
         raise InputError(f"{path}: an island gate needs one cell of each of {', '.join(GATE_ROLES)}, "
                          f"the plan lists {gate_counts}")
+    if "gate_enable" in plan and not plan["gated"]:
+        raise InputError(f"{path}: 'gate_enable' given with no island gate in the mix")
     if plan["gated"] and sum(count for r, master, count in plan["cells"] if r == "flop") == 0:
         raise InputError(f"{path}: an island gate planned with no spare flop to clock")
     plan["mix"] = Counter()
@@ -481,6 +490,29 @@ def trace_back(layout, kit, net):
         if net is None:
             return "none", f"{instance} has no input net", inversions, path
     return "none", f"more than {TRACE_STEPS} repeaters", inversions, path
+
+
+def trace_back_net(layout, kit, net):
+    """From a net back through buffers and inverters to the net that the first other
+    cell (or a port) drives. Returns (net name or None, what drives it, inversions)."""
+    inversions = 0
+    for step in range(TRACE_STEPS):
+        drivers = layout.drivers(net)
+        if len(drivers) != 1:
+            return None, f"net {net} has {len(drivers)} drivers", inversions
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return net, f"port {pin}", inversions
+        master = layout.components[instance]["macro"]
+        kind = kind_of(kit, master)
+        if kind not in ("buffers", "inverters"):
+            return net, f"{instance} {pin} ({master})", inversions
+        if kind == "inverters":
+            inversions += 1
+        net = layout.net_of.get((instance, KITS[kit]["gate_input_pin"]))
+        if net is None:
+            return None, f"{instance} has no input net", inversions
+    return None, f"more than {TRACE_STEPS} repeaters", inversions
 
 
 def trace_forward(layout, kit, net):
@@ -922,11 +954,25 @@ def check_island_gates(layout, kit, plan, cells, faults):
                     found = f"{found[0]} {found[1]} ({layout.components[found[0]]['macro']})"
                 faults.add("island gate", f"{gate} {pin} on net {net}: traced to {source} {found} through "
                            f"{len(path)} repeaters, {inversions} inversions; planned the port {port}")
-        # GATE on the island's own tie-low, alone on its net
+        # GATE on the island's own tie-low, alone on its net; or, with the plan's
+        # gate_enable, on that net through buffers only (an even count of inversions),
+        # the pair's tie-low then open like its tie-high
         net = layout.net_of.get((gate, GATE_ENABLE_PIN))
         low_pins = [(low, pin) for pin in layout.pins_of_master(low, "OUTPUT")]
         if net is None:
             faults.add("island gate", f"{gate} {GATE_ENABLE_PIN}: no net")
+        elif "gate_enable" in plan:
+            source_net, reason, inversions = trace_back_net(layout, kit, net)
+            if source_net != plan["gate_enable"] or inversions % 2:
+                faults.add("island gate", f"{gate} {GATE_ENABLE_PIN} on net {net}: traced to net "
+                           f"{source_net} ({reason}), {inversions} inversions; planned the net "
+                           f"{plan['gate_enable']}")
+            for pin in layout.pins_of_master(low, "OUTPUT"):
+                if not open_pin(layout, low, pin):
+                    other = layout.net_of[(low, pin)]
+                    others = [f"{i} {p}" for i, p in layout.nets[other] if (i, p) != (low, pin)]
+                    faults.add("island gate", f"{low} {pin} on net {other} with {', '.join(others[:4])}; "
+                               "planned open (GATE is on the plan's gate_enable net)")
         else:
             pins = sorted(layout.nets[net])
             wanted = sorted(low_pins + [(gate, GATE_ENABLE_PIN)])
@@ -984,8 +1030,10 @@ def summary(plan, islands, whole, cells, layout, worst, registers, fanouts, grid
         ("registers judged", f"{registers}"),
         ("worst reach", f"{worst[0]:.3f} um, {worst[1]} to {worst[2]} (reach {plan['reach']:g} um)" if worst else "-"),
         ("largest spare tie fanout", f"{max(fanouts.values())} (limit {plan['tie_fanout']})" if fanouts else "-"),
-        ("island gates", f"{gated} of {len(islands)} islands: CLK from clk, SCE from scan_en, GATE on the "
-                         "island's tie-low, tie-high open, GCLK to the two spare flops only"
+        ("island gates", f"{gated} of {len(islands)} islands: CLK from clk, SCE from scan_en, GATE on "
+                         + (f"the net {plan['gate_enable']} through buffers, the tie pair open"
+                            if "gate_enable" in plan else "the island's tie-low, tie-high open")
+                         + ", GCLK to the two spare flops only"
                          if plan["gated"] else "none in the plan"),
     ]
     width = max(len(row[0]) for row in rows)

@@ -38,8 +38,8 @@ UNDECIDED (either failed, or a tool stopped at the budget). There is no FAIL: wi
 datapath blocks uninterpreted, a failing step may be one of the abstraction or of a
 missing invariant rather than a real difference; the bounded search of unit_equiv.py
 and the differential simulation of diff_sim.py are what find real differences. The
-check is seen to refuse a bad input: a mutant whose ALU operands load at frozen edges
-(d_alu_enable_one) is not PASS. UNDECIDED exits 1 (0 with --expect UNDECIDED).
+check is seen to refuse a bad input: a mutant whose R5 operand loads at frozen edges
+(c_enable_one) is not PASS. UNDECIDED exits 1 (0 with --expect UNDECIDED).
 
     cluster_equiv.py --gold build/r13/change_src/rtl --gate build/r14/src/rtl --out DIR
         [--budget 600]
