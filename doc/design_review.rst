@@ -767,3 +767,75 @@ of the run record *Release 1.3* (working build) unless a cell names another.
        cross-read freeze, a clear in the cycle of a set (``xerrsweep``), reset;
        29 of 29 mutants of the change killed. Gate simulation of the routed
        change in sign-off's gatesim check: pass on both kits.
+
+6. Review of the release 1.4 plan
+---------------------------------
+
+6.1. The plan of release 1.4 (*Architecture plan*, section 10) was reviewed once as
+first written, against the budgets, when the power goal stood on power_mw alone over
+a run taken as busy in every cycle, setup and hold were held to +10 ps, and the drop's
+share was measured without a target; its findings DR-18 to DR-22 are folded into the
+plan. Each row gives the fix as taken and the test or run that answers it, with its
+result. Runs are those of the run record *Release 1.4* (working build) unless a cell
+names another; the release run is not made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev.
+     - fix as taken
+     - test or run, and result
+   * - DR-18
+     - The power figure can move with no energy saved: a window over the readout, or a
+       longer run, lowers power_mw.
+     - high
+     - The locked limits fix the run, mode, corner and start of the window, and add
+       goals on workload_energy_nj and workload_ns; the level's configuration sets no
+       window end.
+     - Sign-off of ``dsp_core_ihp_lp`` (run r14-1): power_mw 37.014 (at most 39.7),
+       workload_energy_nj 1,550.7 (at most 1,663), workload_ns 41,895.925 (41,890.8
+       to 41,901.0): goals pass. The kernel's and the readout's energy, base and level,
+       are given apart in the run record (sections 1.2 and 4.7).
+   * - DR-19
+     - Half of the planned gating is already in the base, and the kernel uses every
+       slot, so gating an unused slot's operands saves little.
+     - high
+     - The work aims at what the base's power table shows: the data pins of gated
+       registers (measures f1 to f6), the spare flops, the stage fields that only some
+       bundles use (a to c), and the recovery of slack; the operand registers of an
+       unused slot (d) were tried and dropped.
+     - Run record *Release 1.4*, sections 1 to 3: power by unit and class, busy and
+       frozen apart, for the base; each measure's forecast against its measured saving
+       (f with a to d: 5.02 mW forecast, 5.25 measured; d: 0.14 forecast, none
+       measured, 130 ps of setup lost).
+   * - DR-20
+     - Downsizing to +10 ps takes the margin that a metal-only change needs.
+     - high
+     - Setup at least +226.6 ps and hold at least +30 ps are goals of the level; the
+       recovery stage works only on slack above its floor and leaves the pass-through
+       alone.
+     - Sign-off r14-1: setup +369.7 ps, hold +65.6 ps, goals pass. The spare gate's
+       dry run on the level (``make r14-gate-probe``: one spare flop used through its
+       island's gate, 4 nets rewired, no cell changed): setup +3.91 ns and hold
+       +0.172 ns on the used flop in the flow's timing.
+   * - DR-21
+     - The drop's share stays missed at the pass-through column, whose current does not
+       fall.
+     - high
+     - Every rail of the pass-through columns joins each strap of its net there
+       (``r14/flow/pass_grid.tcl``); the share per rail is a goal of the level.
+     - Sign-off r14-1: ir_drop_pct 0.391% (4.69 mV), within the share of 0.667%
+       (release 1.3 base: 0.7185% at the pass-through column). On one netlist the
+       columns' change took VDD from 0.704% to 0.422% (run record, 4.6).
+   * - DR-22
+     - Clock gates placed with their sinks can add power.
+     - medium
+     - Each gate's open share was read from the base's activity; the mostly-closed
+       gates placed near the trunk were measured on a trial and not taken for the
+       setup that it cost; the level's gates stand with their sinks.
+     - Trial r14-t5: clock network 8.646 to 8.253 mW (0.43 mW in all), setup +264.1
+       to +213.9 ps at the ECO stage. Level r14-1: clock network 7.909 mW against the
+       base's 8.250; each gate's open share in ``runs/excerpts/r14_clock_gates.rst``.

@@ -779,3 +779,67 @@ kept the base's timing only with its gates off every path near the clock (run
 record *Release 1.3*, section 4). A base meant for such changes would hold an island
 beside the register port, or reserved STATUS bits in the read mux with tie pairs
 of their own, as REV has.
+
+12. Release 1.4: power of the low-power IHP base
+------------------------------------------------
+
+12.1. ``dsp_core_ihp_lp`` (*Architecture plan*, section 10) keeps release 1.0's
+outline, pins, pin order and fences and release 1.3's spare plan; this section gives
+its power plan, the forecasts and the results. Figures are IHP's, on the locked
+workload run at the typical corner (runs of the run record *Release 1.4*).
+
+12.2. Where the power went in the release 1.3 base (run release-1.3: 44.157 mW,
+1,850.0 nJ): 77% of the energy in the busy kernel (3,122 cycles, 89.7 mW), 23% in the
+readout with the core frozen (5,115 cycles, 16.1 mW). By class: clock network 8.25 mW,
+flops' clock pins 9.20, flops' data pins 11.56, logic 15.15. The pass-through (5.94
+mW with its buffers) is a fixed share. The largest share that a measure could take was
+the data pins of registers that already load through gates of their own: their D pins
+follow shared write data while their clocks are off, and a D-pin toggle costs about
+twice a clock edge in the kit's scan flop.
+
+12.3. The plan and its forecasts (before each run):
+
+- data isolation of gated registers (register-file entries, load-return words, base and
+  length registers, addends, input-buffer tails, cross-read registers): the next value
+  is the write data only in a cycle that loads the register; forecast 4.09 mW;
+- stage fields that only some bundles use: the MAC's extract fields, the shifter's
+  accumulator-write fields, the R5 operand of a load: forecast 0.87 mW (and 0.14 for
+  the operand registers of an unused slot, dropped, 12.5);
+- a clock gate per spare island (GATE on the core reset ``rst``, SCE on ``scan_en``):
+  forecast about 0.7 mW;
+- the power recovery stage after the ECO stage (``r14/flow/recover.tcl``): downsizing
+  and removal of repair buffers on slack above a floor of +0.35 ns, or the layout's
+  own slack where lower, with guards of 0.5 ns (downsizing) and 1.0 ns (buffers), and
+  the pass-through's cells left alone: forecast 0.2 mW.
+
+12.4. Results (run r14-1, sign-off): 37.014 mW and 1,550.7 nJ (16.2% under the base;
+goals 39.7 mW and 1,663 nJ); clock network 7.91 mW, sequential 16.12, logic 12.99.
+Setup +369.7 ps, hold +65.6 ps (goals +226.6 and +30).
+
+12.5. Not taken, each measured (run record, sections 2.2 and 3): smaller clock
+buffers (0.2 mW, 47 ps of setup), a lower setup margin in the tree stage (no power,
+125 ps of setup), the operand registers of an unused slot (no power, 130 ps of
+setup), the mostly-closed clock gates placed at the tree's trunk (0.43 mW, 50 ps of
+setup at the ECO stage).
+
+12.6. Grid at the pass-through columns (DR-21): every rail there joins each strap of
+its net (``r14/flow/pass_grid.tcl``; elsewhere release 1.0's grid, every second
+strap). Drop: 0.391% on the level against the share of 0.667% (5.4); the base read
+0.7185% at the column.
+
+12.7. Spare islands: release 1.3's grid, reach and mix, with one clock gate added to
+each island (``sg13g2_slgcp_1``): CLK a sink of the ``clk`` tree, SCE on ``scan_en``,
+GATE on ``rst``, GCLK to the island's two spare flops; the island keeps a tie pair
+whose tie-high a metal-only change moves GATE to. The island is 48 um wide (42 in
+release 1.3). On run r14-1: 56 islands, all whole, 1,456 spare cells (672 gates, 112
+flops, 56 island gates, 280 spare ties, 112 gate ties, 224 diodes), 19,406.8 um2, 2.33%
+of the other connected cells; the worst register lies 130.2 um from a whole island
+(``make r14-spare-check``).
+
+12.8. Power density, the release 1.3 base (left) and the level (right), same scale
+(0 to 0.45 W/mm2, black to white; ``r14/power/density_map.py``, bins of 20 um): the
+pass-through columns at the west and east edges stay the hottest bins.
+
+.. image:: images/ihp_r13_power_density.png
+
+.. image:: images/ihp_lp_power_density.png

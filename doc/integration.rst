@@ -549,3 +549,48 @@ final stage (``build/r13m/<kit>_r13/handoff``), each with GDS, LEF, Liberty at
 slow, typical and fast, netlist, SPEF of each corner and SDC. The change's views
 differ from the base's only in the timing of the paths through its nets; its
 abstract, pins and obstructions are the base's.
+
+9. Release 1.4 views: the low-power IHP base
+--------------------------------------------
+
+9.1. Release 1.4 is a new all-layer IHP base, ``dsp_core_ihp_lp`` (*Architecture
+plan*, section 10; *Floorplan and clocking*, section 12). It is a drop-in for the IHP
+macro of releases 1.0 to 1.3: the same outline, signal and supply pins, pin order and
+layers free over the block (``make r14-compare-views``). Its function is release 1.3's
+change (XERR, section 8.3) with REV 0x20:
+
+======================================== ====== ===================
+release                                  REV    ID (NREGS = 24)
+======================================== ====== ===================
+1.4 low-power base (``dsp_core_ihp_lp``) 0x20   0xD5C0_2018
+======================================== ====== ===================
+
+9.2. Power on the bench's workload run at the typical corner, beside the release 1.3
+base (sign-off's power, without glitches; run record *Release 1.4*, 1.2 and 4.7):
+
+============================================ ============== =====================
+run and window                               release 1.3    release 1.4
+                                             base, mW       (``dsp_core_ihp_lp``)
+============================================ ============== =====================
+workload, whole run (41,895.9 ns)            44.157         37.014 (1,550.7 nJ)
+workload, busy kernel                        89.729         74.262
+workload, readout with the core frozen       16.119         14.079
+register_port run, stalled with bundles      13.350         12.018
+register_port run, empty core, not frozen    29.879         24.835
+============================================ ============== =====================
+
+9.3. Drop at that power: 0.391% of the supply on the worse rail (4.69 mV; release 1.3
+base 0.7185%), within the block's share of 0.667%. Clock: insertion 1.493 ns at the
+slow corner (mean arrival, sign-off), skew 159 ps; the budgets of section 4 are
+unchanged. The views carry the latency as the earlier releases' do.
+
+9.4. Spare cells: release 1.3's plan (56 islands, reach 150 um), each island with a
+clock gate of its own for its two spare flops (GATE on the core reset ``rst``, SCE on
+``scan_en``); a metal-only change that uses a spare flop moves its island gate's GATE
+to the island's tie-high and, as in release 1.3, changes only Metal1 to Metal4 and
+their vias (section 8.5). The dry run of such a use on the level (``make
+r14-gate-probe``) rewired 4 nets and changed no cell.
+
+9.5. The hand-off views are written and checked as section 1 says, by ``make
+r14-handoff`` from the level's last stage (the power recovery stage), each corner's
+timing model in a session of its own.

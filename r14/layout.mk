@@ -160,7 +160,7 @@ $(R14_LAYOUT)/$(1)/dsp_core.odb: $(R14_LAYOUT)/$(1)/inputs.sha256
 	NET_LAYERS_COMMAND="$$(LAYOUT_NET_LAYERS)" \
 	$$(r14_knob_env) \
 	$$(LAYPNR) -threads $(R14_THREADS) -no_splash -exit $(R14_SCRIPT_$(1)) > $(R14_LAYOUT)/$(1)/stage.log 2>&1 \
-	  || (tail -n 20 $(R14_LAYOUT)/$(1)/stage.log; exit 1); \
+	  || { tail -n 20 $(R14_LAYOUT)/$(1)/stage.log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(R14_LAYOUT)/$(1)/stage_seconds.txt; \
 	cat $(R14_LAYOUT)/$(1)/stage_seconds.txt
 endef

@@ -42,8 +42,9 @@ R14_POWER_RTL_r13 = $(BUILD)/r13/src/rtl
 R14_POWER_WINDOWS_DIR_r13 = $(R14_POWER)
 R14_POWER_CONFIG_lp = signoff/dsp_core_ihp_lp.toml
 R14_POWER_DESIGN_lp = designs/dsp_core_ihp_lp.json
-R14_POWER_NETLIST_lp = $(BUILD)/ihp_lp/eco/dsp_core.v
-R14_POWER_DEF_lp = $(BUILD)/ihp_lp/eco/dsp_core.def
+# the level's last stage (r14/layout.mk: the power recovery stage), as its configuration reads it
+R14_POWER_NETLIST_lp = $(BUILD)/ihp_lp/$(R14_LAST)/dsp_core.v
+R14_POWER_DEF_lp = $(BUILD)/ihp_lp/$(R14_LAST)/dsp_core.def
 R14_POWER_RTL_lp = $(BUILD)/r14/src/rtl
 R14_POWER_WINDOWS_DIR_lp = $(R14_POWER)/lp
 
@@ -112,7 +113,7 @@ r14_power_tables = $(PYTHON) r14/power/tables.py --netlist $(R14_POWER_NETLIST_$
 	--rtl $(R14_POWER_RTL_$(1)) --out $(R14_POWER)/tables_$(1) \
 	$(foreach run,$(R14_POWER_RUNS),--run $(run) $(R14_POWER)/$(1)_$(run) $(R14_POWER)/split/$(1)_$(run).tsv) \
 	--busy kernel --frozen frozen --whole whole > $(R14_POWER)/tables_$(1).log 2>&1 \
-	|| (tail -n 5 $(R14_POWER)/tables_$(1).log; exit 1); \
+	|| { tail -n 5 $(R14_POWER)/tables_$(1).log; exit 1; }; \
 	echo "tables of $(1) in $(R14_POWER)/tables_$(1) (log $(R14_POWER)/tables_$(1).log)"
 
 r14-power-check-r13:

@@ -82,3 +82,11 @@ release-1.3,2026-12-24,3a271f7,ihp_r13,eco,0.316783,0.0,0.06048,234,0,886957,run
 release-1.3,2026-12-24,3a271f7,asap7_r13m,change,0.080177,0.0,0.014586,,0,5653.8,runs/release13.rst
 release-1.3,2026-12-24,3a271f7,ihp_r13m,change,0.31678,0.0,0.06048,,0,886957,runs/release13.rst
 r13-handoff-probe,2026-12-24,3255704,asap7,handoff,,,,,,,runs/r13.rst
+r14-power-r13,2026-12-24,9af4944,ihp_r13,eco,,,,,,,runs/r14.rst
+r14-t0,2026-12-24,working,ihp_lp,eco,0.274,,,,,,runs/r14.rst
+r14-t1,2026-12-24,working,ihp_lp,eco,0.134522,,0.057594,,,,runs/r14.rst
+r14-t2,2026-12-24,working,ihp_lp,recover,0.13697,,0.059761,,,,runs/r14.rst
+r14-t3,2026-12-24,working,ihp_lp,recover,0.259349,,,,,,runs/r14.rst
+r14-t4,2026-12-24,working,ihp_lp,recover,0.275002,,,,,,runs/r14.rst
+r14-t5,2026-12-24,working,ihp_lp,recover,0.237805,,0.055582,,,,runs/r14.rst
+r14-1,2026-12-24,59e8696,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/r14.rst

@@ -111,6 +111,22 @@ dsp_core_ihp_eco1,setup_slack_ns,0.276899
 dsp_core_ihp_eco1,synth_cells,44536
 dsp_core_ihp_eco1,timed_endpoints,22946
 dsp_core_ihp_eco1,wire_length_um,4.0138e+06
+dsp_core_ihp_lp,bench_mac_rf_latency_cycles,6
+dsp_core_ihp_lp,bench_macs_per_cycle,4
+dsp_core_ihp_lp,bench_xread_stall_cycles,1
+dsp_core_ihp_lp,cell_area_um2,902087
+dsp_core_ihp_lp,core_area_um2,1.40051e+06
+dsp_core_ihp_lp,die_area_um2,1.43772e+06
+dsp_core_ihp_lp,excepted_endpoints,464
+dsp_core_ihp_lp,exceptions,16
+dsp_core_ihp_lp,hold_slack_ns,0.065576
+dsp_core_ihp_lp,max_delays_ns,5.08626
+dsp_core_ihp_lp,period_ns,5.08626
+dsp_core_ihp_lp,power_mw,37.014
+dsp_core_ihp_lp,setup_slack_ns,0.369715
+dsp_core_ihp_lp,synth_cells,46330
+dsp_core_ihp_lp,timed_endpoints,23246
+dsp_core_ihp_lp,wire_length_um,4.24156e+06
 dsp_core_ihp_r13,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_r13,bench_macs_per_cycle,4
 dsp_core_ihp_r13,bench_xread_stall_cycles,1

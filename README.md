@@ -12,7 +12,13 @@ release 1.2 adds a faster ASAP7 grade at 1,105.92 MHz in the same footprint.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: releases 1.0, 1.1, 1.2 and 1.3 signed off.** Release 1.3, the
+**State: releases 1.0, 1.1, 1.2 and 1.3 signed off; release 1.4's level
+`dsp_core_ihp_lp` signed off on the working build, its release run not made yet.**
+Release 1.4, the low-power IHP base, gives `SIGNOFF PASS dsp_core_ihp_lp: 28 passed`
+at 37.014 mW and 1,550.7 nJ on the workload (goals 39.7 mW and 1,663 nJ) in run
+r14-1, the layout of commit 59e8696's files and its sign-off (`runs/r14.rst`); the
+release run `release-1.4` from a fresh clone of a release commit, which also
+rebuilds releases 1.0 to 1.3, is still to be made (section below). Release 1.3, the
 ECO-ready bases `dsp_core_asap7_r13` and `dsp_core_ihp_r13` and the metal-only
 change `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m` on them, is commit 3a271f7
 and run `release-1.3` (`runs/release13.rst`): from a fresh clone beside the
@@ -25,7 +31,70 @@ release 1.3 figures below are that run's. Release 1.2 is commit a1573e7 and run
 `release-1.2` (`runs/release12.rst`); release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
 run `release-1.0`. CI (`.ci/run`) on a clean clone of 3a271f7 with an empty
-HOME: 45 of 45 steps passed in 24 min 11 s.
+HOME: 45 of 45 steps passed in 24 min 11 s; CI of release 1.4's commits: in the
+release 1.4 section.
+
+## Release 1.4: a low-power IHP base
+
+![dsp_core_ihp_lp after routing and power recovery, spare islands marked (run r14-1)](doc/images/ihp_lp_spares.png)
+
+Release 1.4 is a new all-layer IHP base, `dsp_core_ihp_lp`: release 1.3's metal-only
+change written into the RTL (XERR), REV 0x20, and power measures chosen from the 1.3
+base's power table, in release 1.0's outline, pins and pin order, with release 1.3's
+spare plan, at 196.608 MHz (*Architecture plan*, section 10; run record *Release
+1.4*, `runs/r14.rst`; *Floorplan and clocking*, section 12; integration notes,
+section 9; design review, section 6). ASAP7 is not part of it; releases 1.0 to 1.3
+are unchanged. The measures: the data pins of registers that load through gates of
+their own held still while they are not written (register files, load-return
+words, base and length registers, addends, input-buffer tails, cross-read
+registers); the MAC's extract fields, the shifter's accumulator-write fields and the
+R5 operand of a load behind gates of their own; a clock gate per spare island; and a
+power recovery stage (downsizing and repair-buffer removal on slack above the kept
+margins). The figures are run r14-1's: the layout of commit 59e8696's files (`make
+r14-layout`) and its sign-off with `--record` on the working build; the release run
+is not made yet.
+
+| target (issue 21; locked limits and the level's goals) | IHP (run r14-1) | check |
+|---|---|---|
+| sign-off | `SIGNOFF PASS dsp_core_ihp_lp: 28 passed` (working build, not `--release`) | `signoff run` |
+| power on the workload, at most 39.7 mW | 37.014 mW (release 1.3 base: 44.157) | goals |
+| energy on the workload, at most 1,663 nJ | 1,550.7 nJ (base: 1,850.0) | goals |
+| run length within one `clk` cycle of 41,895.9 ns | 41,895.925 ns | goals |
+| setup at least +226.6 ps, hold at least +30 ps | +369.7 ps, +65.6 ps | slack, goals |
+| drop per rail within the block's share of 0.667% | 0.391% (base: 0.7185%) | ir, goals |
+| router violations 0 | 0 | routing, goals |
+| function: bench, REV on each release, mutants of each changed line | 13/13 runs; REV 0x00, 0x10, 0x11, 0x20; 62 of 88 mutants killed, 26 listed | `make r14-function` |
+| own checks: spares with island gates, REV 0x20, chains, flush, reset, loops, pass-through, drop, eqcheck, gate simulation, pins | pass, each seen to fail on a bad copy (15 cases); 56 island gates, worst reach 130.2 um | `make r14-own-checks` |
+| hand-off views, compared with release 1.0's LEF and pin order | `handoff lef`, `handoff gds`, `timing views`: PASS; `compare views ihp_lp: PASS`; pins equal | `make r14-handoff r14-compare-views` |
+
+Measured beside the release 1.3 base (no targets): by window, kernel / readout /
+stalled / empty, mW: 89.7 / 16.1 / 13.4 / 29.9 to 74.3 / 14.1 / 12.0 / 24.8 (kernel energy 1,424.8 to 1,179.2 nJ); clock network 8.250 to 7.909 mW, sequential 20.755 to
+16.115, logic 15.151 to 12.989; global-route overflow 234 by 258 to 185 by 207
+gcell edges by tracks; cell area 886,957 to 902,087 um2 (64.4%); clock tree 1,033 to
+1,024 buffers, 122 to 190 gates, latency 1.493 ns and skew 159 ps in sign-off.
+
+Open in release 1.4:
+- The release run `release-1.4` is not made: it rebuilds and signs off releases 1.0
+  to 1.3 (about 3.5 hours in run release-1.3) before the new level, and did not fit
+  the session that built the level.
+- The island gates' GATE is on the core's reset `rst`, not on a tie-low of the
+  island as the plan first put it: sign-off's timer leaves flops behind a
+  tie-closed gate untimed (check `constrained`, 72 endpoints in each mode); a
+  metal-only change moves GATE to the island's tie-high.
+- The operand registers of an unused slot (the plan's read selects that hold for an
+  unused port, other than R5's) are not gated: on the layouts they cost 130 ps of
+  setup and saved nothing on the workload, whose kernel uses every slot. Clock gates
+  placed near the trunk by their open share saved 0.43 mW on a trial and cost 50 ps
+  of setup; not taken (design review, DR-22).
+- 26 of the 88 mutants of the changed lines survive the bench, each listed with its
+  reason (a gate enable or isolation select stuck at its release 1.3 value changes no
+  output; a gate's test enable tied low changes only the shift mode, which the
+  netlist scan flush checks but the mutant runs do not).
+- Power is sign-off's, without glitches (activity from a run without cell delays).
+- CI: the release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design
+  checks, flow through placement, early checks, spare, REV, chain and equivalence checks
+  and their faults, `make r14-function`) add about 8 minutes; CI of commit 9ab8a39 is
+  running as this is written, and its result follows in the next commit.
 
 ## Release 1.3: ECO-ready base and a metal-only change
 
@@ -373,6 +442,11 @@ SG13G2 kits with OpenROAD-flow-scripts' platform files (`$PDK_ROOT`,
 | `make r13-signoff` | release 1.3: the bases' layouts, `signoff run` on each base level, the own checks (spares, REV, chains, flush, reset, loops, drop, eqcheck, pins), hand-off views checked and compared with release 1.0's |
 | `make r13-change` | release 1.3: the metal-only change of both kits: its synthesis, the edit on the base's database (`r13/change/KIT_map.tsv`), the route under the held masks and the splice (`build/r13m/KIT/route/`) |
 | `make r13m-signoff` | release 1.3: the change, `signoff run` on each change level, the own checks (spares with the used pins, REV 0x11, flush, reset, loops, drop, eqcheck, masks altered) and the hand-off views |
+| `make r14-function` | release 1.4: the bench on the level's RTL, REV on each release's RTL, the mutants of each changed RTL line, the model tests |
+| `make r14-layout` | release 1.4: `dsp_core_ihp_lp` from synthesis to GDS, with its power recovery stage (`build/ihp_lp/`), and pictures |
+| `make r14-signoff` | release 1.4: the layout, `signoff run` on `dsp_core_ihp_lp`, the own checks, the hand-off views checked and compared with release 1.0's |
+| `make r14-power-r13`, `make r14-power-lp` | release 1.4: power by window (kernel, readout, frozen, stalled, empty) of the 1.3 base and of the level, with tables by unit and class (`build/r14/power/`) |
+| `make r14-unit-equiv` | release 1.4: each changed unit's equivalence with release 1.3's change RTL |
 | `make review13` | release 1.3: the design review's release 1.1 open tests on the 1.3 bench, and the proof of the mutant `write_beats_reset`; it exits 1, since two of its targets are listed misses (ECO-R3's first-cycle case; the release bench at other clock pairs: design review, 4.5 and 4.12) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
