@@ -820,7 +820,8 @@ names another; the release run is not made yet.
      - Sign-off r14-1: setup +369.7 ps, hold +65.6 ps, goals pass. The spare gate's
        dry run on the level (``make r14-gate-probe``: one spare flop used through its
        island's gate, 4 nets rewired, no cell changed): setup +3.91 ns and hold
-       +0.172 ns on the used flop in the flow's timing.
+       +0.172 ns on the used flop in the flow's timing; sign-off's timing checks on
+       the dry run pass, setup +369.7 ps and hold +65.6 ps as on the level.
    * - DR-21
      - The drop's share stays missed at the pass-through column, whose current does not
        fall.

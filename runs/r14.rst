@@ -197,8 +197,11 @@ setup margin is the goal that a later metal-only change needs (DR-20). The level
 gates stand where the placer puts them, with their sinks; each gate's open share is in
 ``runs/excerpts/r14_clock_gates.rst``.
 
-3.6. Layouts differ from run to run by up to 70 ps of setup on the same RTL and flow
-(r14-t4: +205.5 at the ECO stage, +275.0 after recovery; r14-1: +350.9 and +369.9).
+3.6. Setup moves by tens of ps between layouts of nearly the same netlist: r14-t3 (measure
+d's registers moved back to the stage clock, its three gates left without loads) read
++264.1 ps at the ECO stage, r14-1 (measure d removed from the RTL) +350.9 ps; r14-t4
+(c and d off) read +205.5 at the ECO stage and +275.0 after recovery. Single trials
+therefore judge setup to within several tens of ps.
 
 4. The level: run r14-1
 -----------------------
@@ -344,8 +347,11 @@ the pins check compares the recovery stage's DEF with release 1.0's).
 moved from ``rst`` (a leaf net of its buffer tree) to the island's tie-high and
 ``spare_c3r3_flop0``'s D from its tie to ``u_cl0.ex1_operand_alu[52]``: 4 nets rewired,
 no cell changed; in the flow's timing the flop's clock arrives at 1.433 ns and its D has
-+3.91 ns of setup and +0.172 ns of hold. This route is an ECO round, not release 1.3's
-route under held masks; sign-off did not time it.
++3.91 ns of setup and +0.172 ns of hold. Sign-off's timing checks on it (``signoff run
+... --only timing -D stage=gate_probe``, run r14-gate-probe) passed every item of slack,
+clocks, constrained, electrical, exceptions and sdc, setup +369.7 ps and hold +65.6 ps
+as on the level: the used flop is clocked and timed in both modes. This route is an
+ECO round, not release 1.3's route under held masks.
 
 7. Open
 -------
