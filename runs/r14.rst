@@ -35,15 +35,15 @@ the filter program (17 reset cycles, a 34-cycle access freeze, 3,047 busy cycles
 and a latency program, each followed by readout. In all: 3,225 busy cycles, 4,810
 frozen, 168 empty (no bundle anywhere, not frozen), 34 in reset.
 
-============ ============ ========================= ======= =====================================
-window       run          ns                        cycles  what holds
-============ ============ ========================= ======= =====================================
-kernel       workload     0 to 15,878.5             3,122   3,047 busy, 34 frozen, 24 empty, 17 reset
-readout      workload     15,878.5 to 41,895.9      5,115   4,776 frozen, 178 busy, 144 empty, 17 reset
-frozen       workload     24,138.2 to 32,235.1      1,592   frozen and empty, 50 register reads
-stalled      register_port 120,243.2 to 128,035.0   1,532   stalled with bundles in flight
-empty        register_port 243,232.9 to 277,787.1   6,794   empty, not frozen
-============ ============ ========================= ======= =====================================
+======= ============= ====================== ====== ===========================================
+window  run           ns                     cycles what holds
+======= ============= ====================== ====== ===========================================
+kernel  workload      0 to 15,878.5          3,122  3,047 busy, 34 frozen, 24 empty, 17 reset
+readout workload      15,878.5 to 41,895.9   5,115  4,776 frozen, 178 busy, 144 empty, 17 reset
+frozen  workload      24,138.2 to 32,235.1   1,592  frozen and empty, 50 register reads
+stalled register_port 120,243.2 to 128,035.0 1,532  stalled with bundles in flight
+empty   register_port 243,232.9 to 277,787.1 6,794  empty, not frozen
+======= ============= ====================== ====== ===========================================
 
 1.2. Power of the 1.3 base by window (runs release-1.3 and r14-power-r13):
 
@@ -114,7 +114,7 @@ level's RTL): RTL simulation of the workload on release 1.3's change and on rele
 ``runs/excerpts/r14_forecast.txt`` and ``r14_forecast_isolation.txt``.
 
 ================================================ ============================== ==========================
-measure (reason: power report line, run release-1.3)  forecast                  measured (section 3, 4)
+measure (reason: the base's power, 1.6)          forecast                       measured (section 3, 4)
 ================================================ ============================== ==========================
 f1-f6 data isolation of gated registers (1.6)    4.09 mW (170 nJ); f1 register  with a to d: 5.25 mW
                                                  files 1.85, f2 load return     (r14-t1 against release-1.3)
@@ -151,19 +151,20 @@ a power-only sign-off run with its own ``--out``; setup is the flow's at its las
 (the ECO and recovery stages extract as sign-off does and read within 1 ps of it),
 except r14-t2's, which is sign-off's.
 
-====== ========================================================= ======== =========== =========
-run    layout                                                    power mW setup ps    verdict
-====== ========================================================= ======== =========== =========
-r14-t0 release 1.3's change RTL, spares gated (GATE on a tie-low) 43.507   +274        gate untimed
-r14-t1 RTL with a to d and f1 to f6, spares not gated, ECO stage 38.912   +134.5      setup short
-r14-t2 as t1, spares gated (GATE on rst), recovery stage         37.609   +137.0      setup short
-r14-t3 as t2 without d: ECO stage | recovery stage               38.077 | +264.1 |    taken
-                                                                 37.469   +259.3
-r14-t4 as t3 without c and d: ECO stage | recovery stage         --       +205.5 |    not run
-                                                                          +275.0
-r14-t5 as t3, 80 gates open in at most 10% of cycles placed at   37.650 | +213.9 |    not taken
-       the nearest level-2 ``clk`` buffer: ECO | recovery        37.407   +237.8
-====== ========================================================= ======== =========== =========
+====== =========================================================== ======== ======== ============
+run    layout                                                      power mW setup ps verdict
+====== =========================================================== ======== ======== ============
+r14-t0 release 1.3's change RTL, spares gated (GATE on a tie-low)  43.507   +274     gate untimed
+r14-t1 RTL with a to d and f1 to f6, spares not gated, ECO stage   38.912   +134.5   setup short
+r14-t2 as t1, spares gated (GATE on rst), recovery stage           37.609   +137.0   setup short
+r14-t3 as t2 without d, ECO stage                                  38.077   +264.1   taken
+       the same, recovery stage                                    37.469   +259.3
+r14-t4 as t3 without c and d, ECO stage                            none     +205.5   no power run
+       the same, recovery stage                                    none     +275.0
+r14-t5 as t3, 80 gates open in at most 10% of cycles placed at the 37.650   +213.9   not taken
+       nearest level-2 clk buffer, ECO stage
+       the same, recovery stage                                    37.407   +237.8
+====== =========================================================== ======== ======== ============
 
 3.2. The island gate with GATE on a tie-low of its own (the plan's first form): the
 timer took the gate's output as constant in func and in shift and left the 112 spare

@@ -91,10 +91,11 @@ Open in release 1.4:
   output; a gate's test enable tied low changes only the shift mode, which the
   netlist scan flush checks but the mutant runs do not).
 - Power is sign-off's, without glitches (activity from a run without cell delays).
-- CI: the release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design
-  checks, flow through placement, early checks, spare, REV, chain and equivalence checks
-  and their faults, `make r14-function`) add about 8 minutes; CI of commit 9ab8a39 is
-  running as this is written, and its result follows in the next commit.
+- CI is over its 30-minute aim: on a clean clone of 9ab8a39 with an empty HOME, 55 of
+  55 steps passed in 31 min 17 s (release 1.3's 45 steps took 24 to 26 minutes). The
+  release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design checks,
+  flow through placement, early checks, spare, REV, chain and equivalence checks and
+  their faults, `make r14-function`) add about 8 minutes; none was left out for time.
 
 ## Release 1.3: ECO-ready base and a metal-only change
 
