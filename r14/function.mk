@@ -64,9 +64,9 @@ r14-bench: r14-src r13-function-models r13-change-src
 R14_REV = $(R14)/function_rev
 R14_REV_BENCH = --bench-from $(R14_SRC) --test rev
 
-# release 1.1's copy is read, not built here: make eco1-src first (CI's step eco1_src);
-# a missing file fails the run
-r14-rev-releases: r14-src r13-src r13-change-src r13-function-models
+# release 1.1's copy (build/eco1/src) is made first, so that a clean checkout runs this
+# target alone (a fresh clone's rehearsal of release 1.4 stopped here without it)
+r14-rev-releases: r14-src r13-src r13-change-src r13-function-models eco1-src
 	rm -rf $(R14_REV)
 	$(R14_RUN_BENCH) --design designs/dsp_core_ihp.json --models $(R14_MODELS) $(R14_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R14_REV)/release10_ihp
@@ -196,9 +196,9 @@ r14-mutant-proofs: r14-src r13-function-models
 #   make r14-forecast       flops stopped per busy cycle and the fit's saving of each
 #                           measure, from RTL simulation of the workload run on release
 #                           1.3's change and release 1.4 (r14/function/forecast.py)
-#                           It was run on the RTL that still held measure d (its
-#                           forecast is in the run record); it reads measure d's enables
-#                           and stops on the level's RTL, which dropped that measure
+#                           (measure d, dropped from the level, is forecast only on an
+#                           RTL that has its enables; its forecast on the RTL that
+#                           still held it is in the run record)
 # the release 1.3 base's sign-off folder (make r13-signoff; run release-1.3's was read)
 R14_RELEASE13_SIGNOFF ?= $(BUILD)/signoff/dsp_core_ihp_r13
 .PHONY: r14-power-lines r14-forecast
