@@ -307,7 +307,11 @@ release 1.3's change's model; the bench's 12 runs and the REV case on the level'
 ``r14/function/mutants.txt`` with its reason (a gate enable or isolation select whose
 new term is stuck at 1 is release 1.3's logic for that register: no output changes;
 a gate's test enable tied low changes only the shift mode, which no RTL bench run
-enters). Sign-off's own mutant check passed (100% of its draw, control 100%).
+enters). Sign-off's own mutant check passed (100% of its draw, control 100%). ``make
+r14-mutant-proofs`` (not in CI, 11 minutes) proved each of the 8 surviving mutants of
+dsp_cluster to change no output (the cluster's induction on the mutant against release
+1.3's change); the other survivors of the no-output kind are covered by the unit
+equivalence of 5.2.
 
 5.2. Equivalence: sign-off's ``equiv`` and ``rtl`` checks (the routed netlist against the
 level's RTL) passed, and the project's eqcheck of the routed netlist (``make
@@ -319,8 +323,11 @@ zero start (ABC); dsp_cluster proved by induction with stated invariants, the AL
 shifter and multiplier cores taken as the same uninterpreted functions in both
 copies (275 s). Both bad inputs were refused: a register file that loads 0 for W3
 (FAIL) and a cluster whose R5 operand loads at frozen edges (not proved). The
-cluster's proof rests on the uninterpreted cores; the bench's runs and sign-off's
-gate simulation (24 of 24) stand beside it.
+cluster's proof rests on the uninterpreted cores, its invariants and a start from
+zeros; ``make r14-diffsim`` (four seeds of 200,000 random cycles of the whole core,
+release 1.3's change against release 1.4, every output at every edge) found no
+difference, and the same mutant (``c_enable_one``) differs at cycle 135; the bench's runs
+and sign-off's gate simulation (24 of 24) stand beside them.
 
 6. Own checks and hand-off
 --------------------------

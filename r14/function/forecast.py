@@ -156,6 +156,26 @@ def sample(vcd, wanted):
     return samples, time_now * timescale_ns
 
 
+def declared(vcd):
+    """The full names that a VCD declares."""
+    names = set()
+    scope = []
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var":
+                names.add(".".join(scope + [words[4]]))
+            elif words[0] == "$enddefinitions":
+                break
+    return names
+
+
 def toggles(values):
     """Bit changes from each sample to the next."""
     return sum(bin(a ^ b).count("1") for a, b in zip(values, values[1:]))
@@ -190,9 +210,12 @@ def main():
     gate_only = []
     for k in (0, 1):
         gate_only += [f"{TB}.u_cl{k}.{name}" for name in
-                      ("mac_dst_enable", "shf_acc_enable", "r5_operand_enable", "alu_operand_enable",
-                       "mac_operand_enable", "shf_operand_enable", "u_mac.ex2_extract_enable",
+                      ("mac_dst_enable", "shf_acc_enable", "r5_operand_enable", "u_mac.ex2_extract_enable",
                        "u_mac.ex3_extract_enable", "u_mac.ex4_extract_enable")]
+    # measure d (the ALU's, MAC's and shifter's operand registers behind gates of their
+    # own) was dropped from the level; its enables are read only where the RTL has them
+    measure_d = [f"{TB}.u_cl{k}.{name}" for k in (0, 1)
+                 for name in ("alu_operand_enable", "mac_operand_enable", "shf_operand_enable")]
     # measures f1 to f6: the D pins of the isolated registers, and the selects that
     # release 1.3's D pins are computed from
     common += [f"{TB}.u_buf{k}.{name}" for k in (0, 1) for name in ("in_data", "tail_load")]
@@ -210,6 +233,9 @@ def main():
     vcd_gold = simulate(design, options.models, options.gold, options.out, "workload_r13_change", options.threads)
     gold, end_ns = sample(vcd_gold, set(wanted_gold))
     vcd_gate = simulate(design, options.models, options.gate, options.out, "workload_r14", options.threads)
+    has_d = all(name in declared(vcd_gate) for name in measure_d)
+    if has_d:
+        wanted_gate += measure_d
     gate, end_gate_ns = sample(vcd_gate, set(wanted_gate))
     cycles = len(gold[f"{TB}.u_control.pop"])
     if cycles != len(gate[f"{TB}.u_control.pop"]) or gold[f"{TB}.u_control.pop"] != gate[f"{TB}.u_control.pop"]:
@@ -282,6 +308,9 @@ def main():
         group("c ex1_operand[5] (R5)", 32, stage, gate[c + "r5_operand_enable"],
               port(rr_value_gold, 5), port(gate[c + "rr_value"], 5),
               port(gold[c + "ex1_operand"], 5), port(gate[c + "ex1_operand"], 5), 1)
+        if not has_d:
+            rows.append(f"d (operand registers of an unused slot)     u_cl{k}  not in this RTL")
+            continue
         group("d ex1_operand[1:0] (ALU)", 64, stage, gate[c + "alu_operand_enable"], d_alu, d_alu,
               port(gold[c + "ex1_operand"], 0, 2), port(gate[c + "ex1_operand"], 0, 2), 1)
         group("d ex1_operand[3:2] (MAC)", 64, stage, gate[c + "mac_operand_enable"],
@@ -344,7 +373,7 @@ def main():
             f"# release 1.3's change ({options.gold}) against release 1.4 ({options.gate})",
             f"# per group: flops, clocked edges, flops stopped per busy cycle, D and Q toggle rates, the",
             f"# fit's saving and the new gates' cost (measures f1 to f6 are in forecast_isolation.txt)"]
-    tail = [f"total a to d, both clusters: {total_uw / 1e3:.3f} mW net of the new gates",
+    tail = [f"total of the measures above, both clusters: {total_uw / 1e3:.3f} mW net of the new gates",
             f"energy over the run: {total_uw / 1e3 * end_ns * 1e-3:.1f} nJ"]
     text = "\n".join(head + rows + tail) + "\n"
     (options.out / "forecast.txt").write_text(text)
