@@ -21,7 +21,8 @@ the slow corner and hold at the fast corner. Runs of the working build:
   whole sign-off with ``--record`` (section 4), and ``r14-power-lp``, its window power
   runs (``make r14-power-lp``).
 
-The release run ``release-1.4`` is not made yet (section 7).
+The release run ``release-1.4`` is not made yet (section 8); a fresh-clone rehearsal
+of the level's own steps, ``r14-clone-1``, is in section 7.
 
 1. Where the power goes: the release 1.3 base
 ---------------------------------------------
@@ -361,8 +362,57 @@ clocks, constrained, electrical, exceptions and sdc, setup +369.7 ps and hold +6
 as on the level: the used flop is clocked and timed in both modes. This route is an
 ECO round, not release 1.3's route under held masks.
 
-7. Open
+7. Fresh-clone rehearsal r14-clone-1
+------------------------------------
+
+7.1. Not the release run: a fresh clone of commit c17d7ff beside the project's checkout
+(so that sign-off judged the lock), release 1.0's layouts and hand-off views that the
+level reads (``make layout``, ``make handoff``), then ``make r14-function`` and ``make
+r14-signoff R14_SIGNOFF_FLAGS=--release``, one after another (script of the working
+machine, logs outside the repository), 00:28 to 01:03 UTC on 25 December.
+
+7.2. ``make r14-signoff`` with ``--release``: exit 0. The level's layout rebuilt from
+the clone is byte for byte r14-1's (the recovery stage's DEF compared), and its sign-off
+gives ``SIGNOFF PASS dsp_core_ihp_lp: 29 passed`` at the release bars (frozen, macros,
+rebuilt, levels, faults not applicable), every figure equal to r14-1's but the bench's
+run time; the check ``record`` compared 18 figures with ``runs/signoff.csv`` and passed.
+The own checks, the hand-off views and the comparison with release 1.0's views passed.
+Excerpt: ``runs/excerpts/r14_signoff_r14-clone-1.txt``.
+
+7.3. ``make r14-function`` stopped in the clone (exit 2) at REV by release: release
+1.1's source copy ``build/eco1/src``, which CI's and the release run's earlier steps
+make, was not a prerequisite of ``r14-rev-releases`` (fixed in commit c43b194). Its
+other parts passed (model tests, the bench's 13 runs, the mutants). In the same clone,
+``make eco1-src`` then ``make r14-function``: exit 0 (model tests, the bench's 13 runs
+and REV case, REV on each release's RTL, 62 of 88 mutants killed and 26 listed, as in the
+working build).
+
+8. Open
 -------
 
-7.1. The release run ``release-1.4`` (a fresh clone of the release commit, the lock
+8.1. The release run ``release-1.4`` (a fresh clone of the release commit, the lock
 judged, releases 1.0 to 1.4 rebuilt and signed off with ``--release``) is not made.
+It rebuilds and signs off releases 1.0 to 1.3 first (about 3.5 hours in run
+release-1.3) and did not fit after the level was built; it is to start early in a
+session.
+
+8.2. Deviations from the plan, each measured: the island gates' GATE on ``rst`` (3.2);
+the operand registers of an unused slot not gated (3.3); the mostly-closed clock gates
+left with their sinks (3.5).
+
+8.3. CI on a clean clone of 9ab8a39 with an empty HOME: 55 of 55 steps passed in 31 min
+17 s, over the 30-minute aim; no step was left out for time.
+
+8.4. Mutants: 26 of 88 survive the bench, each listed (7 gate test enables tied low,
+which only the netlist scan flush shifts through; 19 that change no output, proved by
+the unit equivalence or the cluster's mutant proofs).
+
+8.5. Weaknesses seen on the way and left: ``checks/loop_corners.py`` reads the typical
+extraction at every corner (inherited from release 1.0); release 1.3's own drop check
+bounds IHP rails at 3% where the limit is 2% (this release's check uses 2% and the
+share); the project's gate simulation of the level uses one seed (sign-off's uses three
+random starts and all ones); the four-state reset check reads outputs only.
+
+8.6. Global-route overflow 185 by 207 gcell edges by tracks, all within raw capacity
+(pending row ``r14_global_route_overflow``); the power figures are sign-off's, without
+glitches.

@@ -91,3 +91,4 @@ r14-t4,2026-12-24,working,ihp_lp,recover,0.275002,,,,,,runs/r14.rst
 r14-t5,2026-12-24,working,ihp_lp,recover,0.237805,,0.055582,,,,runs/r14.rst
 r14-1,2026-12-24,59e8696,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/r14.rst
 r14-gate-probe,2026-12-24,9ab8a39,ihp_lp,gate_probe,0.36971,,0.065576,,,,runs/r14.rst
+r14-clone-1,2026-12-25,c17d7ff,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/r14.rst

@@ -16,9 +16,12 @@ release 1.2 adds a faster ASAP7 grade at 1,105.92 MHz in the same footprint.
 `dsp_core_ihp_lp` signed off on the working build, its release run not made yet.**
 Release 1.4, the low-power IHP base, gives `SIGNOFF PASS dsp_core_ihp_lp: 28 passed`
 at 37.014 mW and 1,550.7 nJ on the workload (goals 39.7 mW and 1,663 nJ) in run
-r14-1, the layout of commit 59e8696's files and its sign-off (`runs/r14.rst`); the
-release run `release-1.4` from a fresh clone of a release commit, which also
-rebuilds releases 1.0 to 1.3, is still to be made (section below). Release 1.3, the
+r14-1, the layout of commit 59e8696's files and its sign-off (`runs/r14.rst`). A
+fresh clone of c17d7ff beside the checkout rebuilt the level byte for byte and gave
+`SIGNOFF PASS dsp_core_ihp_lp: 29 passed` with `--release` (run r14-clone-1, a
+rehearsal of the level's own steps). The release run `release-1.4` from a fresh clone
+of a release commit, which also rebuilds releases 1.0 to 1.3, is still to be made
+(section below). Release 1.3, the
 ECO-ready bases `dsp_core_asap7_r13` and `dsp_core_ihp_r13` and the metal-only
 change `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m` on them, is commit 3a271f7
 and run `release-1.3` (`runs/release13.rst`): from a fresh clone beside the
@@ -56,7 +59,7 @@ is not made yet.
 
 | target (issue 21; locked limits and the level's goals) | IHP (run r14-1) | check |
 |---|---|---|
-| sign-off | `SIGNOFF PASS dsp_core_ihp_lp: 28 passed` (working build, not `--release`) | `signoff run` |
+| sign-off | `SIGNOFF PASS dsp_core_ihp_lp: 28 passed` (r14-1, working build); with `--release` from a fresh clone, `29 passed` (r14-clone-1) | `signoff run` |
 | power on the workload, at most 39.7 mW | 37.014 mW (release 1.3 base: 44.157) | goals |
 | energy on the workload, at most 1,663 nJ | 1,550.7 nJ (base: 1,850.0) | goals |
 | run length within one `clk` cycle of 41,895.9 ns | 41,895.925 ns | goals |
