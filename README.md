@@ -34,8 +34,8 @@ release 1.3 figures below are that run's. Release 1.2 is commit a1573e7 and run
 `release-1.2` (`runs/release12.rst`); release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
 run `release-1.0`. CI (`.ci/run`) on a clean clone of 3a271f7 with an empty
-HOME: 45 of 45 steps passed in 24 min 11 s; CI of release 1.4's commits: in the
-release 1.4 section.
+HOME: 45 of 45 steps passed in 24 min 11 s; CI of 4d3746d, with release 1.4's steps:
+55 of 55 passed in 27 min 55 s.
 
 ## Release 1.4: a low-power IHP base
 
@@ -94,8 +94,9 @@ Open in release 1.4:
   output; a gate's test enable tied low changes only the shift mode, which the
   netlist scan flush checks but the mutant runs do not).
 - Power is sign-off's, without glitches (activity from a run without cell delays).
-- CI is over its 30-minute aim: on a clean clone of 9ab8a39 with an empty HOME, 55 of
-  55 steps passed in 31 min 17 s (release 1.3's 45 steps took 24 to 26 minutes). The
+- CI on a clean clone with an empty HOME: 55 of 55 steps passed on 9ab8a39 in 31 min
+  17 s, over the 30-minute aim, and on 4d3746d in 27 min 55 s, within it (release 1.3's
+  45 steps took 24 to 26 minutes; run times vary with the machine's other work). The
   release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design checks,
   flow through placement, early checks, spare, REV, chain and equivalence checks and
   their faults, `make r14-function`) add about 8 minutes; none was left out for time.
