@@ -395,9 +395,17 @@ Closed:
 - Release 1.2: the ASAP7 speed grade at 1,105.92 MHz, built in full in release
   1.0's footprint, signed off at the release bars in run release-1.2, with every
   own check and the hand-off views passing; CI runs its flow through placement.
+- Release 1.3: the ECO-ready bases and their metal-only change, signed off at the
+  release bars in run release-1.3.
+- Release 1.4's level `dsp_core_ihp_lp`: 37.014 mW and 1,550.7 nJ on the workload
+  against 39.7 mW and 1,663 nJ, signed off on the working build (r14-1) and at the
+  release bars from a fresh clone (rehearsal r14-clone-1); CI runs its flow through
+  placement, its checks and its mutants.
 
 Open (each with its row in `signoff/pending` where it is a figure; the grade's
 own open items are listed in its section above):
+- Release 1.4's release run `release-1.4` (releases 1.0 to 1.4 from a fresh clone of
+  a release commit) is not made; release 1.4's other open items are in its section.
 - Global routing still ends with gcell edges over the adjusted capacity (37 by
   38 tracks | 128 by 139), all within raw capacity, after three attempts; cause:
   the via stacks under the straps where the register files' read muxes cross
