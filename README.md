@@ -95,8 +95,9 @@ Open in release 1.4:
   netlist scan flush checks but the mutant runs do not).
 - Power is sign-off's, without glitches (activity from a run without cell delays).
 - CI on a clean clone with an empty HOME: 55 of 55 steps passed on 9ab8a39 in 31 min
-  17 s, over the 30-minute aim, and on 4d3746d in 27 min 55 s, within it (release 1.3's
-  45 steps took 24 to 26 minutes; run times vary with the machine's other work). The
+  17 s and on 6a87442 in 31 min 5 s, over the 30-minute aim, and on 4d3746d in 27 min
+  55 s, within it (release 1.3's 45 steps took 24 to 26 minutes; run times vary from run
+  to run). The
   release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design checks,
   flow through placement, early checks, spare, REV, chain and equivalence checks and
   their faults, `make r14-function`) add about 8 minutes; none was left out for time.
