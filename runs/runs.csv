@@ -92,3 +92,13 @@ r14-t5,2026-12-24,working,ihp_lp,recover,0.237805,,0.055582,,,,runs/r14.rst
 r14-1,2026-12-24,59e8696,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/r14.rst
 r14-gate-probe,2026-12-24,9ab8a39,ihp_lp,gate_probe,0.36971,,0.065576,,,,runs/r14.rst
 r14-clone-1,2026-12-25,c17d7ff,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/r14.rst
+release-1.4,2026-12-25,cfe1b2a,asap7,eco,0.064531,0.0,0.0112,,0,5451.7,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,ihp,eco,0.276643,0.0,0.059082,,0,866225,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,asap7,eco1,0.064551,0.0,0.011234,,0,5499.6,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,ihp,eco1,0.276899,0.0,0.058046,,0,871874,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,asap7_fast,eco,0.043376,0.0,0.015025,,0,5681.3,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,asap7_r13,eco,0.080177,0.0,0.014586,,0,5653.8,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,ihp_r13,eco,0.316783,0.0,0.06048,,0,886957,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,asap7_r13m,change,0.080177,0.0,0.014586,,0,5653.8,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,ihp_r13m,change,0.316783,0.0,0.06048,,0,886957,runs/release14.rst
+release-1.4,2026-12-25,cfe1b2a,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/release14.rst
