@@ -59,9 +59,11 @@ out).
 2.1. ``make signoff``: ``SIGNOFF PASS dsp_core_asap7: 28 passed`` and
 ``SIGNOFF PASS dsp_core_ihp: 29 passed``; setup +64.531 | +276.643 ps, hold
 +11.200 | +59.082 ps, power 5.8366 | 43.1007 mW, cell area 5,451.7 | 866,225
-um2, as in run release-1.0. Own checks and hand-off (scan flush, reset, loops,
-SLVT share, drop per rail, ``handoff lef``, ``handoff gds``, ``timing views``)
-pass on both kits.
+um2, as in run release-1.0. Own checks and hand-off (scan flush, loops, SLVT
+share, ``handoff lef``, ``handoff gds``, ``timing views``) pass on both kits.
+(Corrected in run release-1.4's record, 2.1: this line first also named the
+reset and drop-per-rail checks, which ``make signoff`` does not run; this run's
+log holds no line of either.)
 
 2.2. ``make eco1-signoff``: ``SIGNOFF PASS dsp_core_asap7_eco1: 30 passed`` and
 ``SIGNOFF PASS dsp_core_ihp_eco1: 31 passed``; setup +64.551 | +276.899 ps, hold
