@@ -777,7 +777,8 @@ a run taken as busy in every cycle, setup and hold were held to +10 ps, and the 
 share was measured without a target; its findings DR-18 to DR-22 are folded into the
 plan. Each row gives the fix as taken and the test or run that answers it, with its
 result. Runs are those of the run record *Release 1.4* (working build) unless a cell
-names another; the release run is not made yet.
+names another; the release run ``release-1.4`` (run record *Run release-1.4*) rebuilt
+the level from a fresh clone with the same layout and figures.
 
 .. list-table::
    :header-rows: 1

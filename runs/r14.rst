@@ -21,8 +21,10 @@ the slow corner and hold at the fast corner. Runs of the working build:
   whole sign-off with ``--record`` (section 4), and ``r14-power-lp``, its window power
   runs (``make r14-power-lp``).
 
-The release run ``release-1.4`` is not made yet (section 8); a fresh-clone rehearsal
-of the level's own steps, ``r14-clone-1``, is in section 7.
+A fresh-clone rehearsal of the level's own steps, ``r14-clone-1``, is in section 7.
+The release run ``release-1.4`` (commit cfe1b2a; run record "Run release-1.4",
+``runs/release14.rst``) rebuilt releases 1.0 to 1.4 from a fresh clone and gave the
+level's figures of r14-1 again, at the release bars (section 8.1).
 
 1. Where the power goes: the release 1.3 base
 ---------------------------------------------
@@ -390,11 +392,12 @@ working build).
 8. Open
 -------
 
-8.1. The release run ``release-1.4`` (a fresh clone of the release commit, the lock
-judged, releases 1.0 to 1.4 rebuilt and signed off with ``--release``) is not made.
-It rebuilds and signs off releases 1.0 to 1.3 first (about 3.5 hours in run
-release-1.3) and did not fit after the level was built; it is to start early in a
-session.
+8.1. Closed: the release run ``release-1.4`` (a fresh clone of commit cfe1b2a, the
+lock judged, releases 1.0 to 1.3 rebuilt and signed off, then the level's function
+and sign-off targets with ``--release``) ran on 25 December, 02:39 to 06:01 UTC, each
+step exit 0: ``SIGNOFF PASS dsp_core_ihp_lp: 29 passed``, the recovery stage's DEF
+equal to r14-1's byte for byte, every figure of section 4 again (run record "Run
+release-1.4").
 
 8.2. Deviations from the plan, each measured: the island gates' GATE on ``rst`` (3.2);
 the operand registers of an unused slot not gated (3.3); the mostly-closed clock gates

@@ -12,16 +12,17 @@ release 1.2 adds a faster ASAP7 grade at 1,105.92 MHz in the same footprint.
 
 ![ASAP7 macro after routing and ECO, registers coloured by unit (release 1.0)](doc/images/asap7_eco.png)
 
-**State: releases 1.0, 1.1, 1.2 and 1.3 signed off; release 1.4's level
-`dsp_core_ihp_lp` signed off on the working build, its release run not made yet.**
-Release 1.4, the low-power IHP base, gives `SIGNOFF PASS dsp_core_ihp_lp: 28 passed`
-at 37.014 mW and 1,550.7 nJ on the workload (goals 39.7 mW and 1,663 nJ) in run
-r14-1, the layout of commit 59e8696's files and its sign-off (`runs/r14.rst`). A
-fresh clone of c17d7ff beside the checkout rebuilt the level byte for byte and gave
-`SIGNOFF PASS dsp_core_ihp_lp: 29 passed` with `--release` (run r14-clone-1, a
-rehearsal of the level's own steps). The release run `release-1.4` from a fresh clone
-of a release commit, which also rebuilds releases 1.0 to 1.3, is still to be made
-(section below). Release 1.3, the
+**State: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off.**
+Release 1.4, the low-power IHP base `dsp_core_ihp_lp`, is commit cfe1b2a and run
+`release-1.4` (`runs/release14.rst`): from a fresh clone of cfe1b2a beside the
+project's checkout (so that the lock is judged), `make signoff`, `make eco1-signoff`,
+`make grade-signoff`, `make r13-function`, `make r13-signoff` and `make r13m-signoff`
+(the last two with `--release`) rebuilt and signed off releases 1.0 to 1.3 with the
+figures of their release runs, then `make r14-function` passed and `make r14-signoff`
+with `--release` gave `SIGNOFF PASS dsp_core_ihp_lp: 29 passed` at 37.014 mW and
+1,550.7 nJ on the workload (goals 39.7 mW and 1,663 nJ), with every own check,
+hand-off check and view comparison passing (exit 0 each). Its layout equals the
+working build's run r14-1 (`runs/r14.rst`) byte for byte. Release 1.3, the
 ECO-ready bases `dsp_core_asap7_r13` and `dsp_core_ihp_r13` and the metal-only
 change `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m` on them, is commit 3a271f7
 and run `release-1.3` (`runs/release13.rst`): from a fresh clone beside the
@@ -30,7 +31,8 @@ eco1-signoff` and `make grade-signoff` rebuilt and signed off releases 1.0, 1.1
 and 1.2 as before, `make r13-function` passed, and `make r13-signoff` and `make
 r13m-signoff` with `--release` gave `SIGNOFF PASS` on all four new levels, with
 every own check, hand-off check and view comparison passing (exit 0 each). The
-release 1.3 figures below are that run's. Release 1.2 is commit a1573e7 and run
+release 1.3 figures below are that run's; run release-1.4 rebuilt releases 1.0
+to 1.3 with the same figures. Release 1.2 is commit a1573e7 and run
 `release-1.2` (`runs/release12.rst`); release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
 run `release-1.0`. CI (`.ci/run`) on a clean clone of 3a271f7 with an empty
@@ -55,11 +57,13 @@ R5 operand of a load behind gates of their own; a clock gate per spare island; a
 power recovery stage (downsizing and repair-buffer removal on slack above the kept
 margins). The figures are run r14-1's: the layout of commit 59e8696's files (`make
 r14-layout`) and its sign-off with `--record` on the working build; the release run
-is not made yet.
+`release-1.4` (`runs/release14.rst`), from a fresh clone of commit cfe1b2a with
+`--release`, rebuilt the same layout byte for byte and gave every figure of this
+table again.
 
-| target (issue 21; locked limits and the level's goals) | IHP (run r14-1) | check |
+| target (issue 21; locked limits and the level's goals) | IHP (run release-1.4; r14-1's figures are equal) | check |
 |---|---|---|
-| sign-off | `SIGNOFF PASS dsp_core_ihp_lp: 28 passed` (r14-1, working build); with `--release` from a fresh clone, `29 passed` (r14-clone-1) | `signoff run` |
+| sign-off at the release bars from a fresh clone, the lock judged | `SIGNOFF PASS dsp_core_ihp_lp: 29 passed` (release-1.4, commit cfe1b2a; r14-1 on the working build: 28 passed, without `--release`) | `signoff run --release` |
 | power on the workload, at most 39.7 mW | 37.014 mW (release 1.3 base: 44.157) | goals |
 | energy on the workload, at most 1,663 nJ | 1,550.7 nJ (base: 1,850.0) | goals |
 | run length within one `clk` cycle of 41,895.9 ns | 41,895.925 ns | goals |
@@ -67,7 +71,7 @@ is not made yet.
 | drop per rail within the block's share of 0.667% | 0.391% (base: 0.7185%) | ir, goals |
 | router violations 0 | 0 | routing, goals |
 | function: bench, REV on each release, mutants of each changed line | 13/13 runs; REV 0x00, 0x10, 0x11, 0x20; 62 of 88 mutants killed, 26 listed | `make r14-function` |
-| own checks: spares with island gates, REV 0x20, chains, flush, reset, loops, pass-through, drop, eqcheck, gate simulation, pins | pass, each seen to fail on a bad copy (15 cases); 56 island gates, worst reach 130.2 um | `make r14-own-checks` |
+| own checks: spares with island gates, REV 0x20, chains, flush, reset, loops, pass-through, drop, eqcheck, gate simulation, pins | pass; 56 island gates, worst reach 130.2 um; each check seen to fail on a bad copy (15 cases, `make r14-check-faults` on the working build) | `make r14-own-checks` |
 | hand-off views, compared with release 1.0's LEF and pin order | `handoff lef`, `handoff gds`, `timing views`: PASS; `compare views ihp_lp: PASS`; pins equal | `make r14-handoff r14-compare-views` |
 
 Measured beside the release 1.3 base (no targets): by window, kernel / readout /
@@ -77,9 +81,6 @@ gcell edges by tracks; cell area 886,957 to 902,087 um2 (64.4%); clock tree 1,03
 1,024 buffers, 122 to 190 gates, latency 1.493 ns and skew 159 ps in sign-off.
 
 Open in release 1.4:
-- The release run `release-1.4` is not made: it rebuilds and signs off releases 1.0
-  to 1.3 (about 3.5 hours in run release-1.3) before the new level, and did not fit
-  the session that built the level.
 - The island gates' GATE is on the core's reset `rst`, not on a tie-low of the
   island as the plan first put it: sign-off's timer leaves flops behind a
   tie-closed gate untimed (check `constrained`, 72 endpoints in each mode); a
@@ -399,14 +400,13 @@ Closed:
 - Release 1.3: the ECO-ready bases and their metal-only change, signed off at the
   release bars in run release-1.3.
 - Release 1.4's level `dsp_core_ihp_lp`: 37.014 mW and 1,550.7 nJ on the workload
-  against 39.7 mW and 1,663 nJ, signed off on the working build (r14-1) and at the
-  release bars from a fresh clone (rehearsal r14-clone-1); CI runs its flow through
-  placement, its checks and its mutants.
+  against 39.7 mW and 1,663 nJ, signed off at the release bars in run release-1.4
+  with releases 1.0 to 1.3 rebuilt beside it; CI runs its flow through placement,
+  its checks and its mutants.
 
 Open (each with its row in `signoff/pending` where it is a figure; the grade's
 own open items are listed in its section above):
-- Release 1.4's release run `release-1.4` (releases 1.0 to 1.4 from a fresh clone of
-  a release commit) is not made; release 1.4's other open items are in its section.
+- Release 1.4's open items are in its section.
 - Global routing still ends with gcell edges over the adjusted capacity (37 by
   38 tracks | 128 by 139), all within raw capacity, after three attempts; cause:
   the via stacks under the straps where the register files' read muxes cross
@@ -476,4 +476,5 @@ builds into a plain folder.
 - `runs/`: the table of runs and a record of each run that decided something;
   release 1.1 in `runs/eco1.rst` (the ECO), `runs/release11_r2.rst` (its release run) and `runs/release11.rst` (the release run of the first ECO);
   release 1.2 in `runs/grade.rst` (the grade's closure) and `runs/release12.rst` (its release run);
-  release 1.3 in `runs/r13.rst` (the base, the change's mapping and routing) and `runs/release13.rst` (its release run).
+  release 1.3 in `runs/r13.rst` (the base, the change's mapping and routing) and `runs/release13.rst` (its release run);
+  release 1.4 in `runs/r14.rst` (the power analysis, the level's measures, runs and checks) and `runs/release14.rst` (its release run).
