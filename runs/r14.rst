@@ -405,7 +405,7 @@ left with their sinks (3.5).
 
 8.3. CI on a clean clone with an empty HOME: 55 of 55 steps passed on 9ab8a39 in 31 min
 17 s and on 6a87442 in 31 min 5 s, over the 30-minute aim, and on 4d3746d in 27 min 55
-s; no step was left out for time. The release 1.4 steps take about 8 minutes of it.
+s and on ee5d01e in 21 min 38 s; no step was left out for time. The release 1.4 steps take about 8 minutes of it.
 
 8.4. Mutants: 26 of 88 survive the bench, each listed (7 gate test enables tied low,
 which only the netlist scan flush shifts through; 19 that change no output, proved by

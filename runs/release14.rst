@@ -46,7 +46,11 @@ Thread counts: the Makefile's 4 for each layout step of releases 1.0 and 1.1,
 4 for the 1.3 change's stages and the benches, ``-j 8`` for sign-off. Nothing
 else heavy ran on the machine during the run.
 
-1.2. Commit cfe1b2a holds the same files as commit 59e8696 and its followers
+1.2. CI (``.ci/run``, which runs ``make ci``) on a clean clone of commit ee5d01e
+(this record's first commit on top of cfe1b2a: records only) with an empty HOME,
+after this run: 55 of 55 steps passed in 21 min 38 s.
+
+1.3. Commit cfe1b2a holds the same files as commit 59e8696 and its followers
 that made runs r14-1 and r14-clone-1, with the fixes of commits 9ab8a39 and
 c43b194 (run record "Release 1.4", sections 4 and 7); the commits after c43b194
 change records only.

@@ -36,8 +36,8 @@ to 1.3 with the same figures. Release 1.2 is commit a1573e7 and run
 `release-1.2` (`runs/release12.rst`); release 1.1 is commit e566c77 and run
 `release-1.1-r2` (`runs/release11_r2.rst`); release 1.0 is commit 7f4a6e8 and
 run `release-1.0`. CI (`.ci/run`) on a clean clone of 3a271f7 with an empty
-HOME: 45 of 45 steps passed in 24 min 11 s; CI of 4d3746d, with release 1.4's steps:
-55 of 55 passed in 27 min 55 s.
+HOME: 45 of 45 steps passed in 24 min 11 s; CI of ee5d01e (release-1.4's records on
+cfe1b2a's files), with release 1.4's steps: 55 of 55 passed in 21 min 38 s.
 
 ## Release 1.4: a low-power IHP base
 
@@ -97,7 +97,7 @@ Open in release 1.4:
 - Power is sign-off's, without glitches (activity from a run without cell delays).
 - CI on a clean clone with an empty HOME: 55 of 55 steps passed on 9ab8a39 in 31 min
   17 s and on 6a87442 in 31 min 5 s, over the 30-minute aim, and on 4d3746d in 27 min
-  55 s, within it (release 1.3's 45 steps took 24 to 26 minutes; run times vary from run
+  55 s and on ee5d01e in 21 min 38 s, within it (release 1.3's 45 steps took 24 to 26 minutes; run times vary from run
   to run). The
   release 1.4 steps (`r14/ci_steps.sh`: the level's source copy, lock and design checks,
   flow through placement, early checks, spare, REV, chain and equivalence checks and
