@@ -128,3 +128,6 @@ include r13/r13.mk
 
 # release 1.4: a low-power IHP base (dsp_core_ihp_lp)
 include r14/r14.mk
+
+# release 1.5: a low-power ASAP7 base (dsp_core_asap7_lp)
+include r15/r15.mk
