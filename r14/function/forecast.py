@@ -23,8 +23,15 @@ share of cycles in which it opens (a stage gate, open in 41.6% of the cycles, dr
 Glitches are not counted (sign-off's power does not count them either), and the fit is
 a fit: the figures are a forecast, to be measured by a layout run.
 
+Options for another kit (release 1.5, ASAP7; without them the figures are release 1.4's):
+--fit FILE takes the prices from the "priced" entry of r15/power/flop_fit.py's JSON (the
+flip-flops' clock, D and Q prices and a clock gate's closed and open cost) in place of the
+IHP constants above; --cfg-period-ns sets the register port's clock of the workload run
+(20 by default, as the IHP design's run; ASAP7's is 10).
+
     forecast.py --design designs/dsp_core_ihp_r13.json --models DIR
         --gold build/r13/change_src --gate build/r14/src --out DIR [--threads 4]
+        [--fit FIT.json --cfg-period-ns 10]
 
 Writes OUT/forecast.txt (the table) and the two VCDs' samples (OUT/samples_*.json).
 """
@@ -60,7 +67,7 @@ def bundle_fields(model_folder):
     return fields
 
 
-def simulate(design, models, copy, out, name, threads):
+def simulate(design, models, copy, out, name, threads, cfg_period_ns=20):
     """The workload run on a copy's RTL and bench, with a VCD; the VCD's path."""
     files = [str(copy / "rtl" / re.search(r"rtl/(.*)$", path).group(1)) for path in design["files"]]
     bench = [str(copy / "tb" / Path(path).name) for path in design["bench"]["files"]]
@@ -69,7 +76,7 @@ def simulate(design, models, copy, out, name, threads):
     command = (["poppy", "sim", "--timescale", design["bench"].get("timescale", "1ns/1ps"), "--threads", str(threads),
                 "--seed", "1", "-nospecify", "--top", design["bench"]["top"]]
                + sorted(str(path) for path in models.glob("*.v")) + files + bench
-               + ["+test=workload", "+cfg_period_ns=20", f"+period_ns={period}", "-vcd", str(vcd)])
+               + ["+test=workload", f"+cfg_period_ns={cfg_period_ns:g}", f"+period_ns={period}", "-vcd", str(vcd)])
     result = subprocess.run(command, capture_output=True, text=True)
     (out / f"{name}.log").write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.strip()]
@@ -193,8 +200,25 @@ def main():
     parser.add_argument("--gate", required=True, type=Path, help="release 1.4's copy")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--fit", type=Path, help="r15/power/flop_fit.py's JSON: its priced constants")
+    parser.add_argument("--cfg-period-ns", type=float, default=20.0)
     options = parser.parse_args()
     options.out.mkdir(parents=True, exist_ok=True)
+    global FIT_CLOCK, FIT_D, FIT_Q, GATE_CLOSED_UW, GATE_OPEN_UW
+    fit_line = []
+    if options.fit:
+        try:
+            priced = json.loads(options.fit.read_text())["priced"]
+            FIT_CLOCK = float(priced["clock_uw_per_m"])
+            FIT_D = float(priced["d_uw_per_m"])
+            FIT_Q = float(priced["q_uw_per_m"])
+            GATE_CLOSED_UW = float(priced["gate_closed_uw"])
+            GATE_OPEN_UW = float(priced["gate_open_uw"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            sys.exit(f"cannot read the fit {options.fit}: {error}")
+        fit_line = [f"# prices from {options.fit} ({priced.get('from', '')}): clock {FIT_CLOCK:.7f}, D {FIT_D:.7f}, "
+                    f"Q {FIT_Q:.7f} uW per M toggles/s; a new gate {GATE_CLOSED_UW:.4f} uW closed plus "
+                    f"{GATE_OPEN_UW:.4f} uW times its open share"]
     design = json.loads(options.design.read_text())
     fields = bundle_fields(options.gate / "model")
 
@@ -230,9 +254,11 @@ def main():
     wanted_gold = common + [f"{TB}.u_cl{k}.{name}" for k in (0, 1) for name in per_cluster] + gold_only
     wanted_gate = common + [f"{TB}.u_cl{k}.{name}" for k in (0, 1) for name in per_cluster] + gate_only
 
-    vcd_gold = simulate(design, options.models, options.gold, options.out, "workload_r13_change", options.threads)
+    vcd_gold = simulate(design, options.models, options.gold, options.out, "workload_r13_change", options.threads,
+                        options.cfg_period_ns)
     gold, end_ns = sample(vcd_gold, set(wanted_gold))
-    vcd_gate = simulate(design, options.models, options.gate, options.out, "workload_r14", options.threads)
+    vcd_gate = simulate(design, options.models, options.gate, options.out, "workload_r14", options.threads,
+                        options.cfg_period_ns)
     has_d = all(name in declared(vcd_gate) for name in measure_d)
     if has_d:
         wanted_gate += measure_d
@@ -363,7 +389,7 @@ def main():
     isolation_text = "\n".join(
         [f"# forecast of release 1.4's measures f1 to f6 (data isolation), written by r14/function/forecast.py",
          f"# workload run ({cycles} clk cycles, {end_ns:.1f} ns); D toggle rates from the RTL simulation,",
-         f"# saving by the fit's 0.0417 uW per M D toggles/s (clock and Q do not change)"]
+         f"# saving by the fit's {FIT_D:g} uW per M D toggles/s (clock and Q do not change)"] + fit_line
         + isolation + [f"total f1 to f6: {isolation_uw / 1e3:.3f} mW, {isolation_uw / 1e3 * end_ns * 1e-3:.1f} nJ over the run"]) + "\n"
     (options.out / "forecast_isolation.txt").write_text(isolation_text)
     print(isolation_text, end="")
@@ -372,7 +398,7 @@ def main():
             f"# workload run ({cycles} clk cycles, {end_ns:.1f} ns, {len(busy)} busy cycles with a pop),",
             f"# release 1.3's change ({options.gold}) against release 1.4 ({options.gate})",
             f"# per group: flops, clocked edges, flops stopped per busy cycle, D and Q toggle rates, the",
-            f"# fit's saving and the new gates' cost (measures f1 to f6 are in forecast_isolation.txt)"]
+            f"# fit's saving and the new gates' cost (measures f1 to f6 are in forecast_isolation.txt)"] + fit_line
     tail = [f"total of the measures above, both clusters: {total_uw / 1e3:.3f} mW net of the new gates",
             f"energy over the run: {total_uw / 1e3 * end_ns * 1e-3:.1f} nJ"]
     text = "\n".join(head + rows + tail) + "\n"

@@ -17,6 +17,18 @@
 # rest (the output's switching power and the internal power of the data and output arcs).
 # Writes FILE.tsv: instance, cell, then internal, switching, leakage and total in W as_is,
 # then the same four clock_only. Exits 1 on a missing input or a failure of the timer.
+#
+# Options for another kit (release 1.5, ASAP7), each an environment variable; without them
+# the run is release 1.4's:
+#   SPLIT_LIB         may hold several Liberty files (a Tcl list: the kit's TT families)
+#   SPLIT_FLOPS       the flip-flop masters, a list of glob patterns (default sg13g2_*dfrbp*;
+#                     ASAP7: SDF* DFF* ASYNC_DFF*)
+#   SPLIT_GATES_OUT   also writes each clock gate's power as is and closed (every pin of the
+#                     gate but its clock pin at zero toggles, the duties kept) to this file,
+#                     in the same columns: the closed part is what a gate that never opens
+#                     draws at its place in the tree
+#   SPLIT_GATE_CELLS  the clock gate masters, glob patterns (default sg13g2_*lgcp*; ASAP7:
+#                     ICG*)
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,8 +41,24 @@ proc need {name} {
 set run [need SPLIT_RUN]
 set out [need SPLIT_OUT]
 set lib [need SPLIT_LIB]
+set flop_cells {sg13g2_*dfrbp*}
+if {[info exists ::env(SPLIT_FLOPS)] && $::env(SPLIT_FLOPS) ne ""} {
+    set flop_cells $::env(SPLIT_FLOPS)
+}
+set gate_cells {sg13g2_*lgcp*}
+if {[info exists ::env(SPLIT_GATE_CELLS)] && $::env(SPLIT_GATE_CELLS) ne ""} {
+    set gate_cells $::env(SPLIT_GATE_CELLS)
+}
+set gates_out ""
+if {[info exists ::env(SPLIT_GATES_OUT)]} {
+    set gates_out $::env(SPLIT_GATES_OUT)
+}
+# the typical extraction: IHP's sign-off names it *typ*, ASAP7's TT
 set spefs [glob -nocomplain $run/parasitics/*typ*.spef]
-foreach file [list $lib $run/layout/final.odb $run/power/ports.sdc $run/activity/activity.tcl] {
+if {[llength $spefs] == 0} {
+    set spefs [glob -nocomplain $run/parasitics/TT.spef]
+}
+foreach file [list {*}$lib $run/layout/final.odb $run/power/ports.sdc $run/activity/activity.tcl] {
     if {![file exists $file]} {
         puts "flop_split: FAIL missing $file"
         exit 1
@@ -42,7 +70,9 @@ if {[llength $spefs] != 1} {
 }
 
 if {[catch {
-    read_liberty $lib
+    foreach file $lib {
+        read_liberty $file
+    }
     read_db $run/layout/final.odb
     # the SPEF's own hierarchy divider, as it was written
     set divider [lindex [exec grep -m1 DIVIDER [lindex $spefs 0]] 1]
@@ -57,10 +87,24 @@ if {[catch {
 
     # the flip-flops: cells of the kit's flip-flop families (scan and plain, with reset)
     set flops {}
+    set gates {}
     foreach inst [sta::network_leaf_instances] {
-        if {[string match {sg13g2_*dfrbp*} [get_property $inst ref_name]]} {
-            lappend flops $inst
+        set master [get_property $inst ref_name]
+        foreach pattern $flop_cells {
+            if {[string match $pattern $master]} {
+                lappend flops $inst
+                break
+            }
         }
+        foreach pattern $gate_cells {
+            if {$gates_out ne "" && [string match $pattern $master]} {
+                lappend gates $inst
+                break
+            }
+        }
+    }
+    if {$gates_out ne "" && [llength $gates] == 0} {
+        error "no clock gate found"
     }
     if {[llength $flops] == 0} {
         error "no flip-flop found"
@@ -69,14 +113,14 @@ if {[catch {
     puts "flop_split: inputs read, [llength $flops] flip-flops, [clock format [clock seconds] -format %T]"
     # power as the run's activity gives it
     set scene [sta::cmd_scene]
-    foreach inst $flops {
+    foreach inst [concat $flops $gates] {
         set as_is($inst) [sta::instance_power $inst $scene]
     }
 
     # every pin of each flip-flop but the clock pin: toggles set to 0, duty kept. The duties
     # are all read first: reading a pin's activity after a change recomputes the activities
     set pins {}
-    foreach inst $flops {
+    foreach inst [concat $flops $gates] {
         foreach pin [get_pins -of_objects $inst] {
             if {[$pin is_pwr_gnd] || [get_property $pin lib_pin_name] eq "CLK"} {
                 continue
@@ -99,6 +143,17 @@ if {[catch {
         puts $table [join [list $name [get_property $inst ref_name] {*}$as_is($inst) {*}$clock_only] \t]
     }
     close $table
+    if {$gates_out ne ""} {
+        set table [open $gates_out w]
+        puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclosed_internal_w\tclosed_switching_w\tclosed_leakage_w\tclosed_total_w"
+        foreach inst $gates {
+            set name [string map {\\ {}} [get_full_name $inst]]
+            set closed [sta::instance_power $inst $scene]
+            puts $table [join [list $name [get_property $inst ref_name] {*}$as_is($inst) {*}$closed] \t]
+        }
+        close $table
+        puts "flop_split: [llength $gates] clock gates, written $gates_out"
+    }
     puts "flop_split: [llength $flops] flip-flops, $zeroed pins set to 0 toggles, written $out"
 } error]} {
     puts "flop_split: FAIL $error"
