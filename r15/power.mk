@@ -3,20 +3,37 @@
 # on the ASAP7 release 1.3 base dsp_core_asap7_r13 and on the level dsp_core_asap7_lp, with
 # release 1.4's scripts (their ASAP7 options) and the scripts of r15/power/. Included from
 # r15/r15.mk; reads $(PYTHON), $(BUILD) and $(FLOW_HOME) as the other makefiles do.
-#   make r15-power-fit       the base's whole workload run (`signoff run --only power` of
-#                            signoff/dsp_core_asap7_r13.toml into build/r15/power/r13_whole,
-#                            about 4 minutes), the clock-pin split of its flip-flops and clock
-#                            gates (r14/power/flop_split.tcl) and the least-squares fit of the
-#                            flip-flops' power on their CLK, D and Q toggles and of the clock
-#                            gates' on their open share (r15/power/flop_fit.py)
+#   make r15-power-windows   the windows of the ASAP7 bench runs (cfg_period_ns=10, clk
+#                            1.01725 ns), by an RTL simulation of the locked bench with release
+#                            1.4's probe bound into dsp_core and the ASAP7 cell models
+#                            (r14/power/windows.py --models r15/power/cell_models_asap7.sv):
+#                            build/r15/power/windows.json (about 30 s)
+#   make r15-power-configs   the window configurations signoff/power/dsp_core_asap7_{r13,lp}_*.toml,
+#                            written anew from each level's configuration and windows
+#                            (r14/power/window_configs.py with the ASAP7 limits and corner TT)
+#   make r15-power-r13       the base: its whole workload run and the five window runs, each
+#                            `signoff run --only power` into build/r15/power/r13_<name>, one
+#                            after another; the clock-pin split of each, the window checks and
+#                            the tables (about 25 minutes: 3 to 5 minutes a run)
+#   make r15-power-lp        the same on the level dsp_core_asap7_lp, once its routed DEF and
+#                            configuration exist; its windows are found anew on its design file
+#   make r15-power-tables    the tables and checks alone, from runs already made (the level's
+#                            too, when all its runs exist); copies them to runs/excerpts/
+#   make r15-power-fit       the base's whole run, its split (flip-flops and clock gates) and the
+#                            least-squares fit of the flip-flops' power on their CLK, D and Q
+#                            toggles and of the clock gates' on their open share
+#                            (r15/power/flop_fit.py)
 #   make r15-power-forecast  the forecasts of section 2 priced on that fit: release 1.4's RTL
 #                            measures (a to c, f1 to f6) by RTL simulation of the ASAP7
 #                            workload run on release 1.3's change and on release 1.4 with the
 #                            ASAP7 wrappers (r14/function/forecast.py --fit), the D nets'
-#                            drivers of the isolated registers (r15/power/d_drivers.py), and a
-#                            clock gate per spare island (r15/power/island_gate.py); writes
-#                            runs/excerpts/r15_forecast.txt (about 2 minutes after the fit)
+#                            drivers of the isolated registers (r15/power/d_drivers.py), a
+#                            clock gate per spare island (r15/power/island_gate.py) and a power
+#                            recovery stage (r15/power/recovery.py); writes
+#                            runs/excerpts/r15_forecast.txt
+#   make r15-power-faults    each script of this file run on a bad input: each must fail
 # Sign-off runs one at a time: run these targets alone, with no other `signoff run` going.
+# A run is made again when its configuration, the level's routed DEF or the windows change.
 
 R15_POWER = $(BUILD)/r15/power
 R15_POWER_THREADS ?= 4
@@ -75,7 +92,31 @@ R15_ISOLATED_GROUPS = \
 	"f5=u_buf?.tail[*]" \
 	"f6=u_control.xrd_q?[*]"
 
-r15-power-forecast: r15-power-fit r14-src r13-change-src r13-function-models
+# a power recovery stage, estimated on the base (r15/power/recovery.tcl): each cell one size
+# down where the setup slack at SS (the kit's SS Liberty, the ECO stage's slow extraction, the
+# level's constraints in func) stays R15_RECOVER_GUARD above the kept margin of +54.5 ps, then
+# priced at TT with the whole run's activity (about 4 minutes)
+R15_POWER_LIB_SS = $(subst _TT_,_SS_,$(R15_POWER_LIB))
+R15_RECOVER_FLOOR = 0.0545
+R15_RECOVER_GUARD = 0.02
+R15_RECOVER_SPEF_r13 = $(BUILD)/asap7_r13/eco/dsp_core_slow.spef
+R15_RECOVER_SDC = constraints/asap7/flow.sdc eco/constraints/asap7.sdc
+
+$(R15_POWER)/recovery/r13_swaps.txt: $(R15_POWER)/r13_whole/report.json r15/power/recovery.tcl $(R15_RECOVER_SPEF_r13)
+	mkdir -p $(@D)
+	RECOVER_PHASE=ss RECOVER_RUN=$(R15_POWER)/r13_whole RECOVER_LIBS="$(R15_POWER_LIB_SS)" RECOVER_OUT=$@ \
+	  RECOVER_SPEF_SS=$(R15_RECOVER_SPEF_r13) RECOVER_SDC="$(R15_RECOVER_SDC)" RECOVER_FLOOR=$(R15_RECOVER_FLOOR) \
+	  RECOVER_GUARD=$(R15_RECOVER_GUARD) openroad -no_splash -no_init -threads $(R15_POWER_THREADS) \
+	  -exit r15/power/recovery.tcl > $(R15_POWER)/recovery/r13_ss.log 2>&1 \
+	  || (grep -v STA-1212 $(R15_POWER)/recovery/r13_ss.log | tail -n 5; exit 1)
+
+$(R15_POWER)/recovery/r13_power.tsv: $(R15_POWER)/recovery/r13_swaps.txt
+	RECOVER_PHASE=tt RECOVER_RUN=$(R15_POWER)/r13_whole RECOVER_LIBS="$(R15_POWER_LIB)" RECOVER_OUT=$@ \
+	  RECOVER_SWAPS=$< openroad -no_splash -no_init -threads $(R15_POWER_THREADS) \
+	  -exit r15/power/recovery.tcl > $(R15_POWER)/recovery/r13_tt.log 2>&1 \
+	  || (grep -v STA-1212 $(R15_POWER)/recovery/r13_tt.log | tail -n 5; exit 1)
+
+r15-power-forecast: r15-power-fit r14-src r13-change-src r13-function-models $(R15_POWER)/recovery/r13_power.tsv
 	$(PYTHON) r14/function/forecast.py --design $(R15_POWER_DESIGN_r13) --models $(R13_MODELS)/asap7 \
 	  --gold $(R13_CHANGE_SRC) --gate $(R14_SRC) --threads $(R15_POWER_THREADS) \
 	  --fit $(R15_POWER)/fit/fit_r13_whole.json --cfg-period-ns 10 --out $(R15_FORECAST) \
@@ -85,8 +126,127 @@ r15-power-forecast: r15-power-fit r14-src r13-change-src r13-function-models
 	  $(foreach group,$(R15_ISOLATED_GROUPS),--group $(group)) --out $(R15_FORECAST)/d_drivers.txt
 	$(PYTHON) r15/power/island_gate.py --run $(R15_POWER)/r13_whole --gates $(R15_POWER)/split/r13_whole_gates.tsv \
 	  --lib $(R15_POWER_LIB) --out $(R15_FORECAST)/island_gate.txt
+	$(PYTHON) r15/power/recovery.py --swaps $(R15_POWER)/recovery/r13_swaps.txt \
+	  --power $(R15_POWER)/recovery/r13_power.tsv --run $(R15_POWER)/r13_whole --out $(R15_FORECAST)/recovery.txt
 	$(PYTHON) r15/power/forecast_excerpt.py --base-report $(R15_POWER)/r13_whole/report.json \
 	  --limits signoff/dsp_core_asap7_lp.limits.toml --fit $(R15_POWER)/fit/fit_r13_whole.txt \
 	  --part $(R15_FORECAST)/forecast.txt --part $(R15_FORECAST)/forecast_isolation.txt \
-	  --part $(R15_FORECAST)/d_drivers.txt --part $(R15_FORECAST)/island_gate.txt \
+	  --part $(R15_FORECAST)/d_drivers.txt --part $(R15_FORECAST)/island_gate.txt --part $(R15_FORECAST)/recovery.txt \
 	  --out runs/excerpts/r15_forecast.txt
+
+# ---- windows, window configurations, window runs -------------------------------------------
+R15_POWER_WINDOWS = kernel readout frozen stalled empty
+R15_POWER_RUNS = whole $(R15_POWER_WINDOWS)
+R15_POWER_MODELS = r15/power/cell_models_asap7.sv
+R15_POWER_WINDOWS_DIR_r13 = $(R15_POWER)
+# the level: its configuration and design file, its last stage's netlist and DEF (the power
+# recovery stage), its RTL (release 1.4's with the ASAP7 wrappers); made by the lead's files
+R15_POWER_CONFIG_lp = signoff/dsp_core_asap7_lp.toml
+R15_POWER_DESIGN_lp = designs/dsp_core_asap7_lp.json
+R15_POWER_STAGE_lp ?= recover
+R15_POWER_NETLIST_lp = $(BUILD)/asap7_lp/$(R15_POWER_STAGE_lp)/dsp_core.v
+R15_POWER_DEF_lp = $(BUILD)/asap7_lp/$(R15_POWER_STAGE_lp)/dsp_core.def
+R15_POWER_RTL_lp = $(BUILD)/r14/src/rtl
+R15_POWER_WINDOWS_DIR_lp = $(R15_POWER)/lp
+# the window configurations' options of r14/power/window_configs.py for ASAP7
+R15_WINDOW_CONFIGS = $(PYTHON) r14/power/window_configs.py --limits signoff/dsp_core_asap7.limits.toml \
+	--limits-name "the ASAP7 limits of releases 1.0 to 1.3" --corner TT --section "Release 1.5, section 1" \
+	--makefile r15/power.mk
+
+# a window run's configuration; the whole run is the level's own configuration
+r15_power_config = $(if $(filter whole,$(2)),$(R15_POWER_CONFIG_$(1)),signoff/power/dsp_core_asap7_$(1)_$(2).toml)
+
+.PHONY: r15-power-windows r15-power-r13 r15-power-lp r15-power-tables r15-power-configs \
+	r15-power-configs-r13 r15-power-configs-lp r15-power-check-r13 r15-power-check-lp \
+	r15-power-tables-r13 r15-power-tables-lp
+
+r15-power-windows: $(R15_POWER)/windows.json
+
+$(R15_POWER)/windows.json: r14/power/windows.py r14/power/window_probe.sv $(R15_POWER_MODELS) $(R15_POWER_DESIGN_r13)
+	$(PYTHON) r14/power/windows.py --design $(R15_POWER_DESIGN_r13) --out $(R15_POWER) \
+	  --threads $(R15_POWER_THREADS) --models $(R15_POWER_MODELS)
+
+$(R15_POWER)/lp/windows.json: r14/power/windows.py r14/power/window_probe.sv $(R15_POWER_MODELS) $(R15_POWER_DESIGN_lp)
+	$(PYTHON) r14/power/windows.py --design $(R15_POWER_DESIGN_lp) --out $(R15_POWER)/lp \
+	  --threads $(R15_POWER_THREADS) --models $(R15_POWER_MODELS)
+
+r15-power-configs: r15-power-configs-r13 r15-power-configs-lp
+r15-power-configs-r13: $(R15_POWER)/windows.json
+	$(R15_WINDOW_CONFIGS) --level $(R15_POWER_CONFIG_r13) --windows $(R15_POWER)/windows.json --out signoff/power
+r15-power-configs-lp: $(R15_POWER)/lp/windows.json
+	$(R15_WINDOW_CONFIGS) --level $(R15_POWER_CONFIG_lp) --windows $(R15_POWER)/lp/windows.json --out signoff/power
+
+# one sign-off power run of a window, checked against the windows first (its configuration
+# up to date, its run, start and end those of the window) so that no run is made on a window
+# that the bench does not hold; the whole run of the base is the rule above. Each run's split
+# is the pattern rule above.
+define r15_power_run_rules
+$(R15_POWER)/$(1)_$(2)/report.json: $(call r15_power_config,$(1),$(2)) $(R15_POWER_DEF_$(1)) $(R15_POWER_WINDOWS_DIR_$(1))/windows.json
+	$(if $(filter whole,$(2)),,$(R15_WINDOW_CONFIGS) --level $(R15_POWER_CONFIG_$(1)) \
+	  --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json --out signoff/power --check)
+	$(if $(filter whole,$(2)),,$(PYTHON) r14/power/check_windows.py --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
+	  --check $(2) $(call r15_power_config,$(1),$(2)) - --same-as $(R15_POWER_CONFIG_$(1)))
+	mkdir -p $(R15_POWER)
+	signoff run $(call r15_power_config,$(1),$(2)) --only power -j $(R15_POWER_THREADS) \
+	  --out $(R15_POWER)/$(1)_$(2) > $(R15_POWER)/$(1)_$(2).log 2>&1 \
+	  || (tail -n 20 $(R15_POWER)/$(1)_$(2).log; exit 1)
+	tail -n 4 $(R15_POWER)/$(1)_$(2).log
+endef
+$(foreach run,$(R15_POWER_WINDOWS),$(eval $(call r15_power_run_rules,r13,$(run))))
+$(foreach run,$(R15_POWER_RUNS),$(eval $(call r15_power_run_rules,lp,$(run))))
+
+r15_power_splits = $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/$(1)_$(run).tsv)
+
+# the windows checked by sign-off's own activity in each run (r14/power/check_windows.py)
+r15_power_check = $(PYTHON) r14/power/check_windows.py --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
+	$(foreach run,$(R15_POWER_WINDOWS),--check $(run) $(call r15_power_config,$(1),$(run)) $(R15_POWER)/$(1)_$(run)) \
+	--same-as $(R15_POWER_CONFIG_$(1)) \
+	--whole $(R15_POWER)/$(1)_whole --parts $(R15_POWER)/$(1)_kernel $(R15_POWER)/$(1)_readout \
+	> $(R15_POWER)/check_$(1).log 2>&1 || { cat $(R15_POWER)/check_$(1).log; exit 1; }; \
+	tail -n 1 $(R15_POWER)/check_$(1).log
+
+# the tables by unit and class of every run of a level, with the flip-flops clocked in the
+# kernel (busy) and in the frozen readout (r14/power/tables.py --kit asap7)
+r15_power_tables = $(PYTHON) r14/power/tables.py --kit asap7 --netlist $(R15_POWER_NETLIST_$(1)) \
+	--lib $(R15_POWER_LIB) --rtl $(R15_POWER_RTL_$(1)) --out $(R15_POWER)/tables_$(1) \
+	$(foreach run,$(R15_POWER_RUNS),--run $(run) $(R15_POWER)/$(1)_$(run) $(R15_POWER)/split/$(1)_$(run).tsv) \
+	--busy kernel --frozen frozen --whole whole > $(R15_POWER)/tables_$(1).log 2>&1 \
+	|| { tail -n 5 $(R15_POWER)/tables_$(1).log; exit 1; }; \
+	echo "tables of $(1) in $(R15_POWER)/tables_$(1) (log $(R15_POWER)/tables_$(1).log)"
+
+# the tables and the window checks as excerpts of the run record (runs/excerpts/
+# r15_power_<level>_*.rst and .txt), each file headed by what wrote it
+r15_power_excerpts = $(PYTHON) r15/power/excerpts.py --level $(1) --tables $(R15_POWER)/tables_$(1) \
+	--check $(R15_POWER)/check_$(1).log --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json --out runs/excerpts
+
+r15-power-check-r13:
+	$(call r15_power_check,r13)
+r15-power-check-lp:
+	$(call r15_power_check,lp)
+r15-power-tables-r13:
+	$(call r15_power_tables,r13)
+	$(call r15_power_excerpts,r13)
+r15-power-tables-lp:
+	$(call r15_power_tables,lp)
+	$(call r15_power_excerpts,lp)
+
+# every run of the base one after another, then the checks and the tables
+r15-power-r13: $(call r15_power_splits,r13)
+	$(call r15_power_check,r13)
+	$(call r15_power_tables,r13)
+	$(call r15_power_excerpts,r13)
+
+# the level's runs need its layout, design file and configuration (the lead's targets)
+r15_power_lp_inputs = $(R15_POWER_CONFIG_lp) $(R15_POWER_DESIGN_lp) $(R15_POWER_NETLIST_lp) $(R15_POWER_DEF_lp)
+r15-power-lp: $(if $(strip $(foreach file,$(r15_power_lp_inputs),$(if $(wildcard $(file)),,missing))),r15-power-lp-missing,$(call r15_power_splits,lp))
+	$(call r15_power_check,lp)
+	$(call r15_power_tables,lp)
+	$(call r15_power_excerpts,lp)
+
+.PHONY: r15-power-lp-missing
+r15-power-lp-missing:
+	@for file in $(r15_power_lp_inputs); do test -e $$file || echo "r15-power-lp: $$file is missing"; done; exit 1
+
+r15_power_lp_made = $(filter $(words $(R15_POWER_RUNS)),$(words $(wildcard $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/lp_$(run).tsv))))
+r15-power-tables: r15-power-check-r13 r15-power-tables-r13 $(if $(r15_power_lp_made),r15-power-check-lp r15-power-tables-lp)
+	$(if $(r15_power_lp_made),,@echo "r15-power-tables: the runs of dsp_core_asap7_lp are not all made (make r15-power-lp)")
