@@ -1,4 +1,25 @@
 #!/usr/bin/env python3
+"""Setup slack of the two single-cycle loops L1 and L2, in both clusters, at every corner.
+
+Reads the layout's DEF and the level's constraints in the timer, with the kit's Liberty of
+each corner, and reports the worst setup path from each loop's registers back to the same
+registers at the slow, typical and fast corners (func mode). On a routed layout the wires
+are the extracted ones, and each corner reads its own extraction, as sign-off reads them:
+sign-off extracts once with the kit's rules and scales the capacitance at its parasitic
+corners (slow with the most, fast with the least; IHP about 11% from nominal, ASAP7 one
+set for all corners), and the flow writes the same three files beside each extraction
+(flow/lib/extraction.tcl: dsp_core.spef, the typical corner, and dsp_core_slow.spef and
+dsp_core_fast.spef). --spef names the typical file; the slow and fast files are taken
+from beside it unless --spef-slow and --spef-fast name them. Each file's capacitance unit
+must be the corner's scale of the kit (SPEF_SCALES), so that a corner cannot read another
+corner's wires: until release 1.5 every corner read the typical file, which on IHP timed
+the slow corner's wires 12% light.
+
+Without --spef the wires are estimated from placement (a placed layout), at every corner.
+
+Exits 0 when both loops meet setup at every corner, 1 on a missed loop, 2 on a run or an
+input that cannot be read or judged.
+"""
 
 import argparse
 import glob
@@ -14,6 +35,15 @@ LOOPS = {
 }
 CLUSTERS = [0, 1]
 CORNERS = ["slow", "typical", "fast"]
+
+# the capacitance unit of each corner's extraction, in pF, by kit: sign-off's parasitic
+# corners (its parasitics/<corner>.spef) and the flow's corner files
+# (extraction_capacitance_scale of flow/lib/extraction.tcl) give these scales
+SPEF_SCALES = {
+    "asap7": {"slow": 1.0, "typical": 1.0, "fast": 1.0},
+    "ihp": {"slow": 1.12, "typical": 1.0, "fast": 0.88},
+}
+CAPACITANCE_UNIT = re.compile(r"^\*C_UNIT\s+(\S+)\s+PF\s*$", re.M)
 
 
 def kit_views(kit, platforms):
@@ -51,6 +81,39 @@ def kit_views(kit, platforms):
     return lefs, libraries, rc_script
 
 
+def corner_files(options):
+    """Each corner's extraction: --spef for typical, and the slow and fast files given or
+    found beside it. Raises ValueError when one is missing or its capacitance unit is not
+    the corner's scale of the kit. Returns {corner: (path, scale)}."""
+    stem = os.path.splitext(options.spef)[0]
+    paths = {
+        "slow": options.spef_slow or f"{stem}_slow.spef",
+        "typical": options.spef,
+        "fast": options.spef_fast or f"{stem}_fast.spef",
+    }
+    files = {}
+    for corner in CORNERS:
+        path = paths[corner]
+        if not os.path.isfile(path):
+            raise ValueError(f"missing the {corner} corner's extraction {path}")
+        # the unit line lies in the SPEF's header, before the name map
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            header = handle.read(4096)
+        match = CAPACITANCE_UNIT.search(header)
+        if match is None:
+            raise ValueError(f"{path}: no *C_UNIT ... PF line in the header")
+        try:
+            scale = float(match.group(1))
+        except ValueError:
+            raise ValueError(f"{path}: cannot read the capacitance unit {match.group(1)}") from None
+        wanted = SPEF_SCALES[options.kit][corner]
+        if abs(scale - wanted) > 1e-9:
+            raise ValueError(f"{path}: capacitance unit {scale:g} pF, but the {corner} corner's extraction "
+                             f"on {options.kit} has {wanted:g} pF: it is not that corner's file")
+        files[corner] = (path, scale)
+    return files
+
+
 def timing_script(options, lefs, libraries, rc_script):
     lines = [f"define_corners {' '.join(CORNERS)}"]
     for corner in CORNERS:
@@ -61,10 +124,11 @@ def timing_script(options, lefs, libraries, rc_script):
     lines.append(f"read_def {{{options.def_path}}}")
     lines.append(f"read_sdc {{{options.sdc}}}")
 
-    # parasitics: extracted where the layout has them, else estimated from placement
+    # parasitics: extracted where the layout has them, each corner its own file, else
+    # estimated from placement
     if options.spef:
         for corner in CORNERS:
-            lines.append(f"read_spef -corner {corner} {{{options.spef}}}")
+            lines.append(f"read_spef -corner {corner} {{{options.corner_spef[corner]}}}")
         lines.append("puts \"parasitics spef\"")
     else:
         lines.append(f"source {{{rc_script}}}")
@@ -92,7 +156,9 @@ def main(arguments):
     parser.add_argument("--kit", required=True, choices=["asap7", "ihp"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef")
+    parser.add_argument("--spef", help="the typical corner's extraction of a routed layout")
+    parser.add_argument("--spef-slow", help="the slow corner's extraction (default: beside --spef, _slow.spef)")
+    parser.add_argument("--spef-fast", help="the fast corner's extraction (default: beside --spef, _fast.spef)")
     parser.add_argument("--propagated", action="store_true", help="clocks through a built tree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -109,6 +175,19 @@ def main(arguments):
         if path and not os.path.isfile(path):
             print(f"loop_corners: missing {path}", file=sys.stderr)
             return 2
+    if (options.spef_slow or options.spef_fast) and not options.spef:
+        print("loop_corners: --spef-slow and --spef-fast need --spef", file=sys.stderr)
+        return 2
+    options.corner_spef = {}
+    spef_note = ""
+    if options.spef:
+        try:
+            files = corner_files(options)
+        except (OSError, ValueError) as error:
+            print(f"loop_corners: {error}", file=sys.stderr)
+            return 2
+        options.corner_spef = {corner: path for corner, (path, scale) in files.items()}
+        spef_note = "; " + ", ".join(f"{corner} {path} (C_UNIT {scale:g} PF)" for corner, (path, scale) in files.items())
 
     # the timer's run
     os.makedirs(options.work, exist_ok=True)
@@ -135,7 +214,7 @@ def main(arguments):
         return 2
 
     report_lines = [
-        f"# loop slack (setup, func mode), {options.def_path}, parasitics from {parasitics.group(1)}, unit {unit.group(1)}",
+        f"# loop slack (setup, func mode), {options.def_path}, parasitics from {parasitics.group(1)}, unit {unit.group(1)}{spef_note}",
         "# loop cluster corner slack registers",
     ]
     missed = []
