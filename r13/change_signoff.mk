@@ -17,6 +17,7 @@
 R13M_FINAL = $(R13M)/$(1)_r13/eco
 r13m_config = signoff/dsp_core_$(1)_r13m.toml
 r13m_signoff_report = $(BUILD)/signoff/dsp_core_$(1)_r13m/report.json
+r13m_drop_report = $(or $(R13M_DROP_REPORT_$(1)),$(call r13m_signoff_report,$(1)))
 r13m_checks = $(CHECKS_BUILD)/$(1)_r13m
 
 # the change's flow constraints: the base's (release 1.1's flow constraints), then the
@@ -120,14 +121,17 @@ r13m-loops-$(1): $(call R13M_FINAL,$(1))/dsp_core.odb $(R13M)/$(1)/flow.sdc
 	  --sdc $(R13M)/$(1)/flow.sdc --spef $(call R13M_FINAL,$(1))/dsp_core.spef --propagated \
 	  --work $(call r13m_checks,$(1))/loops --threads 4
 
-# the drop of each rail within the specification's 3%, from the level's sign-off report,
-# which must be newer than the routed change
+# the drop of each rail within the level's limit (the limits' ir_drop_pct of its
+# configuration, read by r13/checks/drop_limit.py: 3% on ASAP7, 2% on IHP; until release
+# 1.5, 3% on both), from the level's sign-off report, which must be newer than the routed
+# change; R13M_DROP_REPORT_<kit> may name another run's report.json
 r13m-drop-$(1):
-	@test -f $(call r13m_signoff_report,$(1)) && test $(call r13m_signoff_report,$(1)) -nt $(R13M)/$(1)/route/dsp_core.def \
-	  || (echo "r13m-drop-$(1): $(call r13m_signoff_report,$(1)) is missing or older than the routed change:" \
+	@test -f $(call r13m_drop_report,$(1)) && test $(call r13m_drop_report,$(1)) -nt $(R13M)/$(1)/route/dsp_core.def \
+	  || (echo "r13m-drop-$(1): $(call r13m_drop_report,$(1)) is missing or older than the routed change:" \
 	    "run make r13m-signoff-level-$(1)"; exit 1)
-	$$(PYTHON) checks/drop_per_rail.py $(call r13m_signoff_report,$(1)) \
-	  --bound VDD=$$(R13_DROP_BOUND) --bound VSS=$$(R13_DROP_BOUND)
+	limit=$$$$($$(PYTHON) r13/checks/drop_limit.py $(call r13m_config,$(1))) || exit 2; \
+	echo "r13m-drop-$(1): each rail against the limit of $(call r13m_config,$(1)), $$$$limit %"; \
+	$$(PYTHON) checks/drop_per_rail.py $(call r13m_drop_report,$(1)) --bound VDD=$$$$limit --bound VSS=$$$$limit
 
 # the routed change's netlist against the change's RTL (eqcheck, with the change's
 # synthesis stages as hints and their ladder naming XERR's spare flop: r13/change.mk)

@@ -130,18 +130,23 @@ $(foreach kit,$(R13_KITS),r13-loops-$(kit)): r13-loops-%: $(SDC_asap7_r13) $(SDC
 r13-slvt:
 	$(PYTHON) checks/slvt_share.py $(call r13_build,asap7)/eco/dsp_core.v
 
-# the static drop of each rail within the specification's 3% (the limits' ir_drop_pct),
-# read from the level's sign-off report; sign-off's own limit bounds only the worse rail.
-# As in grade/signoff.mk, the bound has six decimals, so that drop_per_rail.py compares
-# the figure as sign-off prints it, and the report must be newer than the routed DEF,
-# so that an earlier run's figures are not read
-R13_DROP_BOUND = 3.000000
+# the static drop of each rail within the level's limit, read from the level's sign-off
+# report; sign-off's own limit bounds only the worse rail. The limit is the limits'
+# ir_drop_pct of the level's configuration and the files it includes, read by
+# r13/checks/drop_limit.py: 3% on ASAP7, 2% on IHP (until release 1.5 this check bounded
+# both kits at 3%, the ASAP7 limit). As in grade/signoff.mk, the bound is written with six
+# decimals, so that drop_per_rail.py compares the figure as sign-off prints it, and the
+# report must be newer than the routed DEF, so that an earlier run's figures are not read.
+# R13_DROP_REPORT_<kit> may name another run's report.json (an --only ir run into a
+# folder of its own)
+r13_drop_report = $(or $(R13_DROP_REPORT_$(1)),$(call r13_signoff_report,$(1)))
 $(foreach kit,$(R13_KITS),r13-drop-$(kit)): r13-drop-%:
-	@test -f $(call r13_signoff_report,$*) && test $(call r13_signoff_report,$*) -nt $(call r13_build,$*)/eco/dsp_core.def \
-	  || (echo "r13-drop-$*: $(call r13_signoff_report,$*) is missing or older than $(call r13_build,$*)/eco/dsp_core.def:" \
+	@test -f $(call r13_drop_report,$*) && test $(call r13_drop_report,$*) -nt $(call r13_build,$*)/eco/dsp_core.def \
+	  || (echo "r13-drop-$*: $(call r13_drop_report,$*) is missing or older than $(call r13_build,$*)/eco/dsp_core.def:" \
 	    "run make r13-signoff-level-$*"; exit 1)
-	$(PYTHON) checks/drop_per_rail.py $(call r13_signoff_report,$*) \
-	  --bound VDD=$(R13_DROP_BOUND) --bound VSS=$(R13_DROP_BOUND)
+	limit=$$($(PYTHON) r13/checks/drop_limit.py $(call r13_config,$*)) || exit 2; \
+	echo "r13-drop-$*: each rail against the limit of $(call r13_config,$*), $$limit %"; \
+	$(PYTHON) checks/drop_per_rail.py $(call r13_drop_report,$*) --bound VDD=$$limit --bound VSS=$$limit
 
 # the netlist against the base's RTL (build/r13/src), by the project's equivalence step
 # with the base's synthesis stages as hints. The step proves the spare flops as free
