@@ -25,7 +25,7 @@
 #   make r14-equivalence      eqcheck of the netlist against the level's RTL, the spare
 #                             flops and their gates named first
 #   make r14-gatesim          the level's bench on the netlist, every run of the design
-#                             file and the REV case (r14/checks/gate_bench.py)
+#                             file and the REV case, with two seeds (r14/checks/gate_bench.py)
 #   make r14-pins-equal       outline, pins and pin order equal to release 1.0's routed
 #                             DEF (r14/checks/pins_equal.py)
 #   make r14-own-checks       all of the above, each run to its end (make -k)
@@ -230,12 +230,18 @@ r14-equivalence:
 
 # ---- gate simulation --------------------------------------------------------------------
 # the level's bench (build/r14/src/tb with its case files) on the netlist, zero delay, from
-# an unknown state: every run of the design file and the REV case (REV 0x20)
+# an unknown state: every run of the design file and the REV case (REV 0x20), once for
+# each seed of R14_GATESIM_SEEDS. The seed draws the bench's random stimuli (the random
+# run's gaps and junk words, the register port's traffic, the memory model's unwritten
+# words); release 1.4's record ran seed 1 alone, release 1.5 two seeds (issue 25,
+# section 5)
+R14_GATESIM_SEEDS ?= 1 2
 r14-gatesim: r13-function-models
 	$(call r14_need,$(R14_CHECK_NETLIST))
 	rm -rf $(call r14_check_dir,gatesim)
 	$(PYTHON) r14/checks/gate_bench.py --design $(R14_CHECK_DESIGN) --netlist $(R14_CHECK_NETLIST) \
-	  --models $(R13_MODELS)/ihp --out $(call r14_check_dir,gatesim) --test rev --threads $(R14_CHECK_THREADS)
+	  --models $(R13_MODELS)/ihp --out $(call r14_check_dir,gatesim) --test rev --threads $(R14_CHECK_THREADS) \
+	  $(foreach seed,$(R14_GATESIM_SEEDS),--seed $(seed))
 
 # ---- pins ---------------------------------------------------------------------------------
 # outline, pins (signal and supply, shape by shape) and pin order of the layout against

@@ -15,7 +15,12 @@ the design file's list) is compiled before the netlist, as the bench imports it.
         --models DIR --out DIR [--test rev ...] [--plusargs "+rev=20"] [--expect fail]
 
 --tests-only runs the --test runs alone (the pass-through check takes the workload
-run so). --expect fail turns the verdict round (each run must fail with BENCH FAIL or a failed
+run so). --seed sets the simulator's seed, which draws the bench's $urandom stimuli
+(the register port's random traffic, the random run's gaps and junk words, the memory
+model's unwritten words); given again for each further seed, every run is made once per
+seed, its log named with ',seed=N' (a single seed, 1 by default, keeps the plain names).
+Release 1.4's level was run with seed 1 alone; release 1.5 runs it, and its own level,
+with two seeds. --expect fail turns the verdict round (each run must fail with BENCH FAIL or a failed
 check), which shows the check failing on a bad netlist. Writes one log per run and
 summary.txt in --out; exits 1 if a run's verdict is not the expected one, 2 if a run
 cannot start (a missing file, a design file without a bench).
@@ -49,7 +54,8 @@ def main():
     parser.add_argument("--plusargs", default="", help="added to every run")
     parser.add_argument("--expect", choices=("pass", "fail"), default="pass")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, action="append",
+                        help="the simulator's seed (again for each seed; default 1)")
     options = parser.parse_args()
 
     try:
@@ -72,17 +78,25 @@ def main():
         return 2
     for test in options.test:
         runs.append(f"+test={test} +cfg_period_ns={cfg_period:g}")
+    seeds = options.seed or [1]
+    if len(set(seeds)) != len(seeds):
+        print(f"gate_bench: a seed given twice: {seeds}", file=sys.stderr)
+        return 2
 
     options.out.mkdir(parents=True, exist_ok=True)
     summary = []
     bad = 0
     total = time.time()
-    for plusargs in runs:
+    # each run once per seed
+    jobs = [(plusargs, seed) for seed in seeds for plusargs in runs]
+    for plusargs, seed in jobs:
         words = plusargs.split() + options.plusargs.split() + [f"+period_ns={period}"]
         name = run_name(" ".join(plusargs.split() + options.plusargs.split()))
+        if len(seeds) > 1:
+            name = f"{name},seed={seed}"
         log = options.out / f"{name}.log"
         command = ([POPPY, "sim", "--timescale", bench.get("timescale", "1ns/1ps"),
-                    "--threads", str(options.threads), "--seed", str(options.seed), "-nospecify",
+                    "--threads", str(options.threads), "--seed", str(seed), "-nospecify",
                     "--top", bench["top"]] + models + packages + [str(options.netlist)] + bench["files"] + words)
         (options.out / f"{name}.cmd").write_text(" ".join(command) + "\n")
         start = time.time()
@@ -107,8 +121,9 @@ def main():
         line = f"{'ok  ' if ok else 'BAD '} {name}: {verdict} ({seconds:.1f} s) log {log}"
         print(line, flush=True)
         summary.append(line)
-    head = (f"gate_bench: {options.netlist} with the bench of {options.design}, expect {options.expect}: "
-            f"{len(runs) - bad} of {len(runs)} runs as expected in {time.time() - total:.0f} s")
+    head = (f"gate_bench: {options.netlist} with the bench of {options.design}, expect {options.expect}, "
+            f"seed{'s' if len(seeds) > 1 else ''} {', '.join(str(seed) for seed in seeds)}: "
+            f"{len(jobs) - bad} of {len(jobs)} runs as expected in {time.time() - total:.0f} s")
     print(head)
     (options.out / "summary.txt").write_text(head + "\n" + "\n".join(summary) + "\n")
     return 1 if bad else 0
