@@ -41,8 +41,8 @@
 #                           no result (about 3 minutes)
 #   make r15-mutant-proofs  the cluster's proof by induction of each surviving mutant of
 #                           dsp_cluster, after its ASAP7 bench runs (about 9 minutes at
-#                           4 threads, and up to 5 more for its bad input, an undecided
-#                           proof, which must fail the run; not in r15-function, as
+#                           4 threads, and 1 more for its bad input, a proof that cannot
+#                           run, which must fail the run; not in r15-function, as
 #                           r14-mutant-proofs is not in r14-function)
 #   make r15-function-signoff  sign-off's own function checks on the level's RTL (lock,
 #                           design, bench, coverage, mutants; -j 4)
@@ -164,18 +164,20 @@ r15-mutants: r14-src r13-function-models
 # the cluster's proofs of the surviving mutants of dsp_cluster ("check cluster"), each
 # after its bench runs on the ASAP7 wrappers (r14/function/cluster_equiv.py, whose formal
 # model of dsp_cluster reads no kit file: make r15-kit-proofs); a proof must be PASS.
-# Then the bad input: a list whose survivor c_enable_stage is to be proved by ABC's unit
-# equivalence of the whole cluster, which gives no answer on it (r14/function/
-# unit_equiv.py): the UNDECIDED proof must fail the run (about 5 minutes more)
+# Then the bad input: a list whose survivor c_enable_stage is to be proved on a unit that
+# the RTL does not have, so that the proof cannot run and is UNDECIDED (r14/function/
+# unit_equiv.py): that must fail the run, where r14's driver let it agree. (The first
+# bad input tried, ABC's equivalence of the whole cluster for this mutant, was no bad
+# input: ABC proved it in 29 s)
 R15_PROOFS_REFUSED = $(R15_FUNCTION)_mutant_proofs_refused
 r15-mutant-proofs: r14-src r13-function-models
 	$(R15_MUTANTS) --src $(R14_SRC) --jobs $(R15_FUNCTION_THREADS) --only-check cluster --cluster-proofs \
 	  --out $(R15_FUNCTION)_mutant_proofs
 	rm -rf $(R15_PROOFS_REFUSED)
 	mkdir -p $(R15_PROOFS_REFUSED)
-	sed '/^mutant c_enable_stage$$/,/^check cluster$$/ s/^check cluster$$/check equiv dsp_cluster/' \
+	sed '/^mutant c_enable_stage$$/,/^check cluster$$/ s/^check cluster$$/check equiv dsp_no_such_unit/' \
 	  r15/function/mutants.txt > $(R15_PROOFS_REFUSED)/undecided.txt
-	grep -c "^check equiv dsp_cluster$$" $(R15_PROOFS_REFUSED)/undecided.txt | grep -qx 1
+	grep -c "^check equiv dsp_no_such_unit$$" $(R15_PROOFS_REFUSED)/undecided.txt | grep -qx 1
 	$(R15_EXPECT_FAIL) $(R15_PROOFS_REFUSED)/undecided.log "proof: UNDECIDED" \
 	  $(PYTHON) r15/function/mutants.py --list $(R15_PROOFS_REFUSED)/undecided.txt --src $(R14_SRC) \
 	  --design $(R15_FUNCTION_DESIGN) --models $(R15_FUNCTION_MODELS) --only c_enable_stage --jobs 1 \
