@@ -25,7 +25,7 @@
 # read it), best with R15_LAYOUT set to a folder of its own:
 #   LP_SETUP_MARGIN LP_HOLD_MARGIN                 repair margins of the tree stage (ps)
 #   LP_CTS_ROOT_BUF LP_CTS_BUF_LIST LP_CTS_CLUSTER_SIZE LP_CTS_CLUSTER_DIAMETER
-#   LP_CTS_MAX_SKEW                                the clock tree
+#   LP_CTS_MAX_SKEW LP_CTS_MAX_SLEW                the clock tree
 #   LP_CLOCK_GATE_PLACES                           list of clock gates placed before the tree
 #   RECOVER (0 or 1) LP_RECOVER_PERCENT LP_RECOVER_SETUP_FLOOR LP_RECOVER_HOLD_FLOOR
 #   LP_RECOVER_DOWN_GUARD LP_RECOVER_BUFFER_GUARD LP_RECOVER_HOLD_GUARD
@@ -64,7 +64,7 @@ R15_SYNTH_FILES = $(subst build/r14/src/rtl,$(patsubst %/,%,$(R15_RTL_DIR)),$(sh
 # knobs by the stage that reads them
 R15_KNOBS_floorplan = LP_GRID_PASS_STACKS LP_GRID_PASS_HALO
 R15_KNOBS_cts = LP_SETUP_MARGIN LP_HOLD_MARGIN LP_CTS_ROOT_BUF LP_CTS_BUF_LIST LP_CTS_CLUSTER_SIZE \
-	LP_CTS_CLUSTER_DIAMETER LP_CTS_MAX_SKEW LP_CLOCK_GATE_PLACES
+	LP_CTS_CLUSTER_DIAMETER LP_CTS_MAX_SKEW LP_CTS_MAX_SLEW LP_CLOCK_GATE_PLACES
 R15_KNOBS_route_global = LP_SETUP_MARGIN LP_HOLD_MARGIN
 R15_KNOBS_recover = LP_RECOVER LP_RECOVER_PERCENT LP_RECOVER_SETUP_FLOOR LP_RECOVER_HOLD_FLOOR \
 	LP_RECOVER_DOWN_GUARD LP_RECOVER_BUFFER_GUARD LP_RECOVER_HOLD_GUARD \
@@ -82,8 +82,8 @@ R15_CLOCK_FILES = flow/asap7_lp/clock.tcl flow/asap7/clock.tcl r15/flow/clock_ga
 R15_SCRIPT_floorplan = flow/stages/floorplan.tcl
 R15_INPUTS_floorplan = flow/asap7_lp/floorplan.tcl r14/flow/release_floorplan.tcl r14/flow/pass_grid.tcl \
 	flow/asap7/floorplan.tcl
-R15_SCRIPT_place = r14/flow/place.tcl
-R15_INPUTS_place = r14/flow/spares.tcl $(R15_SPARE_PLAN)
+R15_SCRIPT_place = r15/flow/place.tcl
+R15_INPUTS_place = r14/flow/spares.tcl r15/flow/reset_net.tcl $(R15_SPARE_PLAN)
 R15_SCRIPT_cts = flow/stages/cts.tcl
 R15_INPUTS_cts = $(R15_CLOCK_FILES) $(or $(LP_CLOCK_GATE_PLACES),flow/asap7_lp/clock_gate_places.txt)
 R15_SCRIPT_route_global = flow/stages/route_global.tcl

@@ -15,12 +15,16 @@ set hold_margin [lp_knob LP_HOLD_MARGIN 15]
 # ---- the clock tree -------------------------------------------------------------------
 # the root buffer, the buffers of the tree, the sinks of a leaf cluster (0: the tool's
 # default) and the bound on skew in ps.
-# Base: root BUFx12f, list BUFx4 BUFx8 BUFx12f, the tool's clusters, skew 30
+# Base: root BUFx12f, list BUFx4 BUFx8 BUFx12f, the tool's clusters, skew 30, the tool's slew
 set cts_root_buf [lp_knob LP_CTS_ROOT_BUF BUFx12f_ASAP7_75t_L]
 set cts_buf_list [lp_knob LP_CTS_BUF_LIST {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 set cts_cluster_size [lp_knob LP_CTS_CLUSTER_SIZE 0]
 set cts_cluster_diameter [lp_knob LP_CTS_CLUSTER_DIAMETER 0]
 set cts_max_skew [lp_knob LP_CTS_MAX_SKEW 30]
+# the slew that the leaves aim at on the registers' clock pins, in ps (0: the tool's aim
+# from the libraries, 36.5 ps on this kit): a larger aim lets a leaf drive more pins, so the
+# tree has fewer buffers, at some cost in the flops' clock-pin power and their timing
+set cts_max_slew [lp_knob LP_CTS_MAX_SLEW 0]
 
 # ---- clock gates placed by a list (design review, DR-22) ------------------------------
 # a file of lines "instance x y" (um, the cell's lower-left corner; '#' starts a comment):
@@ -35,11 +39,14 @@ source [file join [file dirname $flow_root] r15 flow clock_gates.tcl]
 
 # the kit's tree with the knobs' values; the listed gates are placed first
 proc build_clock_trees {} {
-  global cts_root_buf cts_buf_list cts_cluster_size cts_cluster_diameter cts_max_skew clock_gate_places reports
+  global cts_root_buf cts_buf_list cts_cluster_size cts_cluster_diameter cts_max_skew cts_max_slew clock_gate_places reports
   place_listed_clock_gates $clock_gate_places $reports/clock_gate_places.txt
   set options [list -root_buf $cts_root_buf -buf_list $cts_buf_list -sink_clustering_enable -max_skew $cts_max_skew]
   if {$cts_cluster_size > 0} {
     lappend options -sink_clustering_size $cts_cluster_size
+  }
+  if {$cts_max_slew > 0} {
+    lappend options -max_slew $cts_max_slew
   }
   if {$cts_cluster_diameter > 0} {
     lappend options -sink_clustering_max_diameter $cts_cluster_diameter

@@ -1,7 +1,7 @@
 # release 1.5: the power recovery stage of the low-power ASAP7 base dsp_core_asap7_lp
 # (Architecture plan, section 11: a recovery stage on the slack above the kept margins,
 # judged at SS for setup and FF for hold, the pass-through's cells left as they are).
-# Release 1.4's stage (r14/flow/recover.tcl), copied with three changes, so that release
+# Release 1.4's stage (r14/flow/recover.tcl), copied with four changes, so that release
 # 1.4's file stays as it was released:
 #   - the kit's names come from the level's settings (flow/asap7_lp/setup.tcl): a master's
 #     name splits into function, drive and the rest by kit(size_regexp), the repairs'
@@ -9,7 +9,9 @@
 #     pattern bars a smaller size as the kit's glob patterns do;
 #   - the guards over the floors and the fanout bound are knobs of the level's settings
 #     (times in the kit's unit, ps on ASAP7);
-#   - the stage's own source files are found beside release 1.4's (eco_round.tcl).
+#   - the stage's own source files are found beside release 1.4's (eco_round.tcl);
+#   - downsized cells that load a net of a path under the hold floor take their size
+#     back, as those on a path under the setup floor do (step 4).
 # Release 1.4's notes follow.
 #
 # Release 1.4: the stage of dsp_core_ihp_lp (Architecture plan, section 10, means for the busy cycles: downsizing and buffer
@@ -324,6 +326,54 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 lappend record "cells_taken_back $taken_back"
+
+# the same for hold at the fast corner (release 1.5): a downsized cell has a smaller input
+# capacitance, so the cell that drives it gets faster, and a hold path through that driver
+# can fall under the hold floor, where the mending of step 6 would add hold buffers (on
+# the level's first layout, 423 buffers for 38 endpoints, more power than the downsizing
+# saved). On each path under the hold floor, every downsized cell that loads a net of
+# the path takes its size back, in up to five rounds
+set taken_back_hold 0
+for {set round 1} {$round <= 5} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
+    -group_path_count 10000 -endpoint_path_count 1]
+  set back 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_full_name [get_property $pin instance]} name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || $inst eq ""} {
+        set inst [[ord::get_db_block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+      }
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {![dict exists $downsized_cells [$load_inst getName]]} {
+            continue
+          }
+          replace_cell [$load_inst getName] [dict get $downsized_cells [$load_inst getName]]
+          dict unset downsized_cells [$load_inst getName]
+          incr back
+        }
+      }
+    }
+  }
+  incr taken_back_hold $back
+  if {$back == 0} {
+    break
+  }
+}
+lappend record "cells_taken_back_hold $taken_back_hold"
+lappend record [format "after_taking_back hold_slack_fast_ps %.4f" [worst_hold_slack fast]]
 dict for {name from} $downsized_cells {
   set inst [[ord::get_db_block] findInst $name]
   dict incr downsize_masters "$from->[[$inst getMaster] getName]"
