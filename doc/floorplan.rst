@@ -843,3 +843,62 @@ pass-through columns at the west and east edges stay the hottest bins.
 .. image:: images/ihp_r13_power_density.png
 
 .. image:: images/ihp_lp_power_density.png
+
+13. ASAP7 power (release 1.5)
+-----------------------------
+
+13.1. ``dsp_core_asap7_lp`` (*Architecture plan*, section 11) keeps release 1.0's
+outline, pins, pin order and fences and release 1.3's ASAP7 spare plan; this section
+gives its power plan and the forecasts, made before the level's first layout; the
+results follow the level's sign-off. Figures are ASAP7's, on the locked workload run
+(``test=workload,cfg_period_ns=10``) in the functional mode at TT from the start of the
+run; the run is 15,295 ``clk`` cycles (``r14/power/windows.py``), 11,820 of them frozen
+register-port readout.
+
+13.2. The release 1.3 base (run ``r15-power-r13``, ``build/r15/power/r13_whole``, sign-off
+``--only power``: 6.154 mW, 95.82 nJ over 15,570.8 ns, as run release-1.3), by class
+(``r14/power/tables.py --kit asap7``): clock network 1.595 mW (the ``clk`` tree before
+the gates 1.162, of which 75 BUFx12f cells take 0.959; buffers behind the 124 gates 0.273;
+the gates 0.158), flip-flops' clock pins 1.004 (gated 0.597, free clock 0.408), their data
+0.956, logic 2.598. The pass-through takes 1.277 mW (20.7%) with its buffers; hold
+buffers, 6,690 cells, take 0.735 mW (``r15/power/lines.py``).
+
+13.3. The prices (``r15/power/flop_fit.py``, least squares over the base's 5,549 flip-flops
+of the same run): 0.000605 uW per M clock toggles/s, 0.000469 per M D toggles/s and
+0.00203 per M Q toggles/s (coefficient of determination 0.963). A D toggle of the kit's
+scan flop costs less than a clock edge, against about twice one on IHP, so data isolation
+pays less on ASAP7; a closed ICGx1 draws 0.405 uW, and its clock pin (2.27 fF) is 4.6
+times a scan flop's.
+
+13.4. The plan and its forecasts (``make r15-power-forecast``,
+``runs/excerpts/r15_forecast.txt``; 0.624 mW to save for the goal of 5.53 mW):
+
+- release 1.4's RTL measures as they stand: measures a to c (extract fields, the
+  shifter's accumulator-write fields, the R5 operand of a load) 0.075 mW; data isolation
+  f1 to f6 0.158 mW on the flip-flops' D pins and up to 0.214 mW more on the cells that
+  drive those D nets (``r15/power/d_drivers.py``);
+- a clock gate per spare island (DR-24; GATE on ``rst``, SE on ``scan_en``): 0.034 mW
+  for 72 added cells (``r15/power/island_gate.py``);
+- a power recovery stage, downsizing only, on slack above +54.5 ps plus 20 ps at SS: 0.011
+  mW (``r15/power/recovery.tcl``, the wires as routed);
+- in all 0.492 mW: 5.662 mW and 88.15 nJ, 0.13 mW over the goal. The rest is to come from
+  the shares of 13.2 that none of these touch: the trunk's buffers in a freeze and the
+  hold buffers at the ports (13.6).
+
+13.5. Where the time and the energy go (run ``r15-power-r13``: sign-off ``--only power``
+on windows of the locked runs found by ``r14/power/windows.py``): the busy kernel (3,191
+cycles) draws 16.20 mW, 52.6 nJ; the rest of the run (12,104 cycles, 11,739 of them frozen)
+3.47 mW, 42.7 nJ; a frozen readout alone 3.11 mW, a stalled core 3.04 mW, an empty core
+5.34 mW. In a frozen cycle the ``clk`` tree before the gates still draws 1.16 mW of the
+3.11, the pass-through 1.28 mW.
+
+13.6. Shares that a means of the layout could take (``runs/excerpts/r15_power_r13_lines.txt``):
+the ``clk`` tree before the gates (1.162 mW), of which 54 buffers feed only clock gates
+that stay closed in a freeze (0.587 mW in the frozen window, 7.06 nJ over the run's 11,820
+frozen cycles; a gate above them open only out of a freeze, or the mostly-closed gates
+placed near the trunk as DR-22 asks, would stop them); the hold buffers on the
+pass-through's D (633 cells, 0.280 mW), the load return and the input buffers (1,847
+cells, 0.335 mW) and the scan inputs (3,767 cells, 0.114 mW), which follow from the ports'
+minimum input delay of 0 against the registers' mean clock arrival and the tree's skew;
+the repair buffers (1,991 cells, 0.285 mW). Fixed: the pass-through's flip-flops (0.627
+mW) and leakage (0.051 mW).

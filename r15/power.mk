@@ -197,12 +197,17 @@ $(foreach run,$(R15_POWER_RUNS),$(eval $(call r15_power_run_rules,lp,$(run))))
 
 r15_power_splits = $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/$(1)_$(run).tsv)
 
-# the windows checked by sign-off's own activity in each run (r14/power/check_windows.py)
+# the windows checked by sign-off's own activity in each run (r14/power/check_windows.py); of
+# the parts' energies against the whole run's only the switching power is judged to add up
+# on ASAP7: its leakage and its clock gates' internal power (in the clock network's figure)
+# are state-dependent and follow each window's duties (run r15-power-r13: parts less whole
+# -0.119 nJ of clock network, all of it in the gates' internal power, and +0.014 nJ of
+# leakage; printed by the check, not judged)
 r15_power_check = $(PYTHON) r14/power/check_windows.py --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
 	$(foreach run,$(R15_POWER_WINDOWS),--check $(run) $(call r15_power_config,$(1),$(run)) $(R15_POWER)/$(1)_$(run)) \
 	--same-as $(R15_POWER_CONFIG_$(1)) \
 	--whole $(R15_POWER)/$(1)_whole --parts $(R15_POWER)/$(1)_kernel $(R15_POWER)/$(1)_readout \
-	> $(R15_POWER)/check_$(1).log 2>&1 || { cat $(R15_POWER)/check_$(1).log; exit 1; }; \
+	--linear switching_power_mw > $(R15_POWER)/check_$(1).log 2>&1 || { cat $(R15_POWER)/check_$(1).log; exit 1; }; \
 	tail -n 1 $(R15_POWER)/check_$(1).log
 
 # the tables by unit and class of every run of a level, with the flip-flops clocked in the
@@ -215,9 +220,15 @@ r15_power_tables = $(PYTHON) r14/power/tables.py --kit asap7 --netlist $(R15_POW
 	echo "tables of $(1) in $(R15_POWER)/tables_$(1) (log $(R15_POWER)/tables_$(1).log)"
 
 # the tables and the window checks as excerpts of the run record (runs/excerpts/
-# r15_power_<level>_*.rst and .txt), each file headed by what wrote it
+# r15_power_<level>_*.rst and .txt), each file headed by what wrote it, and the large shares
+# that a means could take, each with its size (r15/power/lines.py: runs/excerpts/
+# r15_power_<level>_lines.txt)
 r15_power_excerpts = $(PYTHON) r15/power/excerpts.py --level $(1) --tables $(R15_POWER)/tables_$(1) \
-	--check $(R15_POWER)/check_$(1).log --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json --out runs/excerpts
+	--check $(R15_POWER)/check_$(1).log --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json --out runs/excerpts \
+	&& $(PYTHON) r15/power/lines.py --netlist $(R15_POWER_NETLIST_$(1)) --lib $(R15_POWER_LIB) \
+	--windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
+	--whole $(R15_POWER)/$(1)_whole $(R15_POWER)/split/$(1)_whole.tsv \
+	--frozen $(R15_POWER)/$(1)_frozen $(R15_POWER)/split/$(1)_frozen.tsv --out runs/excerpts/r15_power_$(1)_lines.txt
 
 r15-power-check-r13:
 	$(call r15_power_check,r13)
@@ -250,3 +261,91 @@ r15-power-lp-missing:
 r15_power_lp_made = $(filter $(words $(R15_POWER_RUNS)),$(words $(wildcard $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/lp_$(run).tsv))))
 r15-power-tables: r15-power-check-r13 r15-power-tables-r13 $(if $(r15_power_lp_made),r15-power-check-lp r15-power-tables-lp)
 	$(if $(r15_power_lp_made),,@echo "r15-power-tables: the runs of dsp_core_asap7_lp are not all made (make r15-power-lp)")
+
+# ---- faults ---------------------------------------------------------------------------
+# each script of this file, and each ASAP7 option of release 1.4's scripts, seen to fail on a
+# bad input (common rules of evidence): every line must exit non-zero, and the target fails
+# if one exits 0. Inputs are copies in $(R15_POWER)/faults, made from the base's windows,
+# runs and forecast (make r15-power-r13 and r15-power-forecast first). The lines:
+#   windows.py         --models naming a file that does not exist
+#   windows.py         the ASAP7 workload's simulation log cut short (no BENCH PASS)
+#   window_configs.py  an ASAP7 window configuration edited by hand (--check)
+#   check_windows.py   the kernel configuration with its window end one clk cycle late
+#   flop_split.tcl     the ASAP7 options on a run folder without its activity
+#   flop_fit.py        sign-off's power table cut short (a row without its fields)
+#   tables.py --kit asap7  sign-off's power table cut short
+#   forecast.py --fit  a fit file without its priced constants
+#   d_drivers.py       a group whose pattern matches no flip-flop (a renamed register)
+#   island_gate.py     a gate table without the island gate's master
+#   recovery.tcl       a swap list whose old master is not the cell's
+#   recovery.py        a power table whose total before is not sign-off's figure
+#   forecast_excerpt.py  a forecast part without its total line
+#   excerpts.py        a window check log whose checks did not all pass
+#   lines.py           a window file without the workload's class counts
+R15_POWER_FAULTS = $(R15_POWER)/faults
+R15_WORKLOAD_LOG = test=workload,cfg_period_ns=10.log
+r15_power_expect_fail = if $(1) > $(R15_POWER_FAULTS)/$(2).log 2>&1; then echo "r15-power-faults: $(2) passed a bad input"; exit 1; \
+	else echo "r15-power-faults: $(2) failed as it must: $$(grep -v STA-1212 $(R15_POWER_FAULTS)/$(2).log | tail -n 1)"; fi
+.PHONY: r15-power-faults
+r15-power-faults:
+	rm -rf $(R15_POWER_FAULTS)
+	mkdir -p $(R15_POWER_FAULTS)/short/sim $(R15_POWER_FAULTS)/configs $(R15_POWER_FAULTS)/run_short/power \
+	  $(R15_POWER_FAULTS)/run_noactivity $(R15_POWER_FAULTS)/fit
+	cp $(R15_POWER)/sim/*.log $(R15_POWER_FAULTS)/short/sim/
+	head -n 40 "$(R15_POWER)/sim/$(R15_WORKLOAD_LOG)" > "$(R15_POWER_FAULTS)/short/sim/$(R15_WORKLOAD_LOG)"
+	cp signoff/power/dsp_core_asap7_r13_*.toml $(R15_POWER_FAULTS)/configs/
+	sed -i 's/^to_ns = 3248.437$$/to_ns = 3248.400/' $(R15_POWER_FAULTS)/configs/dsp_core_asap7_r13_kernel.toml
+	grep -q '^to_ns = 3248.400$$' $(R15_POWER_FAULTS)/configs/dsp_core_asap7_r13_kernel.toml
+	sed 's/^to_ns = 3248.437$$/to_ns = 3249.454/' signoff/power/dsp_core_asap7_r13_kernel.toml > $(R15_POWER_FAULTS)/late_kernel.toml
+	grep -q '^to_ns = 3249.454$$' $(R15_POWER_FAULTS)/late_kernel.toml
+	head -n 50000 $(R15_POWER)/r13_whole/power/instances.tsv > $(R15_POWER_FAULTS)/run_short/power/instances.tsv
+	printf 'u_pass.cut_row\tBUFx2_ASAP7_75t_L\t0.1\n' >> $(R15_POWER_FAULTS)/run_short/power/instances.tsv
+	ln -s $(abspath $(R15_POWER)/r13_whole/activity) $(R15_POWER_FAULTS)/run_short/activity
+	cp $(R15_POWER)/r13_whole/report.json $(R15_POWER_FAULTS)/run_short/
+	for part in layout parasitics power; do ln -s $(abspath $(R15_POWER)/r13_whole/$$part) $(R15_POWER_FAULTS)/run_noactivity/$$part; done
+	$(PYTHON) -c "import json, sys; data = json.load(open(sys.argv[1])); del data['priced']; json.dump(data, open(sys.argv[2], 'w'))" \
+	  $(R15_POWER)/fit/fit_r13_whole.json $(R15_POWER_FAULTS)/fit/no_prices.json
+	grep -v 'ICGx1_ASAP7_75t_L' $(R15_POWER)/split/r13_whole_gates.tsv > $(R15_POWER_FAULTS)/gates_without_icgx1.tsv
+	sed '2s/\t[A-Za-z0-9_]*_ASAP7_75t_L\t/\tNAND2x1_ASAP7_75t_L\t/' $(R15_POWER)/recovery/r13_swaps.txt > $(R15_POWER_FAULTS)/swaps_wrong_master.txt
+	sed '$$s/^total\t-\t[0-9.e-]*/total\t-\t0.0061/' $(R15_POWER)/recovery/r13_power.tsv > $(R15_POWER_FAULTS)/power_wrong_total.tsv
+	grep -v '^forecast saving of a gate per island' $(R15_FORECAST)/island_gate.txt > $(R15_POWER_FAULTS)/island_gate.txt
+	sed '$$s/.*/check_windows.py: 1 checks failed/' $(R15_POWER)/check_r13.log > $(R15_POWER_FAULTS)/check_failed.log
+	@$(call r15_power_expect_fail,$(PYTHON) r14/power/windows.py --design $(R15_POWER_DESIGN_r13) --out $(R15_POWER_FAULTS)/models \
+	  --models $(R15_POWER_FAULTS)/no_such_models.sv,windows_missing_models)
+	@$(call r15_power_expect_fail,$(PYTHON) r14/power/windows.py --design $(R15_POWER_DESIGN_r13) --out $(R15_POWER_FAULTS)/short \
+	  --reuse --models $(R15_POWER_MODELS),windows_short_log)
+	@$(call r15_power_expect_fail,$(R15_WINDOW_CONFIGS) --level $(R15_POWER_CONFIG_r13) --windows $(R15_POWER)/windows.json \
+	  --out $(R15_POWER_FAULTS)/configs --check,window_configs_edited)
+	@$(call r15_power_expect_fail,$(PYTHON) r14/power/check_windows.py --windows $(R15_POWER)/windows.json \
+	  --check kernel $(R15_POWER_FAULTS)/late_kernel.toml $(R15_POWER)/r13_kernel,check_windows_late_end)
+	@$(call r15_power_expect_fail,env SPLIT_RUN=$(R15_POWER_FAULTS)/run_noactivity SPLIT_OUT=$(R15_POWER_FAULTS)/split.tsv \
+	  SPLIT_LIB="$(R15_POWER_LIB)" $(R15_POWER_SPLIT_KIT) SPLIT_GATES_OUT=$(R15_POWER_FAULTS)/split_gates.tsv \
+	  openroad -no_splash -no_init -exit r14/power/flop_split.tcl,flop_split_no_activity)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/flop_fit.py --run $(R15_POWER_FAULTS)/run_short \
+	  --out $(R15_POWER_FAULTS)/fit/short.json,flop_fit_short_table)
+	@$(call r15_power_expect_fail,$(PYTHON) r14/power/tables.py --kit asap7 --netlist $(R15_POWER_NETLIST_r13) --lib $(R15_POWER_LIB) \
+	  --rtl $(R15_POWER_RTL_r13) --out $(R15_POWER_FAULTS)/tables \
+	  --run whole $(R15_POWER_FAULTS)/run_short $(R15_POWER)/split/r13_whole.tsv,tables_short_table)
+	@$(call r15_power_expect_fail,$(PYTHON) r14/function/forecast.py --design $(R15_POWER_DESIGN_r13) --models $(R13_MODELS)/asap7 \
+	  --gold $(R13_CHANGE_SRC) --gate $(R14_SRC) --fit $(R15_POWER_FAULTS)/fit/no_prices.json --cfg-period-ns 10 \
+	  --out $(R15_POWER_FAULTS)/forecast,forecast_fit_without_prices)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/d_drivers.py --netlist $(R15_POWER_NETLIST_r13) --lib $(R15_POWER_LIB) \
+	  --run $(R15_POWER)/r13_whole --group "f1=u_cl?.u_regfile.g_entry[*].value_renamed[*]" \
+	  --out $(R15_POWER_FAULTS)/d_drivers.txt,d_drivers_renamed_register)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/island_gate.py --run $(R15_POWER)/r13_whole \
+	  --gates $(R15_POWER_FAULTS)/gates_without_icgx1.tsv --lib $(R15_POWER_LIB) --out $(R15_POWER_FAULTS)/island.txt,island_gate_no_master)
+	@$(call r15_power_expect_fail,env RECOVER_PHASE=tt RECOVER_RUN=$(R15_POWER)/r13_whole RECOVER_LIBS="$(R15_POWER_LIB)" \
+	  RECOVER_OUT=$(R15_POWER_FAULTS)/recovery_power.tsv RECOVER_SWAPS=$(R15_POWER_FAULTS)/swaps_wrong_master.txt \
+	  openroad -no_splash -no_init -threads $(R15_POWER_THREADS) -exit r15/power/recovery.tcl,recovery_wrong_master)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/recovery.py --swaps $(R15_POWER)/recovery/r13_swaps.txt \
+	  --power $(R15_POWER_FAULTS)/power_wrong_total.tsv --run $(R15_POWER)/r13_whole --out $(R15_POWER_FAULTS)/recovery.txt,recovery_wrong_total)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/forecast_excerpt.py --base-report $(R15_POWER)/r13_whole/report.json \
+	  --limits signoff/dsp_core_asap7_lp.limits.toml --fit $(R15_POWER)/fit/fit_r13_whole.txt \
+	  --part $(R15_POWER_FAULTS)/island_gate.txt --out $(R15_POWER_FAULTS)/forecast.txt,forecast_excerpt_no_total)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/excerpts.py --level r13 --tables $(R15_POWER)/tables_r13 \
+	  --check $(R15_POWER_FAULTS)/check_failed.log --windows $(R15_POWER)/windows.json --out $(R15_POWER_FAULTS),excerpts_failed_check)
+	$(PYTHON) -c "import json, sys; data = json.load(open(sys.argv[1])); del data['workload']['classes']; json.dump(data, open(sys.argv[2], 'w'))" \
+	  $(R15_POWER)/windows.json $(R15_POWER_FAULTS)/windows_no_classes.json
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/lines.py --netlist $(R15_POWER_NETLIST_r13) --lib $(R15_POWER_LIB) \
+	  --windows $(R15_POWER_FAULTS)/windows_no_classes.json --whole $(R15_POWER)/r13_whole $(R15_POWER)/split/r13_whole.tsv \
+	  --frozen $(R15_POWER)/r13_frozen $(R15_POWER)/split/r13_frozen.tsv --out $(R15_POWER_FAULTS)/lines.txt,lines_no_classes)

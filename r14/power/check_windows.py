@@ -21,6 +21,12 @@ add up to the whole run's in switching power, clock-network power and leakage wi
 state-dependent internal power of a pin by the duties of the window, so a window's
 internal power is not linear in its length).
 
+--linear KEY ... names the figures judged to add up (default switching_power_mw,
+clock_power_mw and leakage_power_mw, release 1.4's on IHP); the others are printed. On ASAP7
+(release 1.5) only switching_power_mw adds up: the kit's leakage is state-dependent, and so
+is its clock gates' internal power, which the clock network's figure holds, so both follow
+the window's duties as the internal power does.
+
 Exits 1 on a failed check or an input it cannot read.
 
     python3 r14/power/check_windows.py --windows build/r14/power/windows.json \\
@@ -165,7 +171,10 @@ def check_window(window, config, run_dir):
     return figures
 
 
-def check_parts(whole_dir, part_dirs):
+LINEAR = ("switching_power_mw", "clock_power_mw", "leakage_power_mw")
+
+
+def check_parts(whole_dir, part_dirs, linear=LINEAR):
     whole = read_figures(whole_dir)
     parts = [read_figures(part) for part in part_dirs]
     length = sum(part["workload_ns"] for part in parts)
@@ -176,7 +185,7 @@ def check_parts(whole_dir, part_dirs):
         parts_nj = sum(part[key] * part["workload_ns"] / 1e3 for part in parts)
         text = (f"parts: {key.replace('_mw', '')} energy {parts_nj:.3f} nJ together, "
                 f"{whole_nj:.3f} nJ in the whole run ({parts_nj - whole_nj:+.3f} nJ)")
-        if key in ("switching_power_mw", "clock_power_mw", "leakage_power_mw"):
+        if key in linear:
             judge(abs(parts_nj - whole_nj) <= 0.01, text)
         else:
             print(f"note {text}")
@@ -189,6 +198,9 @@ def main():
     parser.add_argument("--whole")
     parser.add_argument("--parts", nargs="+", default=[])
     parser.add_argument("--same-as", help="the level's configuration, whose layout keys each checked one must share")
+    parser.add_argument("--linear", nargs="+", default=list(LINEAR),
+                        choices=["switching_power_mw", "clock_power_mw", "leakage_power_mw", "internal_power_mw",
+                                 "power_mw"], help="the figures judged to add up over the parts")
     options = parser.parse_args()
     try:
         windows = {item["name"]: item for item in json.loads(options.windows.read_text())["windows"]}
@@ -209,7 +221,7 @@ def main():
     if options.whole:
         if len(options.parts) < 2:
             fail("--whole needs two --parts or more")
-        check_parts(options.whole, options.parts)
+        check_parts(options.whole, options.parts, options.linear)
     if failures:
         print(f"check_windows.py: {len(failures)} checks failed")
         sys.exit(1)

@@ -50,6 +50,12 @@ to sign-off's figures within 0.001 mW.
         --rtl build/r13/src/rtl --out build/r14/power/tables_r13 \\
         --run kernel build/r14/power/r13_kernel build/r14/power/split/r13_kernel.tsv ... \\
         [--busy kernel --frozen frozen [--whole whole]]
+
+--kit asap7 (release 1.5; default ihp, release 1.4's) reads an ASAP7 netlist: cells named
+*_ASAP7_75t_*, --lib the kit's TT Liberty files (several, gzipped or not), flip-flops SDF*,
+DFF* and ASYNC_DFF* (scan pins SI and SE), clock gates ICG* (scan enable SE), ties TIE*,
+clock buffers and inverters BUF*, INV* and HB* on their pin A; the physical cells FILLER*,
+DECAP* and TAPCELL*, which have no Liberty view, go with ties and physical cells.
 """
 import argparse
 import csv
@@ -72,13 +78,28 @@ def fail(message):
 
 # ---- inputs ----------------------------------------------------------------------------
 
-def read_directions(lib):
-    """Output pins of each cell of the Liberty file: {cell: set of output pins}."""
+KIT = "ihp"
+
+
+def read_directions(libs):
+    """Output pins of each cell of the Liberty files: {cell: set of output pins}."""
     outputs = {}
+    for lib in ([libs] if isinstance(libs, str) else libs):
+        read_directions_of(lib, outputs)
+    if not outputs:
+        fail(f"no cell in {libs}")
+    return outputs
+
+
+def read_directions_of(lib, outputs):
     cell = None
     pin = None
     try:
-        handle = open(lib, encoding="utf-8", errors="replace")
+        if lib.endswith(".gz"):
+            import gzip
+            handle = gzip.open(lib, "rt", encoding="utf-8", errors="replace")
+        else:
+            handle = open(lib, encoding="utf-8", errors="replace")
     except OSError as error:
         fail(f"cannot read {lib}: {error}")
     with handle:
@@ -95,9 +116,6 @@ def read_directions(lib):
             found = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
             if found and cell is not None and pin is not None and found.group(1) == "output":
                 outputs[cell].add(pin)
-    if not outputs:
-        fail(f"no cell in {lib}")
-    return outputs
 
 
 def read_netlist(path):
@@ -107,7 +125,8 @@ def read_netlist(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     instances = {}
-    for found in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+    cells = r"\w+_ASAP7_75t_\w+" if KIT == "asap7" else r"sg13g2_\w+"
+    for found in re.finditer(r"^\s*(" + cells + r")\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
         cell, name, body = found.groups()
         name = name.lstrip("\\")
         pins = {}
@@ -239,19 +258,43 @@ def read_gate_enables(rtl):
 # ---- classes and units -------------------------------------------------------------------
 
 def is_flop(cell):
+    if KIT == "asap7":
+        return cell.startswith(("SDF", "DFF", "ASYNC_DFF"))
     return "dfrbp" in cell
 
 
 def is_gate(cell):
+    if KIT == "asap7":
+        return cell.startswith("ICG")
     return "lgcp" in cell
 
 
 def is_tie(cell):
+    if KIT == "asap7":
+        return cell.startswith("TIE")
     return "_tie" in cell
 
 
 def is_physical(cell):
+    if KIT == "asap7":
+        return cell.startswith(("FILLER", "DECAP", "TAPCELL"))
     return "_fill" in cell or "antenna" in cell or "decap" in cell
+
+
+def is_clock_buffer(cell):
+    """A buffer or inverter, which the clock network may hold."""
+    if KIT == "asap7":
+        return cell.startswith(("BUF", "INV", "HB"))
+    return re.search(r"_(buf|inv)_", cell) is not None
+
+
+# scan data and scan enable pins of a flip-flop, and a clock gate's scan enable
+def scan_pins():
+    return ("SI", "SE") if KIT == "asap7" else ("SCD", "SCE")
+
+
+def gate_scan_pin():
+    return "SE" if KIT == "asap7" else "SCE"
 
 
 def named_unit(name):
@@ -328,6 +371,9 @@ class Design:
         self.loads = {}
         for name, (cell, pins) in instances.items():
             if cell not in directions:
+                # ASAP7's fill, decap and tap cells have no Liberty view and no signal pin
+                if KIT == "asap7" and is_physical(cell) and not pins:
+                    continue
                 fail(f"cell {cell} of {name} is not in the Liberty file")
             for pin, net in pins.items():
                 if not net:
@@ -344,6 +390,15 @@ class Design:
         cell, pins = self.instances[name]
         nets = [pins[pin] for pin in self.directions[cell] if pins.get(pin)]
         return nets[0] if len(nets) == 1 else None
+
+    def output_nets(self, name):
+        """The nets a cell drives: on ASAP7 every output (the full adder FAx1 has two, CON and
+        SN); on IHP the one output, none for a cell with more (release 1.4's tables)."""
+        if KIT == "asap7":
+            cell, pins = self.instances[name]
+            return [pins[pin] for pin in sorted(self.directions[cell]) if pins.get(pin)]
+        net = self.output_net(name)
+        return [net] if net else []
 
     def find_clock_network(self):
         """Buffers and inverters reached from the clock ports through buffers, inverters and
@@ -362,7 +417,7 @@ class Design:
                 if is_gate(cell) and pin == "CLK":
                     self.gates[name] = port
                     stack.append((self.output_net(name), port, "gated"))
-                elif re.search(r"_(buf|inv)_", cell) and pin == "A":
+                elif is_clock_buffer(cell) and pin == "A":
                     self.clock_cells[name] = (port, part)
                     stack.append((self.output_net(name), port, part))
 
@@ -410,11 +465,11 @@ class Design:
             if is_flop(cell):
                 if pin == "D":
                     return bit((name, pin), logic_unit(name))
-                if pin in ("SCD", "SCE"):
+                if pin in scan_pins():
                     return bit((name, pin), "scan chains")
                 return bit((name, pin), named_unit(name) or "unattributed")
             if is_gate(cell):
-                if pin == "SCE":
+                if pin == gate_scan_pin():
                     return bit((name, pin), "scan chains")
                 return bit((name, pin), named_unit(name) or "unattributed")
             return 0
@@ -430,8 +485,8 @@ class Design:
                 name, expanded = stack.pop()
                 if name in reach:
                     continue
-                net = self.output_net(name)
-                loads = self.loads.get(net, []) if net else []
+                nets = self.output_nets(name)
+                loads = [load for net in nets for load in self.loads.get(net, [])]
                 if not expanded:
                     stack.append((name, True))
                     for load, _ in loads:
@@ -444,8 +499,9 @@ class Design:
                         mask |= reach.get(load, 0)
                     else:
                         mask |= endpoint(load, pin)
-                if net in self.outputs:
-                    mask |= bit(("port", net), port_unit(net))
+                for net in nets:
+                    if net in self.outputs:
+                        mask |= bit(("port", net), port_unit(net))
                 reach[name] = mask
         self.shares = {}
         self.weak = set()
@@ -550,7 +606,8 @@ def check_sum(name, label, ours, theirs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lib", required=True)
+    parser.add_argument("--lib", required=True, nargs="+")
+    parser.add_argument("--kit", choices=("ihp", "asap7"), default="ihp")
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "RUN_DIR", "SPLIT_TSV"))
@@ -559,6 +616,8 @@ def main():
     parser.add_argument("--whole", help="the run of the whole workload, for the gates' open share over it")
     options = parser.parse_args()
 
+    global KIT
+    KIT = options.kit
     directions = read_directions(options.lib)
     instances, outputs = read_netlist(options.netlist)
     design = Design(instances, outputs, directions)

@@ -43,8 +43,10 @@ workload run's kernel and readout hold the bench's bundle pairs; each window is 
 --min-cycles long.
 
     python3 r14/power/windows.py --design designs/dsp_core_ihp_r13.json --out build/r14/power
-        [--threads 4] [--min-cycles 200] [--reuse]
+        [--threads 4] [--min-cycles 200] [--reuse] [--models FILE]
 --reuse reads the logs in --out/sim instead of simulating (for the bad-input test).
+--models names the kit cells' models (default r14/power/cell_models.sv, the IHP cells;
+release 1.5's ASAP7 levels use r15/power/cell_models_asap7.sv).
 """
 import argparse
 import json
@@ -70,7 +72,7 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def build_bench(design, obj, threads):
+def build_bench(design, obj, threads, models=MODELS):
     """Verilator build of the bench with the probe and the cell models."""
     files = design["files"] + design["bench"]["files"]
     for name in files:
@@ -81,7 +83,7 @@ def build_bench(design, obj, threads):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
                "--Mdir", str(obj), "--top-module", design["bench"]["top"], "-o", "bench",
-               "-j", str(threads), str(MODELS)] + files + [str(PROBE)]
+               "-j", str(threads), str(models)] + files + [str(PROBE)]
     obj.mkdir(parents=True, exist_ok=True)
     (obj.parent / "build.cmd").write_text(" ".join(command) + "\n")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -261,6 +263,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--min-cycles", type=int, default=200)
     parser.add_argument("--reuse", action="store_true", help="read the logs in OUT/sim, do not simulate")
+    parser.add_argument("--models", type=Path, default=MODELS, help="the kit cells' models")
     options = parser.parse_args()
 
     try:
@@ -277,7 +280,9 @@ def main():
     sim = options.out / "sim"
     sim.mkdir(parents=True, exist_ok=True)
     if not options.reuse:
-        binary = build_bench(design, sim / "obj", options.threads)
+        if not options.models.is_file():
+            fail(f"missing models {options.models}")
+        binary = build_bench(design, sim / "obj", options.threads, options.models)
     runs = {}
     checked = {}
     for plusargs in all_runs:

@@ -298,12 +298,8 @@ if {[catch {
             lappend swaps $words
         }
         close $handle
-        set insts [sta::network_leaf_instances]
-        set total_before 0.0
-        foreach inst $insts {
-            set power_before([get_full_name $inst]) [lindex [sta::instance_power $inst $scene] 3]
-            set total_before [expr {$total_before + $power_before([get_full_name $inst])}]
-        }
+        # every swap's instance and old master checked before any power is read
+        set swap_insts {}
         foreach item $swaps {
             lassign $item name master target
             set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
@@ -313,6 +309,18 @@ if {[catch {
             if {[get_property $inst ref_name] ne $master} {
                 error "$name is [get_property $inst ref_name], not $master"
             }
+            if {[get_lib_cells -quiet */$target] eq ""} {
+                error "no master $target in the libraries"
+            }
+            lappend swap_insts $inst $target
+        }
+        set insts [sta::network_leaf_instances]
+        set total_before 0.0
+        foreach inst $insts {
+            set power_before([get_full_name $inst]) [lindex [sta::instance_power $inst $scene] 3]
+            set total_before [expr {$total_before + $power_before([get_full_name $inst])}]
+        }
+        foreach {inst target} $swap_insts {
             replace_cell $inst $target
         }
         set total_after 0.0
