@@ -460,4 +460,7 @@ r13_change_steps
 # release 1.4: the low-power IHP level's steps (r14/ci_steps.sh)
 source r14/ci_steps.sh
 
+# release 1.5: the low-power ASAP7 level's steps (r15/ci_steps.sh)
+source r15/ci_steps.sh
+
 run_steps
