@@ -4,8 +4,8 @@
 # for the ASAP7 kit): release 1.0's outline, pins, pin order and fences
 # (r14/flow/release_floorplan.tcl), every rail of the pass-through columns joined to each
 # strap of its net there (r14/flow/pass_grid.tcl, with the level's halo), the spare islands
-# of release 1.3's ASAP7 plan (flow/asap7_lp/spares.plan, placed by r14/flow/place.tcl and
-# spares.tcl) and the revision ties, and the power recovery stage (r15/flow/recover.tcl).
+# of release 1.3's ASAP7 plan, each with a clock gate (flow/asap7_lp/spares.plan, placed by
+# r15/flow/place.tcl and r14/flow/spares.tcl) and the revision ties, and the power recovery stage (r15/flow/recover.tcl).
 # The level's setup, floorplan, clock and ECO files are flow/asap7_lp; its folders
 # $(R15_LAYOUT)/<stage>, build/asap7_lp/<stage> unless told otherwise.
 #   make r15-synth     synthesis of the level's RTL
@@ -43,8 +43,9 @@ R15_LAYOUT_DESIGN = designs/dsp_core_asap7_lp.json
 # the crossing of XERR's clear (flow/asap7_lp/crossing.sdc), for layout and synthesis
 R15_SDC = $(R15_LAYOUT)/flow.sdc
 R15_SYNTH_SDC = $(R15_LAYOUT)/synth.sdc
-# the spare plan: release 1.3's ASAP7 plan (flow/asap7_lp/spares.plan), without island
-# clock gates (design review, DR-24)
+# the spare plan: release 1.3's ASAP7 plan with a clock gate per island
+# (flow/asap7_lp/spares.plan; design review, DR-24); release 1.3's plan as it is,
+# flow/asap7_lp/spares_ungated.plan, is a trial that the level does not take
 R15_SPARE_PLAN ?= flow/asap7_lp/spares.plan
 # release 1.0's floorplan DEF, whose outline, pins and fences the level takes: a release
 # file, hashed with the floorplan's inputs but not made here (make asap7-floorplan or the

@@ -15,16 +15,20 @@ set hold_margin [lp_knob LP_HOLD_MARGIN 15]
 # ---- the clock tree -------------------------------------------------------------------
 # the root buffer, the buffers of the tree, the sinks of a leaf cluster (0: the tool's
 # default) and the bound on skew in ps.
-# Base: root BUFx12f, list BUFx4 BUFx8 BUFx12f, the tool's clusters, skew 30, the tool's slew
+# Base: root BUFx12f, list BUFx4 BUFx8 BUFx12f, the tool's clusters, skew 30, the tool's slew (the level: 55 ps)
 set cts_root_buf [lp_knob LP_CTS_ROOT_BUF BUFx12f_ASAP7_75t_L]
 set cts_buf_list [lp_knob LP_CTS_BUF_LIST {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 set cts_cluster_size [lp_knob LP_CTS_CLUSTER_SIZE 0]
 set cts_cluster_diameter [lp_knob LP_CTS_CLUSTER_DIAMETER 0]
 set cts_max_skew [lp_knob LP_CTS_MAX_SKEW 30]
 # the slew that the leaves aim at on the registers' clock pins, in ps (0: the tool's aim
-# from the libraries, 36.5 ps on this kit): a larger aim lets a leaf drive more pins, so the
-# tree has fewer buffers, at some cost in the flops' clock-pin power and their timing
-set cts_max_slew [lp_knob LP_CTS_MAX_SLEW 0]
+# from the libraries, 36.5 ps on this kit, the base's): a larger aim lets a leaf drive more
+# pins, so the tree has fewer buffers, at some cost in the flops' clock-pin power and their
+# timing. The level takes 55 ps: the clock tree before the gates holds about a fifth of the
+# base's power (run record "Release 1.5", section 1), and on one netlist 55 ps took the
+# tree from 419 to 270 buffers and the whole run from 5.4505 to 5.3409 mW at the ECO stage,
+# for 16 ps of setup in the flow (trial slew, section 3)
+set cts_max_slew [lp_knob LP_CTS_MAX_SLEW 55]
 
 # ---- clock gates placed by a list (design review, DR-22) ------------------------------
 # a file of lines "instance x y" (um, the cell's lower-left corner; '#' starts a comment):
