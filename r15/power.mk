@@ -197,13 +197,17 @@ $(foreach run,$(R15_POWER_RUNS),$(eval $(call r15_power_run_rules,lp,$(run))))
 
 r15_power_splits = $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/$(1)_$(run).tsv)
 
+# every run of a level read one layout (r15/power/same_layout.py: the layouts that sign-off
+# exported in its runs are equal byte for byte; a level rebuilt between two runs fails), and
 # the windows checked by sign-off's own activity in each run (r14/power/check_windows.py); of
 # the parts' energies against the whole run's only the switching power is judged to add up
 # on ASAP7: its leakage and its clock gates' internal power (in the clock network's figure)
 # are state-dependent and follow each window's duties (run r15-power-r13: parts less whole
 # -0.119 nJ of clock network, all of it in the gates' internal power, and +0.014 nJ of
 # leakage; printed by the check, not judged)
-r15_power_check = $(PYTHON) r14/power/check_windows.py --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
+r15_power_check = $(PYTHON) r15/power/same_layout.py $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/$(1)_$(run)) \
+	> $(R15_POWER)/same_layout_$(1).log 2>&1 || { cat $(R15_POWER)/same_layout_$(1).log; exit 1; }; \
+	$(PYTHON) r14/power/check_windows.py --windows $(R15_POWER_WINDOWS_DIR_$(1))/windows.json \
 	$(foreach run,$(R15_POWER_WINDOWS),--check $(run) $(call r15_power_config,$(1),$(run)) $(R15_POWER)/$(1)_$(run)) \
 	--same-as $(R15_POWER_CONFIG_$(1)) \
 	--whole $(R15_POWER)/$(1)_whole --parts $(R15_POWER)/$(1)_kernel $(R15_POWER)/$(1)_readout \
@@ -282,6 +286,7 @@ r15-power-tables: r15-power-check-r13 r15-power-tables-r13 $(if $(r15_power_lp_m
 #   forecast_excerpt.py  a forecast part without its total line
 #   excerpts.py        a window check log whose checks did not all pass
 #   lines.py           a window file without the workload's class counts
+#   same_layout.py     the base's whole run beside one of the level's (two layouts)
 R15_POWER_FAULTS = $(R15_POWER)/faults
 R15_WORKLOAD_LOG = test=workload,cfg_period_ns=10.log
 r15_power_expect_fail = if $(1) > $(R15_POWER_FAULTS)/$(2).log 2>&1; then echo "r15-power-faults: $(2) passed a bad input"; exit 1; \
@@ -349,3 +354,5 @@ r15-power-faults:
 	@$(call r15_power_expect_fail,$(PYTHON) r15/power/lines.py --netlist $(R15_POWER_NETLIST_r13) --lib $(R15_POWER_LIB) \
 	  --windows $(R15_POWER_FAULTS)/windows_no_classes.json --whole $(R15_POWER)/r13_whole $(R15_POWER)/split/r13_whole.tsv \
 	  --frozen $(R15_POWER)/r13_frozen $(R15_POWER)/split/r13_frozen.tsv --out $(R15_POWER_FAULTS)/lines.txt,lines_no_classes)
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/same_layout.py $(R15_POWER)/r13_whole $(R15_POWER)/r13_kernel \
+	  $(R15_POWER)/lp_kernel,same_layout_two_layouts)
