@@ -47,6 +47,22 @@ dsp_core_asap7_fast,setup_slack_ns,0.043376
 dsp_core_asap7_fast,synth_cells,28963
 dsp_core_asap7_fast,timed_endpoints,22882
 dsp_core_asap7_fast,wire_length_um,280609
+dsp_core_asap7_lp,bench_mac_rf_latency_cycles,6
+dsp_core_asap7_lp,bench_macs_per_cycle,4
+dsp_core_asap7_lp,bench_xread_stall_cycles,1
+dsp_core_asap7_lp,cell_area_um2,5718.76
+dsp_core_asap7_lp,core_area_um2,9088.65
+dsp_core_asap7_lp,die_area_um2,9516.18
+dsp_core_asap7_lp,excepted_endpoints,464
+dsp_core_asap7_lp,exceptions,16
+dsp_core_asap7_lp,hold_slack_ns,0.0124
+dsp_core_asap7_lp,max_delays_ns,1.01725
+dsp_core_asap7_lp,period_ns,1.01725
+dsp_core_asap7_lp,power_mw,5.1266
+dsp_core_asap7_lp,setup_slack_ns,0.074044
+dsp_core_asap7_lp,synth_cells,29368
+dsp_core_asap7_lp,timed_endpoints,23054
+dsp_core_asap7_lp,wire_length_um,281630
 dsp_core_asap7_r13,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_r13,bench_macs_per_cycle,4
 dsp_core_asap7_r13,bench_xread_stall_cycles,1
