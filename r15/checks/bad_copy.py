@@ -13,6 +13,9 @@ on an unchanged copy. The faults:
   def-flop-clock-open     DEF: spare_c0r0_flop0's clock pin taken off its net
   def-gate-enable-high    DEF: spare_c0r0_clockgate0's enable moved from its net to the
                           net of the island's gate tie-high (the gate opened)
+  def-gate-enable-inverse DEF: spare_c0r0_clockgate0's enable moved to the input net of
+                          the inverter that drives the net rst (ASAP7: rst is an
+                          inverter behind the reset register's QN), the inverse of rst
   netlist-rev-bit0        netlist: REV bit 0's two tie outputs swap nets, so the bit
                           flips (REV 0x20 reads 0x21)
   report-drop-spare-flop  chain report: the first spare flop's line left out
@@ -99,6 +102,24 @@ def def_gate_enable_high(text, kit, value):
     section = section[:match.end(2)] + pin + section[match.end(2):]
     return (text[:start] + section + text[end:],
             f"spare_c0r0_clockgate0 {table['gate_enable']} moved to {match.group(1)}, the net of spare_c0r0_gatehi0")
+
+
+def def_gate_enable_inverse(text, kit, value):
+    table = KITS[kit]
+    start, end = def_net_section(text)
+    section = text[start:end]
+    pin = f" ( spare_c0r0_clockgate0 {table['gate_enable']} )"
+    match = once(re.escape(pin), section, f"spare_c0r0_clockgate0 {table['gate_enable']} in NETS")
+    section = section[:match.start()] + section[match.end():]
+    # the net rst and the inverter that drives it (an output pin Y)
+    rst = once(r"^\s*- rst \( (\S+) Y \)", section, "the net rst driven by an inverter's Y", re.M)
+    inverter = rst.group(1)
+    source = once(r"^\s*- (\S+)((?: \( [^)]* \))*?) \( " + re.escape(inverter) + r" A \)", section,
+                  f"the input net of {inverter}", re.M)
+    section = section[:source.end()] + pin + section[source.end():]
+    return (text[:start] + section + text[end:],
+            f"spare_c0r0_clockgate0 {table['gate_enable']} moved to {source.group(1)}, the input of {inverter}, "
+            "which drives rst")
 
 
 def netlist_rev_bit0(text, kit, value):
@@ -242,6 +263,7 @@ def kit_free(fault):
 FAULTS = {
     "def-flop-clock-open": kit_free(release14.def_flop_clock_open),
     "def-gate-enable-high": def_gate_enable_high,
+    "def-gate-enable-inverse": def_gate_enable_inverse,
     "netlist-rev-bit0": netlist_rev_bit0,
     "report-drop-spare-flop": kit_free(release14.report_drop_spare_flop),
     "netlist-flop-clock-low": kit_free(release14.netlist_flop_clock_low),

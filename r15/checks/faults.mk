@@ -24,6 +24,9 @@ R15_BAD_COPY = $(PYTHON) r15/checks/bad_copy.py --kit asap7
 # the plan lists the island gate
 R15_CHECK_GATED = $(shell grep -l '^cell clockgate ' $(R15_CHECK_PLAN) 2>/dev/null)
 
+# the plan holds the gates' enable on a net of the design (gate_enable, rst)
+R15_CHECK_GATE_ENABLE = $(shell grep -l '^gate_enable ' $(R15_CHECK_PLAN) 2>/dev/null)
+
 # one line of the summary: fault, check, what was seen (the caller tests the status)
 r15_fault_line = echo "$(1): $(2)" | tee -a $(R15_FAULTS)/summary.txt
 
@@ -51,7 +54,8 @@ r15_must_fail = $(2) > $(3) 2>&1; status=$$?; tail -n 4 $(3); \
 
 # the plan check on a copy of the plan with a reach of 30 um; the spare check on a DEF
 # with spare_c0r0_flop0's clock pin off its net; on a gated plan, also with
-# spare_c0r0_clockgate0's enable on its pair's tie-high
+# spare_c0r0_clockgate0's enable on its pair's tie-high, and where the plan holds the
+# enable on rst, with the enable on the input of the inverter that drives rst (its inverse)
 r15-fault-spare:
 	mkdir -p $(R15_FAULTS)/spare
 	$(R15_BAD_COPY) --fault plan-reach --value 30 --input $(R15_CHECK_PLAN) --output $(R15_FAULTS)/spare/spares.plan
@@ -68,6 +72,11 @@ r15-fault-spare:
 	$(if $(R15_CHECK_GATED),$(call r15_must_fail,spare check / def-gate-enable-high,$(PYTHON) r15/checks/spare_cells.py \
 	  --kit asap7 --plan $(R15_CHECK_PLAN) --record $(R15_CHECK_SPARES) --def $(R15_FAULTS)/spare/gate_high.def \
 	  --dont-touch $(R15_FAULTS)/spare/dont_touch.txt $(R15_CHECK_LEF_ARGS),$(R15_FAULTS)/spare/gate_high.log))
+	$(if $(R15_CHECK_GATE_ENABLE),$(R15_BAD_COPY) --fault def-gate-enable-inverse --input $(R15_CHECK_DEF) \
+	  --output $(R15_FAULTS)/spare/gate_inverse.def)
+	$(if $(R15_CHECK_GATE_ENABLE),$(call r15_must_fail,spare check / def-gate-enable-inverse,$(PYTHON) r15/checks/spare_cells.py \
+	  --kit asap7 --plan $(R15_CHECK_PLAN) --record $(R15_CHECK_SPARES) --def $(R15_FAULTS)/spare/gate_inverse.def \
+	  --dont-touch $(R15_FAULTS)/spare/dont_touch.txt $(R15_CHECK_LEF_ARGS),$(R15_FAULTS)/spare/gate_inverse.log))
 
 # the REV check on a netlist whose REV bit 0 takes the other tie of its pair
 r15-fault-rev:
