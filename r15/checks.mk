@@ -13,7 +13,7 @@
 #                             island gate (r15/checks/spare_plan.py); the layout's spare
 #                             islands by that plan: count, mix, reach of 20 um, ties, open
 #                             outputs, dont_touch, and the island gate where the plan has
-#                             one (r15/checks/spare_cells.py)
+#                             one, its enable traced to rst (r15/checks/spare_cells.py)
 #   make r15-rev-check        16 REV ties, eight nets, REV R15_REV_VALUE (0x20; 0x30 if
 #                             the level's RTL gains a measure of its own), each tie within
 #                             10 um of a read-data register of REV (checks/rev_ties.py)
