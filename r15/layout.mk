@@ -194,3 +194,22 @@ r15-layout: $(R15_LAYOUT)/$(R15_LAST)/dsp_core.odb $(R15_LAYOUT)/$(R15_LAST)/dsp
 r15-pictures: $(R15_LAYOUT)/place/dsp_core.png $(R15_LAYOUT)/$(R15_LAST)/dsp_core.png \
 	$(R15_LAYOUT)/$(R15_LAST)/dsp_core_spares.png $(R15_LAYOUT)/route_global/congestion.png
 
+
+# ---- power density maps of the release 1.3 base and the level ----------------------------
+# release 1.4's script (r14/power/density_map.py) on ASAP7: each routed DEF with the power
+# by instance of a sign-off run on the workload (the base: the whole-run power run of
+# r15/power.mk, build/r15/power/r13_whole, which equals run release-1.3; the level: its
+# sign-off), bins of 2 um drawn 5 pixels wide, both maps white at 12 W/mm2 so that they compare. The pictures
+# go to doc/images (make r15-density-maps; committed with this rule as their generator)
+R15_DENSITY_BASE_DEF ?= $(BUILD)/asap7_r13/eco/dsp_core.def
+R15_DENSITY_BASE_RUN ?= $(BUILD)/r15/power/r13_whole
+R15_DENSITY_LEVEL_RUN ?= $(BUILD)/signoff/dsp_core_asap7_lp
+R15_DENSITY_OPTIONS = --bin 2 --scale-max 12 --pixels 5
+.PHONY: r15-density-maps
+r15-density-maps:
+	$(PYTHON) r14/power/density_map.py --def $(R15_DENSITY_BASE_DEF) \
+	  --instances $(R15_DENSITY_BASE_RUN)/power/instances.tsv $(R15_DENSITY_OPTIONS) \
+	  --title "dsp_core_asap7_r13 (release 1.3 base), workload run" --out doc/images/asap7_r13_power_density.png
+	$(PYTHON) r14/power/density_map.py --def $(R15_LAYOUT)/$(R15_LAST)/dsp_core.def \
+	  --instances $(R15_DENSITY_LEVEL_RUN)/power/instances.tsv $(R15_DENSITY_OPTIONS) \
+	  --title "dsp_core_asap7_lp (release 1.5), workload run" --out doc/images/asap7_lp_power_density.png
