@@ -8,11 +8,11 @@
 #   r15/signoff.mk    sign-off of the level
 #   r15/checks.mk     the own checks of the level on its routed layout
 #   r15/handoff.mk    the hand-off views of the level
-# Each part is included once it exists (the release is being built).
 
--include r15/function.mk
--include r15/layout.mk
--include r15/signoff.mk
--include r15/power.mk
--include r15/checks.mk
--include r15/handoff.mk
+
+include r15/function.mk
+include r15/layout.mk
+include r15/signoff.mk
+include r15/power.mk
+include r15/checks.mk
+include r15/handoff.mk
