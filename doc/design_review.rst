@@ -841,3 +841,48 @@ the level from a fresh clone with the same layout and figures.
      - Trial r14-t5: clock network 8.646 to 8.253 mW (0.43 mW in all), setup +264.1
        to +213.9 ps at the ECO stage. Level r14-1: clock network 7.909 mW against the
        base's 8.250; each gate's open share in ``runs/excerpts/r14_clock_gates.rst``.
+
+7. Review of the release 1.5 plan
+---------------------------------
+
+7.1. The plan of release 1.5 (*Architecture plan*, section 11) was reviewed as first
+written; its findings DR-23 and DR-24 are folded into the plan and the lock. Each row
+gives the fix as taken and the test or run that answers it, with its result. Runs are
+those of the run record *Release 1.5* (working build); the release run ``release-1.5``
+is not made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev.
+     - fix as taken
+     - test or run, and result
+   * - DR-23
+     - The locked limits did not hold the level's drop share: the 1.3 ASAP7 base's worst
+       rail, VSS 1.106% at a west pass-through stage-1 flop, passes a bound of 3%, and
+       with the chip's own 2% the cells of each of the eight instances would see 3.106%.
+     - B
+     - The lock holds a goal of at most 1.0% on ir_drop_pct (the worse rail) for
+       ``dsp_core_asap7_lp``, beside the limit of 3%; every rail of the pass-through
+       columns joins each M9 strap of its net there (``r14/flow/pass_grid.tcl``, halo
+       3.24 um, ``flow/asap7_lp/floorplan.tcl``).
+     - Sign-off r15-3: goal ir_drop_pct passes, VSS 0.947% (6.63 mV) and VDD 0.765%;
+       the worst points moved from the pass-through columns (base: VSS 1.106% at
+       ``u_pass.stage1_data[102]``) to clock leaf buffers in the core. On the level's
+       netlist the columns' worst fell from VSS 0.939% (release 1.0's grid) to 0.344%
+       (run record, 4.6). Margin to the goal 0.05%.
+   * - DR-24
+     - A clock gate per ASAP7 island could save less than it costs: two spare flops'
+       clocks against the gate's own clock pin and 72 more cells.
+     - B
+     - The spare plan gives the mix with the gate (``flow/asap7_lp/spares.plan``, 720
+       cells) and without it (``flow/asap7_lp/spares_ungated.plan``, release 1.3's
+       648); both were laid out and measured, and the gated mix was taken. The 20 um
+       reach and the two scan flops per island stay.
+     - Forecast 0.034 mW (run record, 2.1). Trial r15-t2 against r15-1: 5.4600 to
+       5.2300 mW, the spare flops' row 0.0593 to 0.0004 mW, the 24 gates 0.019 mW, the
+       rest in a smaller clock tree (302 buffers against 419). The spare check passes
+       on the gated mix (run record, section 6).
