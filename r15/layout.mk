@@ -213,3 +213,12 @@ r15-density-maps:
 	$(PYTHON) r14/power/density_map.py --def $(R15_LAYOUT)/$(R15_LAST)/dsp_core.def \
 	  --instances $(R15_DENSITY_LEVEL_RUN)/power/instances.tsv $(R15_DENSITY_OPTIONS) \
 	  --title "dsp_core_asap7_lp (release 1.5), workload run" --out doc/images/asap7_lp_power_density.png
+
+# small copies of the level's pictures for the documents (doc/images/asap7_lp.png and
+# asap7_lp_spares.png), as the Makefile's doc-images makes the release's; committed with
+# this rule as their generator
+.PHONY: r15-doc-images
+r15-doc-images: $(R15_LAYOUT)/$(R15_LAST)/dsp_core.png $(R15_LAYOUT)/$(R15_LAST)/dsp_core_spares.png
+	mkdir -p doc/images
+	convert $(R15_LAYOUT)/$(R15_LAST)/dsp_core.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/asap7_lp.png
+	convert $(R15_LAYOUT)/$(R15_LAST)/dsp_core_spares.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/asap7_lp_spares.png
