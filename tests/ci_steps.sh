@@ -381,9 +381,13 @@ step runner_self_test --seconds 5 bash tests/ci_steps.sh --self-test
 # model and own checks
 step pytest --seconds 36 python3 -m pytest -q model/tests tests/checks
 
-# no timing exception touches loops L1 or L2 in any committed SDC
+# no timing exception touches loops L1 or L2 in any committed SDC: the releases' flow
+# constraints and the crossing constraints that later levels add (release 1.1's ECO,
+# release 1.3's change, the low-power levels of releases 1.4 and 1.5)
 step loop_exceptions --seconds 1 python3 checks/loop_exceptions.py constraints/asap7/flow.sdc \
-  constraints/ihp/flow.sdc constraints/asap7_fast/flow.sdc
+  constraints/ihp/flow.sdc constraints/asap7_fast/flow.sdc \
+  eco/constraints/asap7.sdc eco/constraints/ihp.sdc r13/change/asap7.sdc r13/change/ihp.sdc \
+  flow/ihp_lp/crossing.sdc flow/asap7_lp/crossing.sdc
 
 # RTL lint on both kits
 step lint --seconds 3 make lint
