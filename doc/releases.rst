@@ -915,3 +915,123 @@ through placement, its checks and its mutants.
   lock and design checks, flow through placement, early checks, spare, REV,
   chain and equivalence checks and their faults, ``make r14-function``) add
   about 8 minutes. None was left out for time.
+
+6. Release 1.5: a low-power ASAP7 base
+--------------------------------------
+
+.. image:: images/asap7_lp_spares.png
+   :alt: dsp_core_asap7_lp after routing and power recovery, spare islands marked (run r15-3)
+
+6.1. Release 1.5 is a new all-layer ASAP7 base, ``dsp_core_asap7_lp``: release
+1.4's RTL as it is (XERR, REV 0x20, release 1.4's power measures) with the ASAP7
+wrappers, in release 1.0's outline, pins and pin order, with release 1.3's ASAP7
+spare plan and a clock gate per island, at 983.04 MHz (*Architecture plan*,
+section 11; run record "Release 1.5: low-power ASAP7 base"; *Floorplan and
+clocking*, section 13; integration notes, section 10; *Design review*, section 7).
+IHP is not part of it. Releases 1.0 to 1.4 are unchanged.
+
+6.2. The measures, chosen from the ASAP7 base's power table:
+
+- release 1.4's RTL measures as they stand (data isolation of gated registers, the
+  MAC's extract fields, the shifter's accumulator-write fields, the R5 operand of a
+  load);
+- a clock gate per spare island (GATE on the core's retimed reset ``rst``);
+- a slew aim of 55 ps at the registers' clock pins, so that the clock tree has
+  fewer and larger leaves (253 tree buffers against the base's 330);
+- a power recovery stage on the slack above the kept margins, whose downsized
+  cells take their size back where a setup or hold path falls under its floor;
+- every rail of the pass-through columns joined to each M9 strap of its net there,
+  for the drop.
+
+6.3. Build and sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make r15-function``
+     - the bench on the level's RTL with the ASAP7 wrappers, REV on each release's
+       RTL, release 1.4's mutants on the ASAP7 wrappers, the model tests, the
+       differential simulation; ``make r15-mutant-proofs`` the cluster's proofs
+   * - ``make r15-layout``
+     - ``dsp_core_asap7_lp`` from synthesis to GDS, with its power recovery stage
+       (``build/asap7_lp/``), and pictures
+   * - ``make r15-signoff``
+     - the layout, ``signoff run`` on ``dsp_core_asap7_lp``, the own checks, the
+       hand-off views checked and compared with release 1.0's
+   * - ``make r15-signoff R15_SIGNOFF_FLAGS=--release``
+     - the same, with sign-off at the release bars (as the release run will)
+   * - ``make r15-power-r13``, ``make r15-power-lp``
+     - power by window (kernel, readout, frozen, stalled, empty) of the ASAP7 1.3
+       base and of the level, with tables by unit and class (``build/r15/power/``)
+   * - ``make r15-power-forecast``
+     - the forecasts of the measures on the ASAP7 fit of flop toggles
+
+6.4. Targets and results in the working build (run r15-3: the layout of commit
+c7dca18's files and its sign-off with ``--record``, not at the release bars):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - target
+     - ASAP7
+     - check
+   * - sign-off at the release bars from a fresh clone, the lock judged
+     - not made yet (release run ``release-1.5``); working build ``SIGNOFF PASS
+       dsp_core_asap7_lp: 27 passed``
+     - ``signoff run --release``
+   * - power on the workload, at most 5.53 mW
+     - 5.127 mW (release 1.3 base: 6.154)
+     - goals
+   * - energy on the workload, at most 86.2 nJ
+     - 79.83 nJ (base: 95.82)
+     - goals
+   * - run length within one ``clk`` cycle of 15,570.8 ns
+     - 15,570.819 ns
+     - goals
+   * - setup at least +54.5 ps, hold at least +10 ps
+     - +74.0 ps, +12.4 ps
+     - slack, goals
+   * - drop per rail within the block's share of 1.0%
+     - VSS 0.947%, VDD 0.765% (base: VSS 1.106%)
+     - ir, goals
+   * - router violations 0
+     - 0
+     - routing, goals
+   * - SLVT share at most 25%
+     - 0 (LVT only)
+     - own check
+   * - function: bench, REV on each release, mutants of each changed line
+     - 13/13 runs; REV 0x00, 0x10, 0x11, 0x20; 62 of 88 mutants killed, 26
+       listed
+     - ``make r15-function``
+   * - own checks: spares with island gates, REV 0x20, chains, flush, reset,
+       loops, pass-through, drop, eqcheck, gate simulation (two seeds), pins,
+       SLVT
+     - pass; 720 spare cells in 24 whole islands; each check seen to fail on a
+       bad copy (20 cases)
+     - ``make r15-own-checks``
+   * - hand-off views, compared with release 1.0's LEF and pin order
+     - ``handoff lef``, ``handoff gds``, ``timing views``: PASS; ``compare
+       views asap7_lp: PASS``; pins equal
+     - ``make r15-handoff r15-compare-views``
+
+6.5. Open in release 1.5:
+
+- The release run ``release-1.5`` (a fresh clone of the release commit, every
+  release target of releases 1.0 to 1.4, then the level's with ``--release``) is
+  not made yet.
+- The drop goal passes by 0.05% (VSS 0.947%); the worst points now lie at clock
+  leaf buffers in the core, not in the pass-through columns.
+- Hold margin +12.4 ps against the goal of +10 ps.
+- Power moves by up to 0.4 mW with the clock tree that the tree builder builds
+  (trial r15-t4); the hold buffers (7,316 cells, 0.454 mW in run r15-3, most at the
+  ports and the pass-through's inputs) were not worked on.
+- Global-route overflow 6 by 7 gcell edges by tracks, all within raw capacity
+  (``r15_global_route_overflow``).
+- 26 of the 88 mutants survive the bench on the ASAP7 wrappers, as on IHP, each
+  listed with its reason.
+- The four-state reset check reads outputs only.

@@ -14,7 +14,7 @@ spare cells and a revision field, and a low-power IHP base, each in release
 
 ![dsp_core_ihp_lp after routing and power recovery, registers coloured by unit (run r14-1, whose layout run release-1.4 rebuilt byte for byte)](doc/images/ihp_lp.png)
 
-**State: releases 1.0 to 1.4 signed off; release 1.5 in progress, not signed off.**
+**State: releases 1.0 to 1.4 signed off; release 1.5 (`dsp_core_asap7_lp`) signed off in the working build (run r15-3, `SIGNOFF PASS`, 27 passed), its release run `release-1.5` not made yet.**
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ open items.
 | 1.3 | `dsp_core_asap7_r13`, `dsp_core_ihp_r13` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 28 \| 29 passed | spare islands, REV 0x10; setup +80.177 \| +316.783 ps, hold +14.586 \| +60.480 ps, power 6.154 \| 44.157 mW |
 | 1.3 | `dsp_core_asap7_r13m`, `dsp_core_ihp_r13m` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 29 \| 30 passed | metal-only change (XERR, REV 0x11), no cell changed, 29 \| 32 nets rerouted; power 6.154 \| 44.158 mW |
 | 1.4 | `dsp_core_ihp_lp` | cfe1b2a | release-1.4 | `SIGNOFF PASS`, 29 passed | REV 0x20; power 37.014 mW, energy 1,550.7 nJ on the workload; setup +369.7 ps, hold +65.6 ps, drop 0.391% |
-| 1.5 | `dsp_core_asap7_lp` | | | in progress, not signed off | |
+| 1.5 | `dsp_core_asap7_lp` | c7dca18 (layout files) | r15-3 (working build; no release run yet) | `SIGNOFF PASS`, 27 passed, not at the release bars | low-power ASAP7 base, REV 0x20, island clock gates; power 5.127 mW, energy 79.83 nJ on the workload (goals 5.53, 86.2); setup +74.0 ps, hold +12.4 ps, drop VSS 0.947% (goal 1.0%) |
 
 ## What is closed and what is open
 
@@ -72,23 +72,26 @@ Closed:
   from a fresh clone with the lock judged; run release-1.4 rebuilt them all.
 - CI (`.ci/run`) on a clean clone of ee5d01e with an empty HOME: 55 of 55
   steps passed in 21 min 38 s.
+- The loop-exception check of CI reads every committed SDC with a timing
+  exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
-- Release 1.5, the low-power ASAP7 base `dsp_core_asap7_lp`: in progress, not
-  signed off.
+- Release 1.5, the low-power ASAP7 base `dsp_core_asap7_lp`: signed off in the
+  working build (run r15-3, [run record "Release 1.5"](runs/r15.rst)); the release
+  run `release-1.5` from a fresh clone, with releases 1.0 to 1.4 rebuilt beside it,
+  is not made yet. Its drop goal passes by 0.05% (VSS 0.947% against 1.0%).
 - Global routing ends with gcell edges over the adjusted capacity on every
   all-layer level, all within raw capacity, with 0 violations after detailed routing
   (`global_route_overflow`, `grade_`, `r13_` and `r14_global_route_overflow`).
 - The static drop is within the limit but over the block's share on every
   ASAP7 level and on the IHP levels before release 1.4 (`ir_drop_share`,
   `grade_ir_drop_share`, `r13_ir_drop_share`).
-- Weaknesses of the own checks (run record "Release 1.4: low-power IHP base",
-  8.5): the loop check reads the typical extraction at every corner, release
-  1.3's drop check bounds IHP at 3% where the limit is 2%, the gate simulation
-  of release 1.4's level uses one seed, and the reset check reads outputs only.
-- The loop-exception check does not read the crossing constraints that later
-  levels add (`eco/constraints/`, `r13/change/`, `flow/ihp_lp/`).
-- 26 of release 1.4's 88 mutants survive the bench, each listed with its reason.
+- The four-state reset check reads outputs only. (The loop check now reads each
+  corner's own extraction, release 1.3's drop check each level's limit, and the
+  gate simulations of releases 1.4 and 1.5 run two seeds: run record "Release
+  1.5", section 7; each rerun in the working build, not yet in a release run.)
+- 26 of release 1.4's 88 mutants survive the bench, each listed with its reason,
+  on the IHP and on the ASAP7 wrappers alike.
 - CI aims at 20 minutes; on release 1.4's commits it took 21 min 38 s to 31
   min 17 s.
 - Each release's other open items: [Releases](doc/releases.rst), the last item
@@ -112,7 +115,7 @@ prints `SIGNOFF PASS` for it, at the release bars (`--release`) for a release.
 | `make layout` | both release 1.0 macros to the ECO stage's database and GDS |
 | `make signoff` | release 1.0: both kits to GDS from a clean checkout, `signoff run` on each level, the own checks on the routed netlists, the hand-off views and their checks |
 | `make handoff` | the hand-off views of each kit (integration notes) |
-| `make eco1-signoff`, `grade-signoff`, `r13-signoff`, `r13m-signoff`, `r14-signoff` | releases 1.1 to 1.4, built and signed off as [Releases](doc/releases.rst) describes |
+| `make eco1-signoff`, `grade-signoff`, `r13-signoff`, `r13m-signoff`, `r14-signoff`, `r15-signoff` | releases 1.1 to 1.5, built and signed off as [Releases](doc/releases.rst) describes |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain folder.
@@ -130,5 +133,5 @@ builds into a plain folder.
   [release-1.0](runs/release.rst), [release-1.1](runs/release11.rst) (the first ECO),
   [release-1.1-r2](runs/release11_r2.rst), [release-1.2](runs/release12.rst),
   [release-1.3](runs/release13.rst) and [release-1.4](runs/release14.rst); the working builds of
-  [release 1.1](runs/eco1.rst), [release 1.2](runs/grade.rst), [release 1.3](runs/r13.rst)
-  and [release 1.4](runs/r14.rst).
+  [release 1.1](runs/eco1.rst), [release 1.2](runs/grade.rst), [release 1.3](runs/r13.rst),
+  [release 1.4](runs/r14.rst) and [release 1.5](runs/r15.rst).
