@@ -1028,8 +1028,9 @@ c7dca18's files and its sign-off with ``--record``, not at the release bars):
   leaf buffers in the core, not in the pass-through columns.
 - Hold margin +12.4 ps against the goal of +10 ps.
 - Power moves by up to 0.4 mW with the clock tree that the tree builder builds
-  (trial r15-t4); the hold buffers (7,316 cells, 0.454 mW in run r15-3, most at the
-  ports and the pass-through's inputs) were not worked on.
+  (trial r15-t4); the hold buffers (7,316 cells, 0.454 mW in run r15-3; on the base,
+  most of their power lay at the ports and the pass-through's inputs) were not
+  worked on.
 - Global-route overflow 6 by 7 gcell edges by tracks, all within raw capacity
   (``r15_global_route_overflow``).
 - 26 of the 88 mutants survive the bench on the ASAP7 wrappers, as on IHP, each
