@@ -594,3 +594,51 @@ r14-gate-probe``) rewired 4 nets and changed no cell.
 9.5. The hand-off views are written and checked as section 1 says, by ``make
 r14-handoff`` from the level's last stage (the power recovery stage), each corner's
 timing model in a session of its own.
+
+10. Release 1.5 views: the low-power ASAP7 base
+-----------------------------------------------
+
+10.1. Release 1.5 is a new all-layer ASAP7 base, ``dsp_core_asap7_lp`` (*Architecture
+plan*, section 11; *Floorplan and clocking*, section 13). It is a drop-in for the ASAP7
+macro of releases 1.0 to 1.3: the same outline, signal and supply pins, pin order and
+layers free over the block (``make r15-compare-views``: ``compare views asap7_lp:
+PASS``; pin table ``doc/integration_pins_asap7_lp.rst``, equal to release 1.0's). Its
+function is release 1.4's (XERR, section 8.3) with REV 0x20, as on the IHP level:
+
+========================================== ====== ===================
+release                                    REV    ID (NREGS = 24)
+========================================== ====== ===================
+1.5 low-power base (``dsp_core_asap7_lp``) 0x20   0xD5C0_2018
+========================================== ====== ===================
+
+10.2. Power on the bench's runs at TT, beside the release 1.3 ASAP7 base, for one macro
+and for the small-cell SoC's eight (sign-off's power, without glitches; run record
+*Release 1.5*, 1.2 and 4.7; working build, run r15-3 and its window runs):
+
+============================================ ========== ========== ============ ============
+run and window                               base, mW   level, mW  eight bases  eight levels
+============================================ ========== ========== ============ ============
+workload, whole run (15,570.8 ns)            6.154      5.127      49.23        41.01
+workload energy, nJ                          95.82      79.83      766.6        638.6
+workload, busy kernel                        16.196     13.964     129.57       111.71
+workload, readout with the core frozen       3.469      2.765      27.75        22.12
+register_port run, stalled with bundles      3.041      2.467      24.33        19.74
+register_port run, empty core, not frozen    5.336      4.279      42.69        34.23
+============================================ ========== ========== ============ ============
+
+10.3. Drop at that power: 0.947% of the supply on the worse rail (VSS, 6.63 mV; VDD
+0.765%; release 1.3 base 1.106%), within the block's share of 1% (*Floorplan and
+clocking*, 5.4), with the chip's supply points of section 5 at the M9 pins' ends.
+Clock: latency 171 ps at SS (mean arrival, sign-off; the base's 172 ps), skew 32 ps
+(17 ps); the budgets of section 4 are unchanged. SLVT cells: none (LVT only; the limit is
+25%).
+
+10.4. Spare cells: release 1.3's ASAP7 plan (24 islands, reach 20 um, two scan flops
+each), each island with a clock gate of its own for its two spare flops (ICGx1: ENA on
+the core's retimed reset ``rst``, SE on ``scan_en``) and the gate's tie pair: 720 cells.
+A metal-only change that uses a spare flop moves its island gate's ENA to the island's
+tie-high and, as in release 1.3, changes only M1 to M4 and their vias (section 8.5).
+
+10.5. The hand-off views are written and checked as section 1 says, by ``make
+r15-handoff`` from the level's last stage (the power recovery stage), each corner's
+timing model in a session of its own.
