@@ -18,7 +18,8 @@
 #   make r15-power-lp        the same on the level dsp_core_asap7_lp, once its routed DEF and
 #                            configuration exist; its windows are found anew on its design file
 #   make r15-power-tables    the tables and checks alone, from runs already made (the level's
-#                            too, when all its runs exist); copies them to runs/excerpts/
+#                            too, when all its runs exist, and the level beside the base:
+#                            r15/power/compare.py); copies them to runs/excerpts/
 #   make r15-power-fit       the base's whole run, its split (flip-flops and clock gates) and the
 #                            least-squares fit of the flip-flops' power on their CLK, D and Q
 #                            toggles and of the clock gates' on their open share
@@ -257,6 +258,13 @@ r15-power-lp: $(if $(strip $(foreach file,$(r15_power_lp_inputs),$(if $(wildcard
 	$(call r15_power_check,lp)
 	$(call r15_power_tables,lp)
 	$(call r15_power_excerpts,lp)
+	$(r15_power_compare)
+
+# the level beside the base, by unit and class in every window (r15/power/compare.py:
+# runs/excerpts/r15_power_compare.txt), from both levels' tables
+r15_power_compare = $(PYTHON) r15/power/compare.py --base $(R15_POWER)/tables_r13 --level $(R15_POWER)/tables_lp \
+	--runs $(R15_POWER_RUNS) --out runs/excerpts/r15_power_compare.txt > $(R15_POWER)/compare.log 2>&1 \
+	|| { tail -n 3 $(R15_POWER)/compare.log; exit 1; }; echo "the level beside the base: runs/excerpts/r15_power_compare.txt"
 
 .PHONY: r15-power-lp-missing
 r15-power-lp-missing:
@@ -264,7 +272,7 @@ r15-power-lp-missing:
 
 r15_power_lp_made = $(filter $(words $(R15_POWER_RUNS)),$(words $(wildcard $(foreach run,$(R15_POWER_RUNS),$(R15_POWER)/split/lp_$(run).tsv))))
 r15-power-tables: r15-power-check-r13 r15-power-tables-r13 $(if $(r15_power_lp_made),r15-power-check-lp r15-power-tables-lp)
-	$(if $(r15_power_lp_made),,@echo "r15-power-tables: the runs of dsp_core_asap7_lp are not all made (make r15-power-lp)")
+	$(if $(r15_power_lp_made),$(r15_power_compare),@echo "r15-power-tables: the runs of dsp_core_asap7_lp are not all made (make r15-power-lp)")
 
 # ---- faults ---------------------------------------------------------------------------
 # each script of this file, and each ASAP7 option of release 1.4's scripts, seen to fail on a
@@ -287,6 +295,7 @@ r15-power-tables: r15-power-check-r13 r15-power-tables-r13 $(if $(r15_power_lp_m
 #   excerpts.py        a window check log whose checks did not all pass
 #   lines.py           a window file without the workload's class counts
 #   same_layout.py     the base's whole run beside one of the level's (two layouts)
+#   compare.py         the level's tables with a unit row taken out
 R15_POWER_FAULTS = $(R15_POWER)/faults
 R15_WORKLOAD_LOG = test=workload,cfg_period_ns=10.log
 r15_power_expect_fail = if $(1) > $(R15_POWER_FAULTS)/$(2).log 2>&1; then echo "r15-power-faults: $(2) passed a bad input"; exit 1; \
@@ -356,3 +365,7 @@ r15-power-faults:
 	  --frozen $(R15_POWER)/r13_frozen $(R15_POWER)/split/r13_frozen.tsv --out $(R15_POWER_FAULTS)/lines.txt,lines_no_classes)
 	@$(call r15_power_expect_fail,$(PYTHON) r15/power/same_layout.py $(R15_POWER)/r13_whole $(R15_POWER)/r13_kernel \
 	  $(R15_POWER)/lp_kernel,same_layout_two_layouts)
+	rm -rf $(R15_POWER_FAULTS)/tables_lp && cp -r $(R15_POWER)/tables_lp $(R15_POWER_FAULTS)/tables_lp
+	sed -i '/^control  /d' $(R15_POWER_FAULTS)/tables_lp/power_units_whole.rst
+	@$(call r15_power_expect_fail,$(PYTHON) r15/power/compare.py --base $(R15_POWER)/tables_r13 \
+	  --level $(R15_POWER_FAULTS)/tables_lp --runs whole --out $(R15_POWER_FAULTS)/compare.txt,compare_row_missing)
