@@ -102,3 +102,14 @@ release-1.4,2026-12-25,cfe1b2a,ihp_r13,eco,0.316783,0.0,0.06048,,0,886957,runs/r
 release-1.4,2026-12-25,cfe1b2a,asap7_r13m,change,0.080177,0.0,0.014586,,0,5653.8,runs/release14.rst
 release-1.4,2026-12-25,cfe1b2a,ihp_r13m,change,0.316783,0.0,0.06048,,0,886957,runs/release14.rst
 release-1.4,2026-12-25,cfe1b2a,ihp_lp,recover,0.369715,0.0,0.065576,185,0,902087,runs/release14.rst
+r15-power-r13,2026-12-25,5b7f7ee,asap7_r13,eco,,,,,,,runs/r15.rst
+r15-forecast,2026-12-25,83c97b7,asap7_r13,rtl,,,,,,,runs/r15.rst
+r15-bringup,2026-12-25,working,asap7_lp,recover,0.0617229,,0.013073,37,,,runs/r15.rst
+r15-1,2026-12-25,working,asap7_lp,recover,0.0704058,,0.014287,7,,,runs/r15.rst
+r15-2,2026-12-25,d40ce71,asap7_lp,recover,0.0706125,,0.012269,6,,5700.2,runs/r15.rst
+r15-t1,2026-12-25,working,asap7_lp,eco,0.0605365,,0.013662,5,,,runs/r15.rst
+r15-t2,2026-12-25,working,asap7_lp,recover,0.0646492,,0.012427,13,,,runs/r15.rst
+r15-t3,2026-12-25,working,asap7_lp,recover,0.0644176,,0.012038,6,,5707.7,runs/r15.rst
+r15-t4,2026-12-25,working,asap7_lp,recover,0.0585508,,0.012749,11,,,runs/r15.rst
+r15-3,2026-12-25,c7dca18,asap7_lp,recover,0.074044,0.0,0.0124,6,0,5718.8,runs/r15.rst
+r15-power-lp,2026-12-25,9885aca,asap7_lp,recover,,,,,,,runs/r15.rst
