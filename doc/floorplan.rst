@@ -902,3 +902,49 @@ cells, 0.335 mW) and the scan inputs (3,767 cells, 0.114 mW), which follow from 
 minimum input delay of 0 against the registers' mean clock arrival and the tree's skew;
 the repair buffers (1,991 cells, 0.285 mW). Fixed: the pass-through's flip-flops (0.627
 mW) and leakage (0.051 mW).
+
+13.7. The results (run record *Release 1.5*, sections 3 and 4; working build, run
+r15-3, the level's layout of commit c7dca18's files, signed off with 27 checks passed):
+5.127 mW and 79.83 nJ on the workload run (goals 5.53 mW and 86.2 nJ), 1.027 mW (16.7%)
+under the base, against a forecast of 0.492 mW. What each means gave, measured on trial
+layouts of the level (each trial also holds the tree builder's own variation, up to 0.4
+mW, run record 3.6):
+
+- release 1.4's RTL measures, a to c and f1 to f6 together: 0.787 mW (the level's flow
+  on release 1.3's change RTL against the level's RTL);
+- a clock gate per spare island: 0.230 mW, of which the spare flops 0.059 and a smaller
+  tree (302 buffers against 419) the most; the gates themselves cost 0.019 mW. The level
+  takes it (``flow/asap7_lp/spares.plan``, 720 cells);
+- a slew aim of 55 ps at the registers' clock pins (not in the plan of 13.4; taken for the
+  tree before the gates, 13.6): 0.110 mW at the ECO stage, 270 tree buffers against 419,
+  16 ps of setup in the flow;
+- the power recovery stage: 0.047 mW on the level, once downsized cells take their size
+  back on hold paths under the floor as on setup paths (as first copied from release 1.4
+  it added 423 hold buffers and cost 0.010 mW).
+
+13.8. The level beside the base, whole run (mW): the ``clk`` tree before the gates 1.162
+to 0.906; buffers behind the gates 0.273 to 0.188; the gates 0.158 to 0.206; flip-flops'
+clock pins 1.004 to 0.900; their data 0.956 to 0.739; logic 2.598 to 2.186; hold buffers
+0.735 to 0.454. In a frozen cycle 3.108 to 2.532 mW; stalled 3.041 to 2.467; empty 5.336
+to 4.279. Clock tree (``clk``): 253 buffers (330), 158 gates (122), latency 171 ps and skew
+32 ps at SS in sign-off (172 and 17).
+
+13.9. Drop (DR-23; 5.4): every rail of the pass-through columns joins each M9 strap of its
+net there, with a halo of 3.24 um, so that the first strap of the other net beyond each
+fence keeps its stacks too (``flow/asap7_lp/floorplan.tcl``, ``r14/flow/pass_grid.tcl``).
+The columns' worst point fell from VSS 0.939% to 0.344% on the level's netlist; the
+block's worst then lies at clock leaf buffers in the core: VSS 0.947% and VDD 0.765% in
+sign-off (base VSS 1.106% at a west stage-1 flop), within the share of 1%. Global-route
+overflow 6 by 7 gcell edges by tracks (base 24 by 24).
+
+.. image:: images/asap7_r13_power_density.png
+   :alt: power density of dsp_core_asap7_r13 on the workload run, 0 to 12 W/mm2
+
+.. image:: images/asap7_lp_power_density.png
+   :alt: power density of dsp_core_asap7_lp on the workload run, 0 to 12 W/mm2
+
+13.10. Power density on the workload run, the release 1.3 base (above, run
+``r15-power-r13``) and the level (below, run r15-3), bins of 2 um, black to white over 0 to
+12 W/mm2 (``make r15-density-maps``, ``r14/power/density_map.py``): the pass-through's
+columns at the west and east edges hold the densest bins on both; on the level the
+hottest single bins are the clock tree's leaf buffers.
