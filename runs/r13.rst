@@ -257,7 +257,8 @@ the held layers equal, cells added, removed, moved, resized 0, nets rerouted
 within 30), equiv pass against the resynthesised change RTL, setup +80.177 ps and
 hold +14.586 ps, the base's, router violations 0, drop 1.106% as the base's,
 gate simulation with the change's bench. ``dsp_core_ihp_r13m`` (run r13m-ihp-5):
-see the run record *Run release-1.3* and the README for its figures; its antenna
+see the run record *Run release-1.3* and the README (since then *Releases*, section 4)
+for its figures; its antenna
 check passes.
 
 5.2. Own checks on the routed changes (``make r13m-own-checks-<kit>``, working

@@ -194,6 +194,7 @@ comparison (5.3); the bases' spare and REV checks pass (4.3); releases 1.0, 1.1
 and 1.2 still pass (2). The README names release 1.3, commit 3a271f7 and this
 run.
 
-6.2. What stays open is listed in the README's release 1.3 section and in
+6.2. What stays open is listed in the README's release 1.3 section (since moved to
+*Releases*, section 4.9) and in
 ``signoff/pending`` (``r13_global_route_overflow``, ``r13_ir_drop_share``);
 the row ``r13_handoff_timing_views`` is closed by 4.4 and removed.

@@ -191,7 +191,8 @@ of the base's length it uses 1,550.7 nJ and 37.014 mW, within 1,663 nJ and 39.7
 mW (4.4); its spare and REV checks pass (4.5); releases 1.0 to 1.3 still pass
 (2, 3). The README names release 1.4, commit cfe1b2a and this run.
 
-5.2. What stays open is listed in the README's release 1.4 section, in run
+5.2. What stays open is listed in the README's release 1.4 section (since moved to
+*Releases*, section 5.9), in run
 record "Release 1.4", section 8, and in ``signoff/pending``
 (``r14_global_route_overflow``).
 
