@@ -664,3 +664,15 @@ output, proved by the unit equivalence or the cluster's proofs.
 
 8.6. Global-route overflow 6 by 7 gcell edges by tracks, all within raw capacity (pending
 row ``r15_global_route_overflow``).
+
+8.7. CI (``.ci/run``, ``make ci``) on a clean clone of commit f077ba5 with an empty HOME:
+69 of 69 steps passed in 14 min 1 s (the whole ``.ci/run``, packages included, 14 min 6
+s), within the aim of 20 minutes. The steps now run side by side (``tests/ci_steps.sh``:
+each step declares its pinned threads, peak memory and the steps it needs; at most
+``nproc`` threads and two thirds of the memory at once; the steps together peaked at
+6.3 GB). Release 1.5 adds 9 steps (``r15/ci_steps.sh``: the level's design checks,
+``r15-place``, ``--early`` on the placed DEF, the spare, REV, chain and equivalence checks
+at ``STAGE=place``, their bad inputs, and ``r15-mutants``). The longest steps: release
+1.5's mutants 177 s, release 1.4's function checks 149 s, IHP placements 104 to 130 s,
+the early sign-off runs 83 to 94 s each. On 8 threads the same list took 27 min 25 s
+(a clean clone of 7f3e19c, with other work on the machine).

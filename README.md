@@ -70,8 +70,10 @@ open items.
 Closed:
 - Releases 1.0 to 1.4: every level gives `SIGNOFF PASS` at the release bars
   from a fresh clone with the lock judged; run release-1.4 rebuilt them all.
-- CI (`.ci/run`) on a clean clone of ee5d01e with an empty HOME: 55 of 55
-  steps passed in 21 min 38 s.
+- CI (`.ci/run`) on a clean clone of f077ba5 with an empty HOME: 69 of 69
+  steps passed, run side by side within 15 threads, in 14 min 1 s (14 min 6 s for
+  the whole `.ci/run`), within the aim of 20 minutes; release 1.5's steps are among
+  them.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 
@@ -92,8 +94,6 @@ Open (each figure with its row in `signoff/pending`):
   1.5", section 7; each rerun in the working build, not yet in a release run.)
 - 26 of release 1.4's 88 mutants survive the bench, each listed with its reason,
   on the IHP and on the ASAP7 wrappers alike.
-- CI aims at 20 minutes; on release 1.4's commits it took 21 min 38 s to 31
-  min 17 s.
 - Each release's other open items: [Releases](doc/releases.rst), the last item
   of each section.
 
