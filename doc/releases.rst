@@ -980,8 +980,10 @@ c7dca18's files and its sign-off with ``--record``, not at the release bars):
      - ASAP7
      - check
    * - sign-off at the release bars from a fresh clone, the lock judged
-     - not made yet (release run ``release-1.5``); working build ``SIGNOFF PASS
-       dsp_core_asap7_lp: 27 passed``
+     - release run ``release-1.5`` not made yet; a fresh-clone rehearsal of the
+       level's targets (r15-clone-1, commit 6aff603): ``SIGNOFF PASS
+       dsp_core_asap7_lp: 28 passed`` with ``--release``, the layout r15-3's byte
+       for byte
      - ``signoff run --release``
    * - power on the workload, at most 5.53 mW
      - 5.127 mW (release 1.3 base: 6.154)

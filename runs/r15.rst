@@ -24,7 +24,8 @@ at SS, hold at FF, power at TT. Runs of the working build (25 December):
   (section 4); ``r15-power-lp``: its window power runs (``make r15-power-lp``).
 
 The release run ``release-1.5`` (a fresh clone of the release commit, every release
-target of releases 1.0 to 1.4, then the level's) is not made yet (section 8).
+target of releases 1.0 to 1.4, then the level's) is not made yet (section 9); a
+fresh-clone rehearsal of the level's own targets, ``r15-clone-1``, is in section 8.
 
 1. Where the power goes: the ASAP7 release 1.3 base
 ---------------------------------------------------
@@ -616,33 +617,57 @@ programs take 7,705 against 7,661 cycles under seeds 1 and 2). ``make r14-gatesi
 26 of 26 runs pass on release 1.4's level; with REV bit 0 flipped, the REV case fails
 under both seeds. ``make r15-gatesim``: 26 of 26 on the level.
 
-8. Open
+8. Fresh-clone rehearsal r15-clone-1
+------------------------------------
+
+8.1. Not the release run: a fresh clone of commit 6aff603 beside the project's checkout
+(so that sign-off judged the lock), release 1.0's ASAP7 layout and hand-off views that the
+level reads (``make layout KITS=asap7``, ``make handoff HANDOFF_KITS=asap7``), then ``make
+r15-function`` and ``make r15-signoff R15_SIGNOFF_FLAGS=--release``, one after another
+(script of the working machine, logs outside the repository), 09:45 to 10:19 UTC on 25
+December, each step exit 0.
+
+8.2. ``make r15-function``: 22 of 22 results pass (the bench's 13 runs, REV by release,
+62 of 88 mutants killed and 26 listed, the differential simulation, the kit checks, each
+bad input refused). ``make r15-signoff`` with ``--release``: the level's layout rebuilt
+in the clone is r15-3's byte for byte (the recovery stage's DEF compared), and its
+sign-off gives ``SIGNOFF PASS dsp_core_asap7_lp: 28 passed`` at the release bars (frozen,
+macros, antenna, rebuilt, levels and faults not applicable); the check ``record``
+compared 18 figures with ``runs/signoff.csv`` and passed; every figure equals r15-3's
+(5.1266 mW, 79.825 nJ, setup +74.044 ps, hold +12.4 ps, drop 0.9467%, router violations
+0, cell area 5,718.8 um2). The own checks (eqcheck EQUIVALENT, gate simulation 26 of 26
+with two seeds, drop against 3% and 1%), the hand-off views (``handoff lef``, ``handoff
+gds``, ``timing views``: PASS), the pin table and ``compare views asap7_lp: PASS`` passed.
+Excerpt: ``runs/excerpts/r15_signoff_r15-clone-1.txt``.
+
+9. Open
 -------
 
-8.1. The release run ``release-1.5`` is not made: a fresh clone of the release commit
+9.1. The release run ``release-1.5`` is not made: a fresh clone of the release commit
 beside the project's checkout, every release target of releases 1.0 to 1.4 as in run
 release-1.4 (about three and a half hours there), then ``make r15-function`` and ``make
 r15-signoff R15_SIGNOFF_FLAGS=--release``. Until it is made, the level's figures are the
-working build's (run r15-3, sign-off without ``--release``) and the mended own checks
-have run on the working build's layouts only.
+working build's (run r15-3) and the rehearsal's (r15-clone-1, at the release bars, with
+only release 1.0's ASAP7 layout rebuilt beside it), and the mended own checks of releases
+1.0 to 1.4 have run on the working build's layouts only.
 
-8.2. Margins: the drop goal passes by 0.05% (VSS 0.947% against 1.0%, at clock leaf
+9.2. Margins: the drop goal passes by 0.05% (VSS 0.947% against 1.0%, at clock leaf
 buffers in the core, 4.6); hold +12.4 ps against +10 ps; setup +74.0 ps against +54.5.
 The layout is the same byte for byte at every build of the same files (3.7), so the
 release run is expected to give the same figures; a change of the netlist or the tree
 moves them (3.6).
 
-8.3. Not worked on: the hold buffers (7,316 cells, 0.454 mW in run r15-3, most of the
+9.3. Not worked on: the hold buffers (7,316 cells, 0.454 mW in run r15-3, most of the
 base's at the ports and the pass-through's inputs, 1.7), which follow from the ports'
 minimum input delay of 0 against the registers' mean clock arrival; the sizes of the
 ungated tree's buffers, which the tree builder chooses (3.6); the mostly-closed gates'
 placement near the trunk (DR-22 on IHP).
 
-8.4. Mutants: 26 of 88 survive the bench on the ASAP7 wrappers, as on IHP (5.5): 7 gate
+9.4. Mutants: 26 of 88 survive the bench on the ASAP7 wrappers, as on IHP (5.5): 7 gate
 test enables tied low, which only the netlist scan flush shifts through; 19 that change no
 output, proved by the unit equivalence or the cluster's proofs.
 
-8.5. Weaknesses seen on the way and left:
+9.5. Weaknesses seen on the way and left:
 
 - On the release 1.3 ASAP7 base, the NAND-made-NOR bad input left eqcheck INCONCLUSIVE
   (exit 2) where exit 1 was expected; on the level's layout it was decided (exit 1). It
@@ -662,10 +687,10 @@ output, proved by the unit equivalence or the cluster's proofs.
   release run repeats only the level's sign-off and checks.
 - Power is sign-off's, without glitches (activity from a run without cell delays).
 
-8.6. Global-route overflow 6 by 7 gcell edges by tracks, all within raw capacity (pending
+9.6. Global-route overflow 6 by 7 gcell edges by tracks, all within raw capacity (pending
 row ``r15_global_route_overflow``).
 
-8.7. CI (``.ci/run``, ``make ci``) on a clean clone of commit f077ba5 with an empty HOME:
+9.7. CI (``.ci/run``, ``make ci``) on a clean clone of commit f077ba5 with an empty HOME:
 69 of 69 steps passed in 14 min 1 s (the whole ``.ci/run``, packages included, 14 min 6
 s), within the aim of 20 minutes. The steps now run side by side (``tests/ci_steps.sh``:
 each step declares its pinned threads, peak memory and the steps it needs; at most

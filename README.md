@@ -14,7 +14,7 @@ spare cells and a revision field, and a low-power IHP base, each in release
 
 ![dsp_core_ihp_lp after routing and power recovery, registers coloured by unit (run r14-1, whose layout run release-1.4 rebuilt byte for byte)](doc/images/ihp_lp.png)
 
-**State: releases 1.0 to 1.4 signed off; release 1.5 (`dsp_core_asap7_lp`) signed off in the working build (run r15-3, `SIGNOFF PASS`, 27 passed), its release run `release-1.5` not made yet.**
+**State: releases 1.0 to 1.4 signed off; release 1.5 (`dsp_core_asap7_lp`) gives `SIGNOFF PASS` at the release bars from a fresh clone of its own targets (rehearsal r15-clone-1, commit 6aff603), its release run `release-1.5`, with releases 1.0 to 1.4 rebuilt beside it, not made yet.**
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ open items.
 | 1.3 | `dsp_core_asap7_r13`, `dsp_core_ihp_r13` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 28 \| 29 passed | spare islands, REV 0x10; setup +80.177 \| +316.783 ps, hold +14.586 \| +60.480 ps, power 6.154 \| 44.157 mW |
 | 1.3 | `dsp_core_asap7_r13m`, `dsp_core_ihp_r13m` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 29 \| 30 passed | metal-only change (XERR, REV 0x11), no cell changed, 29 \| 32 nets rerouted; power 6.154 \| 44.158 mW |
 | 1.4 | `dsp_core_ihp_lp` | cfe1b2a | release-1.4 | `SIGNOFF PASS`, 29 passed | REV 0x20; power 37.014 mW, energy 1,550.7 nJ on the workload; setup +369.7 ps, hold +65.6 ps, drop 0.391% |
-| 1.5 | `dsp_core_asap7_lp` | c7dca18 (layout files) | r15-3 (working build; no release run yet) | `SIGNOFF PASS`, 27 passed, not at the release bars | low-power ASAP7 base, REV 0x20, island clock gates; power 5.127 mW, energy 79.83 nJ on the workload (goals 5.53, 86.2); setup +74.0 ps, hold +12.4 ps, drop VSS 0.947% (goal 1.0%) |
+| 1.5 | `dsp_core_asap7_lp` | c7dca18 (layout files); 6aff603 (rehearsal) | r15-3 (working build), r15-clone-1 (fresh clone, `--release`); no release run yet | `SIGNOFF PASS`, 27 passed; 28 passed at the release bars in r15-clone-1 | low-power ASAP7 base, REV 0x20, island clock gates; power 5.127 mW, energy 79.83 nJ on the workload (goals 5.53, 86.2); setup +74.0 ps, hold +12.4 ps, drop VSS 0.947% (goal 1.0%) |
 
 ## What is closed and what is open
 
@@ -79,9 +79,10 @@ Closed:
 
 Open (each figure with its row in `signoff/pending`):
 - Release 1.5, the low-power ASAP7 base `dsp_core_asap7_lp`: signed off in the
-  working build (run r15-3, [run record "Release 1.5"](runs/r15.rst)); the release
-  run `release-1.5` from a fresh clone, with releases 1.0 to 1.4 rebuilt beside it,
-  is not made yet. Its drop goal passes by 0.05% (VSS 0.947% against 1.0%).
+  working build (run r15-3, [run record "Release 1.5"](runs/r15.rst)) and at the
+  release bars in a fresh-clone rehearsal of its own targets (r15-clone-1); the
+  release run `release-1.5` from a fresh clone, with releases 1.0 to 1.4 rebuilt
+  beside it, is not made yet. Its drop goal passes by 0.05% (VSS 0.947% against 1.0%).
 - Global routing ends with gcell edges over the adjusted capacity on every
   all-layer level, all within raw capacity, with 0 violations after detailed routing
   (`global_route_overflow`, `grade_`, `r13_` and `r14_global_route_overflow`).
