@@ -303,7 +303,7 @@ slew aim made the level's defaults) gave r15-t3's recovery-stage DEF byte for by
 floorplan DEF with every rail of the pass-through columns joined to each M9 strap of its
 net there (halo 3.24 um), placement with the gated spare islands and the revision ties,
 tree (leaves' slew aim 55 ps), global and detailed route, fill, final, ECO and power
-recovery stages, each saving its database, at 8 threads: about 3 minutes. Stage setup
+recovery stages, each saving its database, at 8 threads: about 4 minutes with synthesis. Stage setup
 (flow): place +85.1, tree +51.8, global route +61.5, final +60.9, ECO +60.7, recovery
 +64.4 ps; hold +12.0 ps.
 
@@ -340,7 +340,7 @@ levels (5 to 6), insertion 150.5 to 182.4 ps at SS (164.6 to 180.3), skew 31.9 p
 (15.7); sink slew at most 55.5 ps (44.0). Sign-off: clock latency 171 ps, skew 32 ps,
 clock-pin slew 41.9 ps at TT. The ungated tree (from the ``clk`` port to the gates and the
 free flops) holds 61 buffers drawing 0.906 mW, against the base's 114 and 1.162 mW
-(``runs/excerpts/r15_power_compare.txt``).
+(``runs/excerpts/r15_power_compare.txt``, ``r15_power_lp_lines.txt``).
 
 4.5. Global-route overflow after the global-route stage's repairs (the router's count,
 GRT-9010): 6 gcell edges by 7 tracks over the adjusted capacity (release 1.3 base: 24 by

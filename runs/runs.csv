@@ -114,3 +114,6 @@ r15-t4,2026-12-25,working,asap7_lp,recover,0.0585508,,0.012749,11,,,runs/r15.rst
 r15-3,2026-12-25,c7dca18,asap7_lp,recover,0.074044,0.0,0.0124,6,0,5718.8,runs/r15.rst
 r15-power-lp,2026-12-25,9885aca,asap7_lp,recover,,,,,,,runs/r15.rst
 r15-clone-1,2026-12-25,6aff603,asap7_lp,recover,0.074044,0.0,0.0124,6,0,5718.8,runs/r15.rst
+r15-3-eco-power,2026-12-25,c7dca18,asap7_lp,eco,,,,,,,runs/r15.rst
+r15-3-eco-ir,2026-12-25,c7dca18,asap7_lp,eco,,,,,,,runs/r15.rst
+r15-grid0-ir,2026-12-25,working,asap7_lp,eco,,,,8,,,runs/r15.rst
