@@ -700,4 +700,6 @@ each step declares its pinned threads, peak memory and the steps it needs; at mo
 at ``STAGE=place``, their bad inputs, and ``r15-mutants``). The longest steps: release
 1.5's mutants 177 s, release 1.4's function checks 149 s, IHP placements 104 to 130 s,
 the early sign-off runs 83 to 94 s each. On 8 threads the same list took 27 min 25 s
-(a clean clone of 7f3e19c, with other work on the machine).
+(a clean clone of 7f3e19c, with other work on the machine). On a clean clone of c7dfac0
+(the rehearsal's records landed) 69 of 69 steps passed in 16 min 29 s (16 min 34 s for
+the whole ``.ci/run``).

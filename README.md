@@ -70,10 +70,10 @@ open items.
 Closed:
 - Releases 1.0 to 1.4: every level gives `SIGNOFF PASS` at the release bars
   from a fresh clone with the lock judged; run release-1.4 rebuilt them all.
-- CI (`.ci/run`) on a clean clone of f077ba5 with an empty HOME: 69 of 69
-  steps passed, run side by side within 15 threads, in 14 min 1 s (14 min 6 s for
-  the whole `.ci/run`), within the aim of 20 minutes; release 1.5's steps are among
-  them.
+- CI (`.ci/run`) on clean clones with an empty HOME, release 1.5's steps among
+  them, run side by side within 15 threads: 69 of 69 steps passed on f077ba5 in
+  14 min 1 s and on c7dfac0 in 16 min 29 s, within the aim of 20 minutes; the
+  later commits change records only.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 
