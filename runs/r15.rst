@@ -601,7 +601,12 @@ the check of release 1.4 passed (L1 slow +0.044 ns) and the mended check fails (
 ``runs/excerpts/r15_checks_loop_levels.txt``): all pass; the ASAP7 levels' figures are
 unchanged (one set of rules); IHP's slow corner reads 93 to 99 ps less (release 1.0 IHP
 687.7 to 594.8 ps, release 1.1 688.9 to 593.5, release 1.3 base and change 716.9 to 623.7,
-release 1.4 694.4 to 595.9) and its fast corner 34 to 35 ps more.
+release 1.4 694.4 to 595.9) and its fast corner 34 to 35 ps more. Each release's own loop
+target, as its sign-off target runs it, passed again with the mended script in the working
+build (``make loop-corners KIT=asap7 LOOP_STAGE=eco`` and ``KIT=ihp``, ``eco1-loops-asap7``,
+``eco1-loops-ihp``, ``grade-loops``, ``r13-loops-asap7``, ``r13-loops-ihp``,
+``r13m-loops-asap7``, ``r13m-loops-ihp``, ``r14-loops``: exit 0 each, logs outside the
+repository).
 
 7.2. Release 1.3's own drop check bounded IHP at 3% (release 1.4 record, 8.5). It now takes
 each level's limit from the limits its configuration includes
