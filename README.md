@@ -9,8 +9,8 @@ each per cycle from a sequencer and drive one data-memory port each. A
 port on its own clock holds the mode and status registers. The same RTL is
 hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 Later releases add an ASAP7 speed grade at 1,105.92 MHz, ECO-ready bases with
-spare cells and a revision field, and a low-power IHP base, each in release
-1.0's outline and pins.
+spare cells and a revision field, and low-power IHP and ASAP7 bases, each in
+release 1.0's outline and pins.
 
 ![dsp_core_ihp_lp after routing and power recovery, registers coloured by unit (run r14-1, whose layout run release-1.4 rebuilt byte for byte)](doc/images/ihp_lp.png)
 
@@ -85,9 +85,9 @@ Open (each figure with its row in `signoff/pending`):
   beside it, is not made yet. Its drop goal passes by 0.05% (VSS 0.947% against 1.0%).
 - Global routing ends with gcell edges over the adjusted capacity on every
   all-layer level, all within raw capacity, with 0 violations after detailed routing
-  (`global_route_overflow`, `grade_`, `r13_` and `r14_global_route_overflow`).
-- The static drop is within the limit but over the block's share on every
-  ASAP7 level and on the IHP levels before release 1.4 (`ir_drop_share`,
+  (`global_route_overflow`, `grade_`, `r13_`, `r14_` and `r15_global_route_overflow`).
+- The static drop is within the limit but over the block's share on the ASAP7
+  levels before release 1.5 and on the IHP levels before release 1.4 (`ir_drop_share`,
   `grade_ir_drop_share`, `r13_ir_drop_share`).
 - The four-state reset check reads outputs only. (The loop check now reads each
   corner's own extraction, release 1.3's drop check each level's limit, and the
