@@ -458,6 +458,9 @@ ports                                                share      budget, ps
 
 Here clk is ``clk`` and cfg is ``cfg_clk``.
 
+``rst_n`` at least 38 ``clk`` cycles in func; ``cfg_rst_n`` and the shift
+figures as in *dsp_core interface*, section 10.5.
+
 7.4. Clock latency of the grade, written by ``make grade-integration-tables``
 (run grade-2; ``clk``'s mean latency is 177.2 | 105.2 ps at the slow | fast
 corner, where the port budgets count from):

@@ -143,7 +143,8 @@ fall and then leaves without a second cross-read cycle.
 release 1.3's change (REV 0x11, section 8.9) on, a pair that leaves the input
 buffers for RR (3.4) with ``xrd_en`` set and ``xrd_port`` 6 or 7 in either
 bundle sets STATUS.XERR (8.5). The change adds nothing else to such a pair's
-behaviour, which this document does not define.
+behaviour, which this document does not define. With ``xrd_en`` clear,
+``xrd_port`` is free.
 
 4.8. STATUS.FROZEN (section 8) shows ``stall_q``.
 
@@ -207,9 +208,10 @@ sampled low. The host must not raise ``cfg_req`` again before it sees
 order of the host's requests, each exactly once.
 
 7.6. Each access is performed on the ``clk`` side in one ``clk`` cycle, after
-the request has crossed a two-flop synchroniser. With the port idle,
-``cfg_ack`` rises at most 5 ``cfg_clk`` cycles plus 5 ``clk`` cycles after
-the edge at which ``cfg_req`` is first sampled high. This bound is derived
+the request has crossed a two-flop synchroniser. Outside the resets of
+section 10, ``cfg_ack`` rises at most 5 ``cfg_clk`` cycles plus 5 ``clk``
+cycles after the edge at which ``cfg_req`` is first sampled high, also for a
+request raised as soon as ``cfg_ack`` is seen low. This bound is derived
 from the register stages of the port and was not measured.
 
 7.7. After its own reset the port ignores ``cfg_req`` until it has sampled
@@ -271,7 +273,10 @@ set or not and whatever CNT_EN is, and set no ERR.
 meant to be made with the pipeline empty.
 
 8.5. SAT0 and SAT1 are set in every cycle in which cluster 0 or 1 reports a
-saturation (*dsp_core specification*, section 5). ERR is set by a refused
+saturation (*dsp_core specification*, section 5). A clipped result sets its
+flag at the edge after its E3 (ALU), E5 (MAC accumulate) or E6 (extract),
+*dsp_core specification*, section 3.1; an ALU result that a freeze holds sets
+it again at each frozen edge. ERR is set by a refused
 access (8.3), and by nothing else. XERR (release 1.3's change) is set at each
 edge at which a pair leaves the input buffers for RR (3.4) with ``xrd_en`` set
 and ``xrd_port`` 6 or 7 in either bundle (4.7): not while the pair waits at
@@ -409,7 +414,10 @@ CYCLES, MACS              write and retimed reset   the reset wins: 0 (10.3)
 CYCLES, MACS              read and write            never meet: accesses are served
                                                     one at a time (7.5)
 MODE                      write and bundles in      refused while running (8.3);
-                          flight                    applied from EX3 while frozen
+                          flight                    while frozen, applied to each
+                                                    bundle that reaches EX3 after
+                                                    the write (8.4), not to one
+                                                    already in EX3
 FROZEN                    ``stall`` changes during  the access uses ``stall_q`` of
                           an access                 the cycle in which it is
                                                     performed; CYCLES and MACS
@@ -467,9 +475,11 @@ A write performed in the cycle that ends at the first reset edge counts as
 performed before the reset: the reset wins, and MODE, STATUS, CYCLES and
 MACS take their reset values (9.1).
 
-No access is performed after the reset for a request made before or during
-it. A request raised while the flag is seen waits, without an acknowledge,
-until the flag is gone, and is then served.
+An access that the port has started is never performed after the reset. A
+request that it has not started when it sees the flag waits, without an
+acknowledge, until the flag is gone, and is then served, so a request raised
+during the reset either ends with read data 0, not performed, or is served
+after the reset.
 
 10.4. ``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port:
 ``cfg_ack`` is low, ``cfg_rdata`` is 0 and the request level is low. The held
@@ -480,9 +490,11 @@ counters. An access in progress is not acknowledged. With the minimum
 length of 10.5 it is performed once, with its own address and data, or not
 at all, whatever the host drives during the reset, so a counter write in
 progress may still load its own value, once. After the reset the port starts
-an access only after it has sampled ``cfg_req`` low and sees the ``clk``
-side's acknowledge level low, so the host must lower ``cfg_req`` and raise it
-again. A request held high across the reset is never served.
+an access only after an edge at which it samples ``cfg_rst_n`` high and
+``cfg_req`` low: a request raised in the cycle after that edge is served, one
+raised before it waits until ``cfg_req`` has been lowered and raised again.
+The port also waits until it sees the ``clk`` side's acknowledge level low.
+A request held high across the reset is never served.
 
 10.5. Minimum lengths. Let Tclk and Tcfg be the periods of ``clk`` and
 ``cfg_clk``. A synchroniser adds up to three cycles of its own clock when its

@@ -168,7 +168,10 @@ latency) and a landing bundle, before whose RR it is in the register file:
 ALU and shifter n+3, MAC extract n+5, load n+6. A read by bundle m returns,
 among the writes seen by m, the one with the latest landing; writes with the
 same landing resolve so that the youngest bundle wins, and within one bundle
-W0 wins over W1. A register never written since reset is undefined.
+W0 wins over W1. A register never written since reset is undefined. Bypass is
+full: every result held in a result register before its write is forwarded
+from the bundle that its latency allows; W2 is written from the extract logic
+at E6 and needs none.
 
 ========== ========= ======== ============ ==================================
 port       write     seen     landing      seen by a cross read (4.4)
