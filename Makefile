@@ -131,3 +131,6 @@ include r14/r14.mk
 
 # release 1.5: a low-power ASAP7 base (dsp_core_asap7_lp)
 include r15/r15.mk
+
+# release 1.6: the register port's reset mend on the low-power bases (REV 0x30)
+include r16/r16.mk

@@ -1,24 +1,24 @@
 {
   "top": "dsp_core",
   "files": [
-    "build/r14/src/rtl/dsp_pkg.sv",
-    "build/r14/src/rtl/ihp/dsp_clock_gate.sv",
-    "build/r14/src/rtl/ihp/dsp_rev_bit.sv",
-    "build/r14/src/rtl/dsp_sync.sv",
-    "build/r14/src/rtl/dsp_regfile.sv",
-    "build/r14/src/rtl/dsp_alu.sv",
-    "build/r14/src/rtl/dsp_shf.sv",
-    "build/r14/src/rtl/dsp_multiplier.sv",
-    "build/r14/src/rtl/dsp_mac.sv",
-    "build/r14/src/rtl/dsp_load_return.sv",
-    "build/r14/src/rtl/dsp_lsu.sv",
-    "build/r14/src/rtl/dsp_cluster.sv",
-    "build/r14/src/rtl/dsp_inbuf.sv",
-    "build/r14/src/rtl/dsp_control.sv",
-    "build/r14/src/rtl/dsp_cfg_port.sv",
-    "build/r14/src/rtl/dsp_cfg_core.sv",
-    "build/r14/src/rtl/dsp_passthrough.sv",
-    "build/r14/src/rtl/dsp_core.sv"
+    "build/r16/src/rtl/dsp_pkg.sv",
+    "build/r16/src/rtl/ihp/dsp_clock_gate.sv",
+    "build/r16/src/rtl/ihp/dsp_rev_bit.sv",
+    "build/r16/src/rtl/dsp_sync.sv",
+    "build/r16/src/rtl/dsp_regfile.sv",
+    "build/r16/src/rtl/dsp_alu.sv",
+    "build/r16/src/rtl/dsp_shf.sv",
+    "build/r16/src/rtl/dsp_multiplier.sv",
+    "build/r16/src/rtl/dsp_mac.sv",
+    "build/r16/src/rtl/dsp_load_return.sv",
+    "build/r16/src/rtl/dsp_lsu.sv",
+    "build/r16/src/rtl/dsp_cluster.sv",
+    "build/r16/src/rtl/dsp_inbuf.sv",
+    "build/r16/src/rtl/dsp_control.sv",
+    "build/r16/src/rtl/dsp_cfg_port.sv",
+    "build/r16/src/rtl/dsp_cfg_core.sv",
+    "build/r16/src/rtl/dsp_passthrough.sv",
+    "build/r16/src/rtl/dsp_core.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,12 +48,12 @@
   "bench": {
     "top": "dsp_core_tb",
     "files": [
-      "build/r14/src/tb/dsp_core_tb_memory.sv",
-      "build/r14/src/tb/dsp_core_tb.sv"
+      "build/r16/src/tb/dsp_core_tb_memory.sv",
+      "build/r16/src/tb/dsp_core_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r14/src/tests/cases"
+      "build/r16/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -11,7 +11,7 @@
 #                             150 um, ties, open outputs, dont_touch; the gate's GATE on
 #                             its island's tie-low, SCE on scan_en, GCLK on the island's
 #                             two flops only (r14/checks/spare_cells.py)
-#   make r14-rev-check        16 REV ties, eight nets, REV 0x20 (checks/rev_ties.py)
+#   make r14-rev-check        16 REV ties, eight nets, REV 0x30 (checks/rev_ties.py)
 #   make r14-scan-chains      16 chains with the spare flops named after their ties and
 #                             gates (checks/scan_chains.py, r14/checks/spare_registers.py)
 #   make r14-flush            scan shift through all 16 chains with the spare flops in
@@ -25,7 +25,8 @@
 #   make r14-equivalence      eqcheck of the netlist against the level's RTL, the spare
 #                             flops and their gates named first
 #   make r14-gatesim          the level's bench on the netlist, every run of the design
-#                             file and the REV case, with two seeds (r14/checks/gate_bench.py)
+#                             file, the REV case and release 1.6's reset-cut case, with two
+#                             seeds (r14/checks/gate_bench.py)
 #   make r14-pins-equal       outline, pins and pin order equal to release 1.0's routed
 #                             DEF (r14/checks/pins_equal.py)
 #   make r14-own-checks       all of the above, each run to its end (make -k)
@@ -58,14 +59,15 @@ R14_CHECK_CHAINS ?= $(R14_CHECK_ROOT)/place/scan_chains.txt
 R14_CHECK_PLAN ?= $(or $(R14_SPARE_PLAN),flow/ihp_lp/spares.plan)
 # the level's design file, RTL (for the synchronisers) and constraints
 R14_CHECK_DESIGN ?= designs/dsp_core_ihp_lp.json
-R14_CHECK_RTL ?= $(or $(R14_RTL_DIR),$(BUILD)/r14/src/rtl)
+R14_CHECK_RTL ?= $(or $(R14_RTL_DIR),$(BUILD)/r16/src/rtl)
 R14_CHECK_SDC ?= $(or $(R14_SDC),$(R14_CHECK_ROOT)/flow.sdc)
 R14_CHECK_LEFS = $(R13_CHECK_LEFS_ihp)
 R14_CHECK_LEF_ARGS = $(foreach lef,$(R14_CHECK_LEFS),--lef $(lef))
 
-# REV of the level (base revision 2, metal revision 0; Architecture plan, section 10),
-# with release 1.3's bound for the ties' distance from the read-data registers
-R14_REV_VALUE ?= 0x20
+# REV of the level: 0x30 (base revision 3, metal revision 0), release 1.6's RTL with the
+# register port's reset mend (r16/rtl.patch), with release 1.3's bound for the ties'
+# distance from the read-data registers
+R14_REV_VALUE ?= 0x30
 
 # the level's clock in ns (196.608 MHz), as its limits give it
 R14_CLK_NS = 5.08626
@@ -230,7 +232,7 @@ r14-equivalence:
 
 # ---- gate simulation --------------------------------------------------------------------
 # the level's bench (build/r14/src/tb with its case files) on the netlist, zero delay, from
-# an unknown state: every run of the design file and the REV case (REV 0x20), once for
+# an unknown state: every run of the design file and the REV case (REV 0x30), once for
 # each seed of R14_GATESIM_SEEDS. The seed draws the bench's random stimuli (the random
 # run's gaps and junk words, the register port's traffic, the memory model's unwritten
 # words); release 1.4's record ran seed 1 alone, release 1.5 two seeds (issue 25,
@@ -240,7 +242,7 @@ r14-gatesim: r13-function-models
 	$(call r14_need,$(R14_CHECK_NETLIST))
 	rm -rf $(call r14_check_dir,gatesim)
 	$(PYTHON) r14/checks/gate_bench.py --design $(R14_CHECK_DESIGN) --netlist $(R14_CHECK_NETLIST) \
-	  --models $(R13_MODELS)/ihp --out $(call r14_check_dir,gatesim) --test rev --threads $(R14_CHECK_THREADS) \
+	  --models $(R13_MODELS)/ihp --out $(call r14_check_dir,gatesim) --test rev --test reset_cut --threads $(R14_CHECK_THREADS) \
 	  $(foreach seed,$(R14_GATESIM_SEEDS),--seed $(seed))
 
 # ---- pins ---------------------------------------------------------------------------------

@@ -23,20 +23,23 @@ if ! declare -F step > /dev/null; then
   exit 1
 fi
 
-# the level's patched copy (build/r14/src), then sign-off's lock and design checks
+# release 1.4's patched copy (build/r14/src), whose function checks run below; release
+# 1.6's copy (build/r16/src: release 1.4's RTL with the register port's reset mend and
+# REV 0x30), the level's RTL and bench; then sign-off's lock and design checks
 step r14_src --seconds 15 make r14-src
-step r14_design --threads 2 --seconds 1 --needs r14_src \
+step r16_src --seconds 15 --needs r14_src make r16-src
+step r14_design --threads 2 --seconds 1 --needs r16_src \
   signoff run signoff/dsp_core_ihp_lp.toml --only lock,design -j 2 --out build/ci/r14_design
 
 # the level's flow through placement: synthesis, floorplan, placement with the spare
 # islands placed after the first global placement and the chains stitched after them, at
 # 8 threads (R14_THREADS); the floorplan reads release 1.0's IHP floorplan (place_ihp)
-step r14_place --threads 8 --memory 1500 --seconds 102 --needs "r14_src eco1_constraints place_ihp" make r14-place
+step r14_place --threads 8 --memory 1500 --seconds 102 --needs "r16_src eco1_constraints place_ihp" make r14-place
 step r14_early --threads 6 --memory 2500 --seconds 28 --needs r14_place \
   signoff run signoff/dsp_core_ihp_lp.toml --early build/ihp_lp/place/dsp_core.def -j 6 --out build/ci/r14_early
 
 # the spare check (count, mix, reach, ties, open outputs, dont_touch, and the island gate
-# where the plan has one) and the REV check (16 ties, eight nets, REV 0x20) on the placed
+# where the plan has one) and the REV check (16 ties, eight nets, REV 0x30) on the placed
 # level; the chains with the spare flops named after their ties
 step r14_spare --threads 4 --seconds 3 --needs r14_place make r14-spare-check STAGE=place
 step r14_rev --seconds 4 --needs r14_place make r14-rev-check STAGE=place

@@ -19,7 +19,8 @@
 # variables it reads (BUILD, FLOW_LIBRARY, LAYOUT_TOOL_VERSION, LAYOUT_NET_LAYERS, ECO1,
 # LEFS_ihp, LYT_ihp, CELL_GDS_ihp, SCALE_ihp, STRAP_WIDTH_ihp, PYTHON).
 #
-# The RTL is build/r14/src/rtl, made by make r14-src (r14/function.mk). R14_RTL_DIR
+# The RTL is release 1.6's, build/r16/src/rtl (release 1.4's with the register port's
+# reset mend and REV 0x30), made by make r16-src (r16/function.mk). R14_RTL_DIR
 # names another folder of the same files, such as release 1.3's change
 # (R14_RTL_DIR=build/r13/change_src/rtl, made by make r13-change-src), which brought the
 # flow up before the level's RTL existed; the folder beside it holds the stamp that the
@@ -39,7 +40,7 @@
 #   make r14-layout R14_LAYOUT=build/ihp_lp_skew LP_CTS_MAX_SKEW=0.25
 
 R14_LAYOUT ?= $(BUILD)/ihp_lp
-R14_RTL_DIR ?= $(BUILD)/r14/src/rtl
+R14_RTL_DIR ?= $(BUILD)/r16/src/rtl
 R14_RTL_STAMP = $(dir $(patsubst %/,%,$(R14_RTL_DIR)))stamp
 R14_THREADS = 8
 R14_LAYOUT_DESIGN = designs/dsp_core_ihp_lp.json
@@ -63,7 +64,7 @@ LP_RECOVER = $(RECOVER)
 R14_LAST = $(if $(filter 1,$(RECOVER)),recover,eco)
 
 # the design file's RTL list, taken from R14_RTL_DIR
-R14_SYNTH_FILES = $(subst build/r14/src/rtl,$(patsubst %/,%,$(R14_RTL_DIR)),$(shell $(PYTHON) tools/design_files.py $(R14_LAYOUT_DESIGN)))
+R14_SYNTH_FILES = $(subst build/r16/src/rtl,$(patsubst %/,%,$(R14_RTL_DIR)),$(shell $(PYTHON) tools/design_files.py $(R14_LAYOUT_DESIGN)))
 
 # knobs by the stage that reads them
 R14_KNOBS_floorplan = LP_GRID_PASS_STACKS LP_GRID_PASS_HALO

@@ -14,8 +14,8 @@
 #                             islands by that plan: count, mix, reach of 20 um, ties, open
 #                             outputs, dont_touch, and the island gate where the plan has
 #                             one, its enable traced to rst (r15/checks/spare_cells.py)
-#   make r15-rev-check        16 REV ties, eight nets, REV R15_REV_VALUE (0x20; 0x30 if
-#                             the level's RTL gains a measure of its own), each tie within
+#   make r15-rev-check        16 REV ties, eight nets, REV R15_REV_VALUE (0x30, release
+#                             1.6's RTL), each tie within
 #                             10 um of a read-data register of REV (checks/rev_ties.py)
 #   make r15-scan-chains      16 chains with the spare flops named after their ties (and
 #                             gates) (checks/scan_chains.py, r14/checks/spare_registers.py)
@@ -32,7 +32,8 @@
 #   make r15-equivalence      eqcheck of the netlist against the level's RTL, the spare
 #                             flops named first
 #   make r15-gatesim          the level's bench on the netlist, every run of the design
-#                             file and the REV case, with two seeds (r14/checks/gate_bench.py)
+#                             file, the REV case and release 1.6's reset-cut case, with two
+#                             seeds (r14/checks/gate_bench.py)
 #   make r15-pins-equal       outline, pins and pin order equal to release 1.0's routed
 #                             ASAP7 DEF (r14/checks/pins_equal.py)
 #   make r15-slvt             the SLVT share of the netlist, at most 25% (checks/slvt_share.py)
@@ -63,7 +64,7 @@ R15_LAYOUT ?= $(BUILD)/asap7_lp
 R15_LAST ?= recover
 R15_SDC ?= $(R15_LAYOUT)/flow.sdc
 R15_SPARE_PLAN ?= flow/asap7_lp/spares.plan
-R15_RTL_DIR ?= $(BUILD)/r14/src/rtl
+R15_RTL_DIR ?= $(BUILD)/r16/src/rtl
 
 R15_CHECK_STAGE = $(or $(STAGE),$(R15_LAST))
 # the layout checked (another folder may be given) and the tag that names its reports
@@ -89,10 +90,10 @@ R15_CHECK_SDC ?= $(R15_SDC)
 R15_CHECK_LEFS = $(R13_CHECK_LEFS_asap7)
 R15_CHECK_LEF_ARGS = $(foreach lef,$(R15_CHECK_LEFS),--lef $(lef))
 
-# REV of the level: 0x20, release 1.4's RTL as it is (Architecture plan, section 11); 0x30
-# if the level's RTL gains an ASAP7 measure of its own. The ties' bound from a read-data
-# register of REV is release 1.3's for ASAP7 (r13/checks.mk)
-R15_REV_VALUE ?= 0x20
+# REV of the level: 0x30, release 1.6's RTL (release 1.4's with the register port's reset
+# mend, r16/rtl.patch). The ties' bound from a read-data register of REV is release 1.3's
+# for ASAP7 (r13/checks.mk)
+R15_REV_VALUE ?= 0x30
 R15_REV_BOUND ?= $(R13_REV_BOUND_asap7)
 R15_REV_BOUND_TO ?= $(R13_REV_BOUND_TO)
 
@@ -287,7 +288,7 @@ r15-gatesim: r15-check-models
 	$(call r15_need,$(R15_CHECK_NETLIST))
 	rm -rf $(call r15_check_dir,gatesim)
 	$(PYTHON) r14/checks/gate_bench.py --design $(R15_CHECK_DESIGN) --netlist $(R15_CHECK_NETLIST) \
-	  --models $(R15_CELL_MODELS) --out $(call r15_check_dir,gatesim) --test rev --threads $(R15_CHECK_THREADS) \
+	  --models $(R15_CELL_MODELS) --out $(call r15_check_dir,gatesim) --test rev --test reset_cut --threads $(R15_CHECK_THREADS) \
 	  $(foreach seed,$(R15_GATESIM_SEEDS),--seed $(seed))
 
 # ---- pins ---------------------------------------------------------------------------------

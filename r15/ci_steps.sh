@@ -1,8 +1,8 @@
 # release 1.5 (issue 25, section 6): the integration steps of the low-power ASAP7 base
 # dsp_core_asap7_lp, a fragment that tests/ci_steps.sh sources after its step function,
 # its place steps and release 1.4's steps are declared (release 1.0's ASAP7 floorplan
-# gives the level its outline, pins and fences; release 1.4's copy, build/r14/src, is
-# the level's RTL). Each step is one call of the step function (tests/ci_steps.sh says
+# gives the level its outline, pins and fences; release 1.6's copy, build/r16/src, made
+# by release 1.4's steps, is the level's RTL). Each step is one call of the step function (tests/ci_steps.sh says
 # what its options mean), run to its end and counted in the summary line; steps run side
 # by side once the steps that they need have passed.
 #
@@ -25,19 +25,19 @@ if ! declare -F step > /dev/null; then
   exit 1
 fi
 
-# sign-off's lock and design checks on the level's configuration (RTL: build/r14/src)
-step r15_design --threads 2 --seconds 9 --needs r14_src \
+# sign-off's lock and design checks on the level's configuration (RTL: build/r16/src)
+step r15_design --threads 2 --seconds 9 --needs r16_src \
   signoff run signoff/dsp_core_asap7_lp.toml --only lock,design -j 2 --out build/ci/r15_design
 
 # the level's flow through placement: synthesis, floorplan, placement with the spare
 # islands placed after the first global placement and the chains stitched after them, at
 # 8 threads (R15_THREADS); the floorplan reads release 1.0's ASAP7 floorplan (place_asap7)
-step r15_place --threads 8 --memory 1000 --seconds 38 --needs "r14_src eco1_constraints place_asap7" make r15-place
+step r15_place --threads 8 --memory 1000 --seconds 38 --needs "r16_src eco1_constraints place_asap7" make r15-place
 step r15_early --threads 6 --memory 4500 --seconds 77 --needs r15_place \
   signoff run signoff/dsp_core_asap7_lp.toml --early build/asap7_lp/place/dsp_core.def -j 6 --out build/ci/r15_early
 
 # the spare check (the plan against release 1.3's ASAP7 plan; count, mix, reach, ties,
-# open outputs, dont_touch) and the REV check (16 ties, eight nets, REV 0x20) on the
+# open outputs, dont_touch) and the REV check (16 ties, eight nets, REV 0x30) on the
 # placed level; the chains with the spare flops named after their ties
 step r15_spare --threads 4 --seconds 3 --needs r15_place make r15-spare-check STAGE=place
 step r15_rev --seconds 3 --needs r15_place make r15-rev-check STAGE=place

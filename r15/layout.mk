@@ -16,7 +16,8 @@
 # variables it reads (BUILD, FLOW_LIBRARY, LAYOUT_TOOL_VERSION, LAYOUT_NET_LAYERS, ECO1,
 # LEFS_asap7, LYT_asap7, CELL_GDS_asap7, SCALE_asap7, STRAP_WIDTH_asap7, PYTHON).
 #
-# The RTL is release 1.4's, build/r14/src/rtl, made by make r14-src (r14/function.mk).
+# The RTL is release 1.6's, build/r16/src/rtl (release 1.4's with the register port's
+# reset mend and REV 0x30), made by make r16-src (r16/function.mk).
 # R15_RTL_DIR names another folder of the same files.
 #
 # Flow knobs: the power knobs of flow/asap7_lp/clock.tcl and setup.tcl and the grid's of
@@ -35,7 +36,7 @@
 #   make r15-layout R15_LAYOUT=build/asap7_lp_skew LP_CTS_MAX_SKEW=40
 
 R15_LAYOUT ?= $(BUILD)/asap7_lp
-R15_RTL_DIR ?= $(BUILD)/r14/src/rtl
+R15_RTL_DIR ?= $(BUILD)/r16/src/rtl
 R15_RTL_STAMP = $(dir $(patsubst %/,%,$(R15_RTL_DIR)))stamp
 R15_THREADS = 8
 R15_LAYOUT_DESIGN = designs/dsp_core_asap7_lp.json
@@ -60,7 +61,7 @@ LP_RECOVER = $(RECOVER)
 R15_LAST = $(if $(filter 1,$(RECOVER)),recover,eco)
 
 # the design file's RTL list, taken from R15_RTL_DIR
-R15_SYNTH_FILES = $(subst build/r14/src/rtl,$(patsubst %/,%,$(R15_RTL_DIR)),$(shell $(PYTHON) tools/design_files.py $(R15_LAYOUT_DESIGN)))
+R15_SYNTH_FILES = $(subst build/r16/src/rtl,$(patsubst %/,%,$(R15_RTL_DIR)),$(shell $(PYTHON) tools/design_files.py $(R15_LAYOUT_DESIGN)))
 
 # knobs by the stage that reads them
 R15_KNOBS_floorplan = LP_GRID_PASS_STACKS LP_GRID_PASS_HALO

@@ -467,4 +467,7 @@ source r14/ci_steps.sh
 # release 1.5: the low-power ASAP7 level's steps (r15/ci_steps.sh)
 source r15/ci_steps.sh
 
+# release 1.6: the register port's reset mend, its function steps (r16/ci_steps.sh)
+source r16/ci_steps.sh
+
 run_steps
