@@ -41,6 +41,58 @@ proc build_clock_trees {} {
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -max_skew $cts_max_skew
+  unbuffer_spare_clocks $reports/spare_clock_buffers.txt
+}
+
+# the spare plan clocks each island's two flops straight from the island's gate
+# (flow/ihp_lp/spares.plan; the spare check reads it so). The tree builder may still give
+# a gated island net a root buffer of its own (release 1.6's first layout: a buf_16 on 53
+# of the 56 islands' nets, none in release 1.4's): each such buffer is taken out, its
+# loads joined to the gate's net, and the record lists them
+proc unbuffer_spare_clocks {record_file} {
+  set block [ord::get_db_block]
+  set record [open $record_file w]
+  puts $record "# buffers taken out of the spare islands' gated clock nets: buffer input_net output_net loads"
+  set removed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_*_spare_*_gclk $name]} {
+      continue
+    }
+    set in_net ""
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set in_net $net
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net $net
+      }
+    }
+    if {$in_net eq "" || $out_net eq "" || ![string match spare_*_gclk [$in_net getName]]} {
+      error "clock: $name is not a buffer between a spare island's gate and its flops"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    puts $record "$name [$in_net getName] [$out_net getName] [llength $loads]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  close $record
+  puts "clock: $removed buffers taken out of the spare islands' gated clock nets"
+  return $removed
 }
 
 # the listed gates, each moved to the nearest legal site of its point, then fixed

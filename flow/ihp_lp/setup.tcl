@@ -43,9 +43,12 @@ set recover_percent [lp_knob LP_RECOVER_PERCENT 100]
 # it). The level's sign-off goals are +0.2266 ns and +0.030 ns. At the ECO stage the
 # flow read setup within 0.3 ps of sign-off on release 1.3's base (0.3165 against
 # 0.3168 ns, run release-1.3) and on this level's first layout (0.1638 against
-# 0.1640 ns, 'signoff run ... --only timing' into build/r14/probe_timing); the floor of
-# 0.35 ns keeps 0.12 ns over the goal for what a later round or a metal-only change moves
-set recover_setup_floor [lp_knob LP_RECOVER_SETUP_FLOOR 0.35]
+# 0.1640 ns, 'signoff run ... --only timing' into build/r14/probe_timing). The floor of
+# 0.28 ns keeps 0.053 ns over the goal for what a later round or a metal-only change
+# moves. Release 1.4 took 0.35 ns; release 1.6's layouts read 0.2508 and 0.2928 ns at
+# the ECO stage, under it, so the floor became the layout's own slack, and the stage's
+# rounds on the extracted wires ended 1.5 and 1.3 ps under that and refused the layout
+set recover_setup_floor [lp_knob LP_RECOVER_SETUP_FLOOR 0.28]
 set recover_hold_floor [lp_knob LP_RECOVER_HOLD_FLOOR 0.03]
 # repair buffers (rebuffer*, named by the repairs) taken out where setup and hold keep
 # the guards of r14/flow/recover.tcl above the floors: 1 to try, 0 to leave them

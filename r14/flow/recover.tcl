@@ -25,7 +25,7 @@
 #   6. limits repaired, setup and hold mended back to the floors;
 #   7. new and resized cells legalised, the nets whose pins changed routed again, fill
 #      (r14/flow/eco_round.tcl); the timing read on the newly extracted wires;
-#   8. where a floor is missed there, one repair round on the extracted wires, as the
+#   8. where a floor is missed there, up to three repair rounds on the extracted wires, as the
 #      ECO stage's, routed and extracted again;
 #   9. the stage fails, and leaves no database, where setup at the slow corner or hold
 #      at the fast corner then lies under its floor.
@@ -400,17 +400,29 @@ set setup_after [worst_setup_slack slow]
 set hold_after [worst_hold_slack fast]
 lappend record [format "extracted setup_slack_slow_ns %.4f hold_slack_fast_ns %.4f" $setup_after $hold_after]
 
-# ---- 8. one more round where a floor is missed on the extracted wires -----------------------
-if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
+# ---- 8. more rounds where a floor is missed on the extracted wires --------------------------
+# Each round repairs on the extracted wires of the last, routes what it changed and
+# extracts again; the routed wires of the repaired nets then differ a little from the
+# ones repaired on, so a round closes most of the gap but not always all of it (release
+# 1.6's first IHP layout: 0.2350 to 0.2482 ns in one round, floor 0.2508). At most three
+# rounds; the stage still fails below if a floor is missed after them
+set recover_rounds_max 3
+for {set round 2} {$round <= $recover_rounds_max + 1} {incr round} {
+  if {$setup_after >= $setup_floor && $hold_after >= $hold_floor} {
+    break
+  }
   remove_fillers
   global_route -start_incremental
   set pins_before [net_pins]
   set places_before [cell_places]
   mend_to_floors $setup_floor $hold_floor
   set routed [eco_route_changes $pins_before $places_before $reports]
-  lappend record "second_round nets_rewired $routed"
   save_stage $results
   read_extracted_wires $results/dsp_core.spef [dict get $extraction_capacitance_scale $kit_name]
+  set setup_after [worst_setup_slack slow]
+  set hold_after [worst_hold_slack fast]
+  lappend record [format "round_%d nets_rewired %d setup_slack_slow_ns %.4f hold_slack_fast_ns %.4f" \
+    $round $routed $setup_after $hold_after]
 }
 
 # ---- 9. the record and the floors -------------------------------------------------------------
