@@ -295,14 +295,18 @@ Severity: as in sections 1 and 2; low means wording.
      - medium
      - The held registers (we, address, all 32 write data bits) have no
        reset and load only through a clock gate enabled by the port's start
-       condition, which needs the port idle on both sides. ``cfg_rst_n``
-       does not clear them; with the minimum length of interface 10.5 an
-       access in progress is performed once, with its own data, or not at
-       all (interface 7.8, 10.4). At the first ``cfg_rst_n`` edge the start
-       condition may still load a waiting request's fields while the reset
-       clears the request level; no access follows. The port's assertion
-       that the held registers are stable while the request is pending is
-       disabled during ``cfg_rst_n`` and does not cover this case.
+       condition, which needs the port idle on both sides and, from release
+       1.6, ``cfg_rst_n`` sampled high at that edge: the port starts no
+       access, loads no held register and raises no ``cfg_ack`` at the edge
+       that first samples ``cfg_rst_n`` low, and the ``clk`` side accepts no
+       access at the edge that first samples ``rst_n`` low (interface 10.1).
+       ``cfg_rst_n`` does not clear the held registers; with the minimum
+       length of interface 10.5 an access in progress is performed once,
+       with its own data, or not at all (interface 7.8, 10.4). Assertions
+       ``no_start_in_reset`` and ``no_accept_in_reset`` state the rule in the
+       RTL. Levels before release 1.6 start the access at that edge with the
+       pins as the host then drives them (*Integration of the macros*,
+       section 11).
      - bench ``register_port`` (release 1.1 bench), checks ``cntreset`` and
        ``cntresetcheck``: stall high, CNT_EN clear, ``cfg_rst_n`` at its
        minimum length from 0 to 90 ``clk`` cycles after the request of a
@@ -332,7 +336,23 @@ Severity: as in sections 1 and 2; low means wording.
        starts the access with the new pins and performs a MODE write of 0
        (MODE reads 0 instead of 1), at all eight pairs; delays 0 and 2 to 6
        pass. Interface 10.4 ("whatever the host drives during the reset")
-       does not hold for that cycle (4.6).
+       does not hold for that cycle on release 1.3's RTL.
+
+       Release 1.6 (the mend): run ``r16-function``, bench case
+       ``reset_cut`` (``r16/reset_cut_tb.patch``): the cut at every offset k
+       from the request edge until the acknowledge, the pins changed in the
+       reset's first cycle to a CYCLES write of 0xBAD0_0000 or a MODE write
+       of 3, the request held high or low, the reset at its minimum length or
+       two cycles longer; MODE must read 1, CYCLES its own word or 0, and
+       ``cfg_ack`` must not rise at an edge that samples ``cfg_rst_n`` low.
+       Passes on both kits' wrappers at the functional clocks and at equal
+       periods (IHP 50 and 80 cases, ASAP7 48 and 80); on release 1.4's RTL
+       it fails at k = 1 in every case, as run ``review13-r3-first`` did
+       (run ``r16-reset-cut-before``). Run ``r16-review``: release 1.3's
+       review tests on the mended RTL, ``r3_pins_first`` at delays 0 to 6
+       and the other tests at the eight clock pairs, 112 of 112 pass. The
+       routed netlists of both levels run ``reset_cut`` in their gate
+       simulations (run record *Release 1.6*).
    * - ECO-R4
      - A counter write performed in the cycle that ends at the first reset
        edge: the winner is not written, and a write term above the reset
@@ -340,7 +360,9 @@ Severity: as in sections 1 and 2; low means wording.
      - medium
      - The reset wins: in the counters, as in MODE and STATUS, the reset
        term comes before the write, and the reset enables the counters'
-       clock gates. Interface 9.1 (new row), 10.2, 10.3.
+       clock gates. From release 1.6 the case does not occur: no access
+       starts at the edge that first samples ``rst_n`` low (interface 10.1,
+       9.1).
      - bench ``register_port`` (release 1.1 bench), check ``cntreset`` with
        ``rst_n``: stall high, CNT_EN set, ``rst_n`` at its minimum length
        from 0 to 90 ``clk`` cycles after the request of a counter write, for
@@ -568,10 +590,10 @@ the counters (ECO-R10), an ID revision field and the review's form of the probe
 are in the rows. Release 1.3 adds the revision field (REV, ID bits 15:8;
 *dsp_core interface*, section 8.9), which makes the probe a read of ID.
 
-4.5. Open: the host changing its pins in the first ``cfg_clk`` cycle of
-``cfg_rst_n``, one cycle after raising its request (listed miss, ECO-R3; run
-``review13-r3-first``); ``satclear`` at the pairs of 4.12; gate-level runs of
-the review tests. The tests that release 1.1 left not run or run in part were
+4.5. Open: ``satclear`` at the pairs of 4.12; gate-level runs of the review
+tests. The host changing its pins in the first ``cfg_clk`` cycle of
+``cfg_rst_n`` is closed from release 1.6 (ECO-R3); the levels before it keep
+the case and the host rule of *Integration of the macros*, section 11. The tests that release 1.1 left not run or run in part were
 run on the release 1.3 base (4.7 to 4.12).
 
 4.6. Listed weaknesses of the release 1.1 bench and of the release 1.3 review
@@ -581,14 +603,16 @@ runs:
   minimum retimed reset of 2 ``clk`` cycles with ``scan_en`` low (4.11); the
   proof covers the register port's ``clk`` side as a module with free inputs,
   on the RTL with the ASAP7 wrappers, not a netlist.
-- A host that changes its pins in the first ``cfg_clk`` cycle of
-  ``cfg_rst_n``, one cycle after raising its request, starts an access with
-  the new pins: the start condition still fires at the edge that first samples
-  ``cfg_rst_n`` low, and the held registers take the pins there. Run
-  ``review13-r3-first`` fails at delay 1 at every pair. Interface 7.2 asks the
-  host to hold its pins until ``cfg_ack``; 10.4 says "whatever the host drives
-  during the reset". Not mended: the RTL and the interface text are left as
-  they are.
+- On levels before release 1.6, a host that changes its pins in the first
+  ``cfg_clk`` cycle of ``cfg_rst_n``, one cycle after raising its request,
+  starts an access with the new pins (run ``review13-r3-first`` fails at
+  delay 1 at every pair); release 1.6 mends it (ECO-R3).
+- Release 1.6's ``clk``-side term (no accept at the edge that first samples
+  ``rst_n`` low) changes no port value: the reset at the next edge wins over
+  the access it would start. The bench sees its removal only through the RTL
+  assertion ``no_accept_in_reset``; the mutant that ties the term's input low
+  (``core_connection_zero``) survives, and its equivalence at ``dsp_core``'s
+  ports was left undecided after 400 s (run ``r16-function``).
 - ``countwrite`` (CYCLES), the write alignment of ``macsweep`` and
   ``satclear`` assume that an access raised in the release bench's phase
   window is performed a fixed number of ``clk`` cycles after its request. That
@@ -609,9 +633,11 @@ runs:
 - The rules for CYCLES (the word plus the counting cycles, stopping at all
   ones) and for the ECO-R8 bounds are written in the benches; the review
   generator checked the CYCLES rule against the model over the range used.
-- With this port, a ``cfg_rst_n`` that falls one ``cfg_clk`` cycle or more
-  after the request cannot stop the access; the "not performed" outcome of
-  ECO-R3 is reached only by a reset that falls with the request.
+- With the port of release 1.6, a ``cfg_rst_n`` first sampled low at the
+  request edge or the edge after it stops the access; one sampled low later
+  cannot, and the access is then performed once with its own data. Before
+  release 1.6 the "not performed" outcome was reached only by a reset that
+  falls with the request.
 
 4.7. The tests that release 1.1 left not run or run in part (ECO-R1 item 3,
 ECO-R3, ECO-R4, ECO-R6, ECO-R7, ECO-R8, ECO-R11, ECO-R12) were run on the

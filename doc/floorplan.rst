@@ -808,9 +808,10 @@ twice a clock edge in the kit's scan flop.
 - a clock gate per spare island (GATE on the core reset ``rst``, SCE on ``scan_en``):
   forecast about 0.7 mW;
 - the power recovery stage after the ECO stage (``r14/flow/recover.tcl``): downsizing
-  and removal of repair buffers on slack above a floor of +0.35 ns, or the layout's
-  own slack where lower, with guards of 0.5 ns (downsizing) and 1.0 ns (buffers), and
-  the pass-through's cells left alone: forecast 0.2 mW.
+  and removal of repair buffers on slack above a floor of +0.35 ns (+0.28 ns from
+  release 1.6), or the layout's own slack where lower, with guards of 0.5 ns
+  (downsizing) and 1.0 ns (buffers), and the pass-through's cells left alone:
+  forecast 0.2 mW.
 
 12.4. Results (run r14-1, sign-off): 37.014 mW and 1,550.7 nJ (16.2% under the base;
 goals 39.7 mW and 1,663 nJ); clock network 7.91 mW, sequential 16.12, logic 12.99.
@@ -829,7 +830,9 @@ strap). Drop: 0.391% on the level against the share of 0.667% (5.4); the base re
 
 12.7. Spare islands: release 1.3's grid, reach and mix, with one clock gate added to
 each island (``sg13g2_slgcp_1``): CLK a sink of the ``clk`` tree, SCE on ``scan_en``,
-GATE on ``rst``, GCLK to the island's two spare flops; the island keeps a tie pair
+GATE on ``rst``, GCLK straight to the island's two spare flops (from release 1.6 the
+tree stage takes out any root buffer that the tree builder puts on that net,
+``flow/ihp_lp/clock.tcl``); the island keeps a tie pair
 whose tie-high a metal-only change moves GATE to. The island is 48 um wide (42 in
 release 1.3). On run r14-1: 56 islands, all whole, 1,456 spare cells (672 gates, 112
 flops, 56 island gates, 280 spare ties, 112 gate ties, 224 diodes), 19,406.8 um2, 2.33%

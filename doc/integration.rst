@@ -645,3 +645,49 @@ tie-high and, as in release 1.3, changes only M1 to M4 and their vias (section 8
 10.5. The hand-off views are written and checked as section 1 says, by ``make
 r15-handoff`` from the level's last stage (the power recovery stage), each corner's
 timing model in a session of its own.
+
+11. Release 1.6 views: the low-power bases with the register port's reset mend
+-------------------------------------------------------------------------------
+
+11.1. Release 1.6 lays out ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` again from
+release 1.4's RTL with the register port's reset mend (*dsp_core interface*, sections
+10.1 and 14). Each is a drop-in for its kit's macro of the earlier releases: the same
+outline, signal and supply pins, pin order and layers free over the block (``make
+r14-compare-views`` and ``make r15-compare-views``: PASS against release 1.0's views;
+run record *Release 1.6*, sections 3.6 and 4.4). The hand-off views come from each
+level's power recovery stage, each corner's timing model in a session of its own
+(``make r14-handoff``, ``make r15-handoff``).
+
+========================================================= ====== ===================
+release                                                   REV    ID (NREGS = 24)
+========================================================= ====== ===================
+1.6 (``dsp_core_ihp_lp``, ``dsp_core_asap7_lp``)          0x30   0xD5C0_3018
+========================================================= ====== ===================
+
+11.2. Levels affected by the defect that release 1.6 mends: every level before it,
+REV 0x00 to 0x20 (``dsp_core_asap7``, ``dsp_core_ihp``, their ``_eco1`` levels,
+``dsp_core_asap7_fast``, the ``_r13`` and ``_r13m`` levels, and the low-power levels
+of releases 1.4 and 1.5). On them, an access whose request the port samples at a
+``cfg_clk`` edge, followed in the same cycle by ``cfg_rst_n`` low and other values on
+``cfg_we``, ``cfg_addr`` or ``cfg_wdata``, is started at the next edge from those
+values and performed with them (on release 1.0, a cut ID write becomes a MODE write).
+Host rule for those levels: hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` through
+the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low.
+
+11.3. Figures of release 1.6's levels, ASAP7 | IHP (sign-off at TT for power, SS | slow
+for setup and latency, FF | fast for hold; runs r16-asap7-1 | r16-ihp-5, run record
+*Release 1.6*, sections 3.4 and 4.2):
+
+========================================= ======================= =======================
+figure                                    ``dsp_core_asap7_lp``   ``dsp_core_ihp_lp``
+========================================= ======================= =======================
+power, workload run                       5.340 mW                37.021 mW
+energy, workload run                      83.15 nJ (15,570.8 ns)  1,551.0 nJ (41,895.9 ns)
+drop, worse rail                          0.581% (VSS)            0.367% (VDD)
+clock latency (mean arrival)              178 ps                  1.394 ns
+setup, hold                               +67.4 ps, +12.2 ps      +282.9 ps, +57.0 ps
+SLVT cells                                none (LVT only)         single Vt
+========================================= ======================= =======================
+
+The figures of sections 9 and 10 belong to the layouts of releases 1.4 and 1.5; the
+spare plans and the metal-only use of a spare flop (9.4, 10.4) are unchanged.

@@ -224,7 +224,8 @@ these registers, not from the pins, so the host may change the pins once it
 has seen ``cfg_ack`` high (7.4). The held registers have no reset, are not
 cleared by ``cfg_rst_n``, and load only when the port takes a new request,
 which it does only with no access in progress on either side (7.5; with the
-reset lengths of 10.5). They are therefore stable from the start of an access
+reset lengths of 10.5) and never at an edge that samples ``cfg_rst_n`` low
+(10.1). They are therefore stable from the start of an access
 until it has been performed and acknowledged.
 
 8. Register map
@@ -364,6 +365,8 @@ release                                   REV    ID (NREGS = 24)
 1.0, 1.1, 1.2                             0x00   0xD5C0_0018
 1.3 base (levels ``dsp_core_*_r13``)      0x10   0xD5C0_1018
 1.3 change (levels ``dsp_core_*_r13m``)   0x11   0xD5C0_1118
+1.4 and 1.5 (levels ``dsp_core_*_lp``)    0x20   0xD5C0_2018
+1.6 (levels ``dsp_core_*_lp``)            0x30   0xD5C0_3018
 ========================================= ====== ==================
 
 8.10. Each REV bit is driven by one of a pair of tie cells of its own, one
@@ -409,8 +412,9 @@ CYCLES, MACS              read and count in one     the read returns the value b
 CYCLES, MACS              write and count in one    the written value is loaded and
                           cycle                     that cycle's count is dropped
                                                     (8.7)
-CYCLES, MACS              write and retimed reset   the reset wins: 0 (10.3)
-                          at one edge
+CYCLES, MACS              write and retimed reset   never meet: no access starts
+                          at one edge               at an edge that samples
+                                                    ``rst_n`` low (10.1)
 CYCLES, MACS              read and write            never meet: accesses are served
                                                     one at a time (7.5)
 MODE                      write and bundles in      refused while running (8.3);
@@ -435,8 +439,12 @@ register port             access and ``cfg_rst_n``  section 10.4
 an active-high internal reset, which resets every register of its domain at
 the next edge. ``rst_n`` also reaches the two ready registers directly, so
 that ready is already low in the first cycle of the retimed reset and no
-bundle is taken at a reset edge. The synchronisers of the register port have
-no reset: they always show the other side's present level.
+bundle is taken at a reset edge. ``cfg_rst_n`` also stops a start at the
+edge that first samples it low: at that edge the ``cfg_clk`` side of the
+register port starts no access, loads no held access register (7.8) and
+raises no ``cfg_ack``. Likewise ``rst_n``: at the edge that first samples it
+low the ``clk`` side accepts no access. The synchronisers of the register
+port have no reset: they always show the other side's present level.
 
 10.2. ``rst_n`` alone. From the first edge at which the retimed reset is
 active (the edge after the first edge at which ``rst_n`` is sampled low):
@@ -446,8 +454,7 @@ active (the edge after the first edge at which ``rst_n`` is sampled low):
   whatever ``stall`` and the cross-read cycle do, because the reset enables
   every clock gate of resettable registers;
 - MODE is 0x1, SAT0, SAT1, ERR, XERR (release 1.3's change), CYCLES and MACS
-  are 0, also after a write performed in the cycle that ends at that edge
-  (9.1), and the ``clk`` side of the register port is idle;
+  are 0, and the ``clk`` side of the register port is idle;
 - register-file entries and accumulators keep no defined value
   (*dsp_core specification*, section 3.3); address registers are 0;
 - ``bndK_ready`` is low after every edge at which ``rst_n`` is sampled low,
@@ -470,10 +477,6 @@ of two ways, and the host always receives ``cfg_ack``:
   came after it;
 - otherwise it ends with read data 0, and it was either not performed or
   performed before the reset and cleared by it.
-
-A write performed in the cycle that ends at the first reset edge counts as
-performed before the reset: the reset wins, and MODE, STATUS, CYCLES and
-MACS take their reset values (9.1).
 
 An access that the port has started is never performed after the reset. A
 request that it has not started when it sees the flag waits, without an
@@ -628,3 +631,20 @@ must mask bits 15:8 to run on release 1.3. Software that writes 0xFFFF_FFFF to
 STATUS to clear every flag also clears XERR from release 1.3's change on;
 software that reads STATUS under a mask of its own sees XERR only if the mask
 holds bit 3.
+
+14. Changes in release 1.6
+--------------------------
+
+14.1. Release 1.6 lays out the low-power bases ``dsp_core_ihp_lp`` and
+``dsp_core_asap7_lp`` again, with REV 0x30 (8.9), from release 1.4's RTL with
+one change to the register port: the start, the held access registers and
+``cfg_ack`` at the edge that first samples ``cfg_rst_n`` low, and the ``clk``
+side's accept at the edge that first samples ``rst_n`` low (10.1). Sections
+7.8, 8.9, 9.1, 10.1 to 10.3.
+
+14.2. Unchanged: the ports, their widths and budgets, the LEF outline, the
+pins and the pin order; the access time bound of 7.6 and the reset lengths of
+10.5; the register map and every register's value outside the resets.
+
+14.3. The levels of earlier releases keep their RTL; *Integration of the
+macros*, section 11 names them and gives the host rule that avoids the case.

@@ -28,6 +28,11 @@ release levels                                  commit   release run      workin
         ``dsp_core_ihp_r13m`` (change)
 1.4     ``dsp_core_ihp_lp``                     cfe1b2a  release-1.4      "Release 1.4: low-power IHP
                                                                           base"
+1.5     ``dsp_core_asap7_lp``                   c7dca18  none             "Release 1.5: low-power ASAP7
+                                                                          base"
+1.6     ``dsp_core_ihp_lp``,                    see 7.3  none             "Release 1.6: the register
+        ``dsp_core_asap7_lp``                                             port's reset mend on the
+                                                                          low-power bases"
 ======= ======================================= ======== ================ ===============================
 
 The release run of each release also rebuilt and signed off every earlier
@@ -758,7 +763,7 @@ build is closed (run record "Run release-1.3", 4.4).
 ------------------------------------
 
 .. image:: images/ihp_lp_spares.png
-   :alt: dsp_core_ihp_lp after routing and power recovery, spare islands marked (run r14-1)
+   :alt: dsp_core_ihp_lp after routing and power recovery, spare islands marked (release 1.6's layout, run r16-ihp-5; the same plan as release 1.4's)
 
 5.1. Release 1.4 is a new all-layer IHP base, ``dsp_core_ihp_lp``: release
 1.3's metal-only change written into the RTL (XERR), REV 0x20, and power
@@ -920,7 +925,7 @@ through placement, its checks and its mutants.
 --------------------------------------
 
 .. image:: images/asap7_lp_spares.png
-   :alt: dsp_core_asap7_lp after routing and power recovery, spare islands marked (run r15-3)
+   :alt: dsp_core_asap7_lp after routing and power recovery, spare islands marked (release 1.6's layout, run r16-asap7-1; the same plan as release 1.5's)
 
 6.1. Release 1.5 is a new all-layer ASAP7 base, ``dsp_core_asap7_lp``: release
 1.4's RTL as it is (XERR, REV 0x20, release 1.4's power measures) with the ASAP7
@@ -1025,7 +1030,8 @@ c7dca18's files and its sign-off with ``--record``, not at the release bars):
 
 - The release run ``release-1.5`` (a fresh clone of the release commit, every
   release target of releases 1.0 to 1.4, then the level's with ``--release``) is
-  not made yet.
+  not made. Release 1.6 lays the level out again with the register port's reset
+  mend (section 7); the figures of 6.4 belong to release 1.5's layout (REV 0x20).
 - The drop goal passes by 0.05% (VSS 0.947%); the worst points now lie at clock
   leaf buffers in the core, not in the pass-through columns.
 - Hold margin +12.4 ps against the goal of +10 ps.
@@ -1038,3 +1044,87 @@ c7dca18's files and its sign-off with ``--record``, not at the release bars):
 - 26 of the 88 mutants survive the bench on the ASAP7 wrappers, as on IHP, each
   listed with its reason.
 - The four-state reset check reads outputs only.
+
+7. Release 1.6: the register port's reset mend on the low-power bases
+----------------------------------------------------------------------
+
+.. image:: images/asap7_lp.png
+   :alt: dsp_core_asap7_lp of release 1.6 after routing and power recovery, registers coloured by unit (run r16-asap7-1)
+
+7.1. Release 1.6 lays out ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` again from
+release 1.4's RTL with one change to the register port, REV 0x30 (*dsp_core
+interface*, sections 10.1 and 14; run record "Release 1.6: the register port's reset
+mend on the low-power bases"; integration notes, section 11; *Design review*,
+ECO-R3). Releases 1.0 to 1.5 keep their RTL; the integration notes name them as
+affected and give the host rule. No ECO or metal-only change was made for the mend.
+
+7.2. Build and sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make r16-function``
+     - the copy ``build/r16/src`` (release 1.4's chain, ``r16/rtl.patch``,
+       ``r16/tb.patch``, ``r16/reset_cut_tb.patch``); the bench with the
+       ``reset_cut`` case on both kits' wrappers at the functional clocks and at
+       equal periods; ``reset_cut`` on release 1.4's RTL, which must fail in the
+       issue's cases; REV 0x30; the mutants of the changed lines
+   * - ``make -j4 r16-review``
+     - release 1.3's review tests of the register port's resets on the mended RTL
+       at eight clock pairs
+   * - ``make r14-signoff R14_SIGNOFF_FLAGS=--release``, ``make r15-signoff
+       R15_SIGNOFF_FLAGS=--release``
+     - each level from synthesis to GDS, ``signoff run --release``, the own
+       checks, the hand-off views compared with release 1.0's (the levels' own
+       targets of releases 1.4 and 1.5, which read ``build/r16/src``)
+
+7.3. Targets and results in the working build (layouts r16-ihp-5 and r16-asap7-1 of
+commit 10fe5e9's files; each signed off first with ``--record``, then with
+``--release``; figures ASAP7 | IHP):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - target
+     - ASAP7 | IHP
+     - check
+   * - sign-off at the release bars
+     - ``SIGNOFF PASS dsp_core_asap7_lp: 28 passed`` | ``SIGNOFF PASS
+       dsp_core_ihp_lp: 29 passed`` (working build; no release run from a fresh
+       clone)
+     - ``signoff run --release``
+   * - power and energy on the workload, at most 5.53 mW and 86.2 nJ | 39.7 mW
+       and 1,663 nJ
+     - 5.340 mW, 83.15 nJ | 37.021 mW, 1,551.0 nJ
+     - goals
+   * - setup and hold goals, +54.5 and +10 ps | +226.6 and +30 ps
+     - +67.4, +12.2 ps | +282.9, +57.0 ps
+     - slack, goals
+   * - drop per rail within the block's share of 1% | 0.667%
+     - VSS 0.581%, VDD 0.536% | VDD 0.367%, VSS 0.309%
+     - ir, goals, own check
+   * - function: the reset cut at every offset, REV 0x30, mutants
+     - ``reset_cut`` passes on both wrappers; fails at k = 1 on release 1.4's RTL;
+       19 of 20 mutants killed, one listed
+     - ``make r16-function``
+   * - own checks, hand-off views
+     - pass, gate simulations with ``reset_cut`` 28 of 28 on each level; views
+       equal to release 1.0's
+     - ``make r14-own-checks``, ``r15-own-checks``, hand-off targets
+
+7.4. Open in release 1.6:
+
+- No release run from a fresh clone with the earlier releases rebuilt beside it.
+- The mutant ``core_connection_zero`` survives; its equivalence at the ports is
+  undecided (run record *Release 1.6*, 2.4).
+- ``reset_cut`` is not among the levels' design runs, which sign-off caps at twelve;
+  it runs in ``make r16-function`` and in the own gate simulations.
+- Global-route overflow: IHP 495 by 690 gcell edges by tracks (release 1.4: 185 by
+  207), ASAP7 5 by 5, all within raw capacity (``r14_global_route_overflow``,
+  ``r15_global_route_overflow``).
+- ASAP7 power 5.340 mW against release 1.5's layout's 5.127 mW, with no flow change;
+  the cause was not studied.

@@ -218,3 +218,12 @@ r14-gate-probe: $(R14_LAYOUT)/$(R14_LAST)/dsp_core.odb r14/flow/spare_use.tcl r1
 	$(LAYPNR) -threads $(R14_THREADS) -no_splash -exit r14/flow/spare_use.tcl > $(R14_LAYOUT)/gate_probe/stage.log 2>&1 \
 	  || (tail -n 20 $(R14_LAYOUT)/gate_probe/stage.log; exit 1)
 	cat $(R14_LAYOUT)/gate_probe/spare_use.txt
+
+# small copies of the level's pictures for the documents (doc/images/ihp_lp.png and
+# ihp_lp_spares.png), as r15-doc-images makes release 1.5's; committed with this rule as
+# their generator
+.PHONY: r14-doc-images
+r14-doc-images: $(R14_LAYOUT)/$(R14_LAST)/dsp_core.png $(R14_LAYOUT)/$(R14_LAST)/dsp_core_spares.png
+	mkdir -p doc/images
+	convert $(R14_LAYOUT)/$(R14_LAST)/dsp_core.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/ihp_lp.png
+	convert $(R14_LAYOUT)/$(R14_LAST)/dsp_core_spares.png -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/ihp_lp_spares.png

@@ -117,3 +117,11 @@ r15-clone-1,2026-12-25,6aff603,asap7_lp,recover,0.074044,0.0,0.0124,6,0,5718.8,r
 r15-3-eco-power,2026-12-25,c7dca18,asap7_lp,eco,,,,,,,runs/r15.rst
 r15-3-eco-ir,2026-12-25,c7dca18,asap7_lp,eco,,,,,,,runs/r15.rst
 r15-grid0-ir,2026-12-25,working,asap7_lp,eco,,,,8,,,runs/r15.rst
+r16-function,2026-12-25,a93aece,both,rtl,,,,,,,runs/r16.rst
+r16-review,2026-12-25,a93aece,both,rtl,,,,,,,runs/r16.rst
+r16-ihp-1,2026-12-25,working,ihp_lp,eco,0.2508,,0.0572,,,,runs/r16.rst
+r16-ihp-2,2026-12-25,working,ihp_lp,eco,0.2508,,0.0572,,,,runs/r16.rst
+r16-ihp-3,2026-12-25,working,ihp_lp,recover,0.2508,,0.0572,,,,runs/r16.rst
+r16-ihp-4,2026-12-25,working,ihp_lp,eco,0.2928,,0.0574,,,,runs/r16.rst
+r16-ihp-5,2026-12-25,10fe5e9,ihp_lp,recover,0.282883,0.0,0.056953,495,0,892157,runs/r16.rst
+r16-asap7-1,2026-12-25,10fe5e9,asap7_lp,recover,0.067445,0.0,0.012221,5,0,5623.3,runs/r16.rst

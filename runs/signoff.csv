@@ -50,19 +50,19 @@ dsp_core_asap7_fast,wire_length_um,280609
 dsp_core_asap7_lp,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_lp,bench_macs_per_cycle,4
 dsp_core_asap7_lp,bench_xread_stall_cycles,1
-dsp_core_asap7_lp,cell_area_um2,5718.76
+dsp_core_asap7_lp,cell_area_um2,5623.29
 dsp_core_asap7_lp,core_area_um2,9088.65
 dsp_core_asap7_lp,die_area_um2,9516.18
 dsp_core_asap7_lp,excepted_endpoints,464
 dsp_core_asap7_lp,exceptions,16
-dsp_core_asap7_lp,hold_slack_ns,0.0124
+dsp_core_asap7_lp,hold_slack_ns,0.012221
 dsp_core_asap7_lp,max_delays_ns,1.01725
 dsp_core_asap7_lp,period_ns,1.01725
-dsp_core_asap7_lp,power_mw,5.1266
-dsp_core_asap7_lp,setup_slack_ns,0.074044
-dsp_core_asap7_lp,synth_cells,29368
+dsp_core_asap7_lp,power_mw,5.34001
+dsp_core_asap7_lp,setup_slack_ns,0.067445
+dsp_core_asap7_lp,synth_cells,29146
 dsp_core_asap7_lp,timed_endpoints,23054
-dsp_core_asap7_lp,wire_length_um,281630
+dsp_core_asap7_lp,wire_length_um,287107
 dsp_core_asap7_r13,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_r13,bench_macs_per_cycle,4
 dsp_core_asap7_r13,bench_xread_stall_cycles,1
@@ -130,19 +130,19 @@ dsp_core_ihp_eco1,wire_length_um,4.0138e+06
 dsp_core_ihp_lp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_lp,bench_macs_per_cycle,4
 dsp_core_ihp_lp,bench_xread_stall_cycles,1
-dsp_core_ihp_lp,cell_area_um2,902087
+dsp_core_ihp_lp,cell_area_um2,892157
 dsp_core_ihp_lp,core_area_um2,1.40051e+06
 dsp_core_ihp_lp,die_area_um2,1.43772e+06
 dsp_core_ihp_lp,excepted_endpoints,464
 dsp_core_ihp_lp,exceptions,16
-dsp_core_ihp_lp,hold_slack_ns,0.065576
+dsp_core_ihp_lp,hold_slack_ns,0.056953
 dsp_core_ihp_lp,max_delays_ns,5.08626
 dsp_core_ihp_lp,period_ns,5.08626
-dsp_core_ihp_lp,power_mw,37.014
-dsp_core_ihp_lp,setup_slack_ns,0.369715
-dsp_core_ihp_lp,synth_cells,46330
+dsp_core_ihp_lp,power_mw,37.0206
+dsp_core_ihp_lp,setup_slack_ns,0.282883
+dsp_core_ihp_lp,synth_cells,45788
 dsp_core_ihp_lp,timed_endpoints,23246
-dsp_core_ihp_lp,wire_length_um,4.24156e+06
+dsp_core_ihp_lp,wire_length_um,4.24007e+06
 dsp_core_ihp_r13,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_r13,bench_macs_per_cycle,4
 dsp_core_ihp_r13,bench_xread_stall_cycles,1
