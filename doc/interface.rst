@@ -566,7 +566,8 @@ touches:
   after they are accumulated, the products of the cycle before the write
   cycle are lost. Sections 8.7 and 9.1.
 - A write performed in the cycle that ends at the first edge of the retimed
-  ``rst_n`` loses to the reset. Sections 9.1, 10.2 and 10.3.
+  ``rst_n`` loses to the reset. From release 1.6 no access starts at the edge
+  that could lead to that case (10.1), so it no longer occurs.
 - All 32 bits of ``cfg_wdata`` are read, and are held on ``cfg_clk`` with
   ``cfg_we`` and ``cfg_addr`` for each access. The 29 new held registers
   (bits 31:3) are in the ``cfg_clk`` scan chain, chain 15; the text of
