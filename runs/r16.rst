@@ -40,6 +40,15 @@ low) and ``no_accept_in_reset`` (no access active after an edge that samples ``r
 low). REV 0x30. The ``clk``-side term changes no port value: the retimed reset at the
 next edge wins over any access that the accept would start (section 2.4).
 
+1.3. The same pattern elsewhere, read in release 1.6's RTL: the ports that accept a
+transfer are the two bundle ports and the register port. The bundle ports' ready
+registers already take ``rst_n`` before retiming (``dsp_inbuf``, interface 10.1), so no
+bundle is taken at the edge that first samples ``rst_n`` low. The register port's
+``cfg_clk`` side (start, held registers, acknowledge) and ``clk`` side (accept) are the
+mend. The memory ports have no ready (interface 6.3) and accept nothing. The core's
+other registers load at that edge as in any cycle, and the retimed reset at the next
+edge clears every valid bit (10.2). This was read in the RTL, not proved.
+
 2. Function
 -----------
 

@@ -87,8 +87,8 @@ Closed:
   made exact (interface 4.7, 7.6, 8.5, 9.1, 10.3, 10.4; specification 3.3;
   integration notes 7.3: `rst_n` at least 38 `clk` cycles at the speed grade).
 - CI (`.ci/run`) on clean clones with an empty HOME, run side by side within 15
-  threads: 69 of 69 steps passed on c7dfac0 in 16 min 29 s; release 1.6 adds
-  three steps (`r16_src`, `r16_function`, `r16_review`), not yet run in CI.
+  threads: 72 of 72 steps passed on 643917f in 13 min 46 s, release 1.6's three
+  steps (`r16_src`, `r16_function`, `r16_review`) among them.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 
