@@ -1094,8 +1094,8 @@ commit 10fe5e9's files; each signed off first with ``--record``, then with
      - check
    * - sign-off at the release bars
      - ``SIGNOFF PASS dsp_core_asap7_lp: 28 passed`` | ``SIGNOFF PASS
-       dsp_core_ihp_lp: 29 passed`` (working build; no release run from a fresh
-       clone)
+       dsp_core_ihp_lp: 29 passed`` (working build, and again in the fresh-clone
+       rehearsal r16-clone-1; no release run)
      - ``signoff run --release``
    * - power and energy on the workload, at most 5.53 mW and 86.2 nJ | 39.7 mW
        and 1,663 nJ
@@ -1118,7 +1118,10 @@ commit 10fe5e9's files; each signed off first with ``--record``, then with
 
 7.4. Open in release 1.6:
 
-- No release run from a fresh clone with the earlier releases rebuilt beside it.
+- No release run with the earlier releases rebuilt beside it; the fresh-clone
+  rehearsal of the release's own targets (r16-clone-1, commit 3dc8ab2) gave the
+  same layouts byte for byte and ``SIGNOFF PASS`` at the release bars, 28 | 29
+  passed (run record, 5.2).
 - The mutant ``core_connection_zero`` survives; its equivalence at the ports is
   undecided (run record *Release 1.6*, 2.4).
 - ``reset_cut`` is not among the levels' design runs, which sign-off caps at twelve;

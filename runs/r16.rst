@@ -216,7 +216,18 @@ layouts:
 Each run's ``record`` check compared its figures with the rows that the ``--record``
 run wrote (18 of 18 items passed on each level).
 
-5.2. Not made: a release run of release 1.6 from a fresh clone, with every earlier
-release rebuilt beside it. Releases 1.0 to 1.4 were last rebuilt together by run
-release-1.4; release 1.0's layouts and views were rebuilt in this working build only as
-the reference of the pin and view comparisons.
+5.2. Fresh-clone rehearsal ``r16-clone-1`` (not a release run): a clone of commit
+3dc8ab2 at ``/work/r16clone`` beside the checkout (the lock judged), build under
+``/var/cache``, 26 December 00:38 to 01:27, each step exit 0: release 1.1's constraints;
+release 1.0's layouts of both kits to GDS and their hand-off views (the reference of the
+pin and view comparisons), 7 min; ``make r16-function``, 79 s; ``make -j4 r16-review``,
+112 of 112 runs pass; ``make r14-signoff R14_SIGNOFF_FLAGS=--release``, 19 min:
+``SIGNOFF PASS dsp_core_ihp_lp: 29 passed``; ``make r15-signoff
+R15_SIGNOFF_FLAGS=--release``, 21 min: ``SIGNOFF PASS dsp_core_asap7_lp: 28 passed``.
+Each level's recovery-stage DEF equals the working build's byte for byte, the figures
+are the same (37.021 | 5.340 mW, setup +282.9 | +67.4 ps, hold +57.0 | +12.2 ps), and
+the own checks, hand-off views and view comparisons pass
+(``runs/excerpts/r16_signoff_*_clone.txt``).
+
+5.3. Not made: a release run of release 1.6, with every earlier release rebuilt beside
+it. Releases 1.0 to 1.4 were last rebuilt together by run release-1.4.

@@ -125,3 +125,4 @@ r16-ihp-3,2026-12-25,working,ihp_lp,recover,0.2508,,0.0572,,,,runs/r16.rst
 r16-ihp-4,2026-12-25,working,ihp_lp,eco,0.2928,,0.0574,,,,runs/r16.rst
 r16-ihp-5,2026-12-25,10fe5e9,ihp_lp,recover,0.282883,0.0,0.056953,495,0,892157,runs/r16.rst
 r16-asap7-1,2026-12-25,10fe5e9,asap7_lp,recover,0.067445,0.0,0.012221,5,0,5623.3,runs/r16.rst
+r16-clone-1,2026-12-26,3dc8ab2,both,recover,,,,,,,runs/r16.rst

@@ -15,7 +15,7 @@ with a mend of the register port's reset (REV 0x30).
 
 ![dsp_core_ihp_lp of release 1.6 after routing and power recovery, registers coloured by unit (run r16-ihp-5); the ASAP7 level is doc/images/asap7_lp.png (run r16-asap7-1)](doc/images/ihp_lp.png)
 
-**State: releases 1.0 to 1.4 signed off in their release runs. Release 1.6 (the register port's reset mend, REV 0x30) on `dsp_core_ihp_lp` and `dsp_core_asap7_lp`: `SIGNOFF PASS` at the release bars, 29 | 28 passed, in the working build (layouts of commit 10fe5e9's files, runs r16-ihp-5 and r16-asap7-1); no release run from a fresh clone yet. Release 1.5's layout (REV 0x20) was never released. Figures below from commit 10fe5e9's files unless a row names another run.**
+**State: releases 1.0 to 1.4 signed off in their release runs. Release 1.6 (the register port's reset mend, REV 0x30) on `dsp_core_ihp_lp` and `dsp_core_asap7_lp`: `SIGNOFF PASS` at the release bars, 29 | 28 passed, in the working build (layouts of commit 10fe5e9's files, runs r16-ihp-5 and r16-asap7-1) and again from a fresh clone of its targets (rehearsal r16-clone-1, commit 3dc8ab2, the same layouts byte for byte); no release run with releases 1.0 to 1.4 rebuilt beside it yet. Release 1.5's layout (REV 0x20) was never released. Figures below from commit 10fe5e9's files unless a row names another run.**
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ open items.
 | 1.3 | `dsp_core_asap7_r13m`, `dsp_core_ihp_r13m` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 29 \| 30 passed | metal-only change (XERR, REV 0x11), no cell changed, 29 \| 32 nets rerouted; power 6.154 \| 44.158 mW |
 | 1.4 | `dsp_core_ihp_lp` | cfe1b2a | release-1.4 | `SIGNOFF PASS`, 29 passed | REV 0x20; power 37.014 mW, energy 1,550.7 nJ on the workload; setup +369.7 ps, hold +65.6 ps, drop 0.391% |
 | 1.5 | `dsp_core_asap7_lp` | c7dca18 (layout files); 6aff603 (rehearsal) | r15-3 (working build), r15-clone-1 (fresh clone, `--release`); not released | `SIGNOFF PASS`, 27 passed; 28 passed at the release bars in r15-clone-1 | low-power ASAP7 base, REV 0x20, island clock gates; power 5.127 mW, energy 79.83 nJ on the workload (goals 5.53, 86.2); setup +74.0 ps, hold +12.4 ps, drop VSS 0.947% (goal 1.0%) |
-| 1.6 | `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 10fe5e9 (layout files) | r16-asap7-1, r16-ihp-5 (working build); no release run yet | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | register port's reset mend, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
+| 1.6 | `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 10fe5e9 (layout files); 3dc8ab2 (rehearsal) | r16-asap7-1, r16-ihp-5 (working build), r16-clone-1 (fresh clone); no release run yet | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | register port's reset mend, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
 
 ## What is closed and what is open
 
@@ -93,8 +93,9 @@ Closed:
   exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
-- Release 1.6: no release run from a fresh clone with releases 1.0 to 1.4 rebuilt
-  beside it. One mutant of the mend (`core_connection_zero`, the `clk`-side term's
+- Release 1.6: signed off at the release bars in the working build and in a
+  fresh-clone rehearsal of its own targets (r16-clone-1); no release run with
+  releases 1.0 to 1.4 rebuilt beside it. One mutant of the mend (`core_connection_zero`, the `clk`-side term's
   input tied low) survives: it changes no port value, and its equivalence at the
   ports was left undecided. The `reset_cut` case is not among the levels' design
   runs, which sign-off caps at twelve. ([run record "Release 1.6"](runs/r16.rst))
