@@ -87,17 +87,18 @@ Closed:
   made exact (interface 4.7, 7.6, 8.5, 9.1, 10.3, 10.4; specification 3.3;
   integration notes 7.3: `rst_n` at least 38 `clk` cycles at the speed grade).
 - CI (`.ci/run`) on clean clones with an empty HOME, run side by side within 15
-  threads: 72 of 72 steps passed on 643917f in 13 min 46 s, release 1.6's three
-  steps (`r16_src`, `r16_function`, `r16_review`) among them.
+  threads: 72 of 72 steps passed on 643917f in 13 min 46 s and on 307fc1b in
+  13 min 42 s, release 1.6's three steps (`r16_src`, `r16_function`,
+  `r16_review`) among them; the later commits change records only.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
 - Release 1.6: signed off at the release bars in the working build and in a
   fresh-clone rehearsal of its own targets (r16-clone-1); no release run with
-  releases 1.0 to 1.4 rebuilt beside it. One mutant of the mend (`core_connection_zero`, the `clk`-side term's
-  input tied low) survives: it changes no port value, and its equivalence at the
-  ports was left undecided. The `reset_cut` case is not among the levels' design
+  releases 1.0 to 1.4 rebuilt beside it. One mutant of the mend
+  (`core_connection_zero`, the `clk`-side term's input tied low) survives: it
+  changes no port value, and its equivalence at the ports was left undecided. The `reset_cut` case is not among the levels' design
   runs, which sign-off caps at twelve. ([run record "Release 1.6"](runs/r16.rst))
 - Release 1.5's layout (REV 0x20) was signed off in the working build and in a
   fresh-clone rehearsal (r15-clone-1), but never released; release 1.6 replaces it.
