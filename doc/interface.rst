@@ -275,9 +275,9 @@ meant to be made with the pipeline empty.
 
 8.5. SAT0 and SAT1 are set in every cycle in which cluster 0 or 1 reports a
 saturation (*dsp_core specification*, section 5). A clipped result sets its
-flag at the edge after its E3 (ALU), E5 (MAC accumulate) or E6 (extract),
-*dsp_core specification*, section 3.1; an ALU result that a freeze holds sets
-it again at each frozen edge. ERR is set by a refused
+flag at its E4 (ALU), E5 (MAC accumulate) or E6 (extract), *dsp_core
+specification*, section 3.1; an ALU result that a freeze holds sets it again
+at each frozen edge. ERR is set by a refused
 access (8.3), and by nothing else. XERR (release 1.3's change) is set at each
 edge at which a pair leaves the input buffers for RR (3.4) with ``xrd_en`` set
 and ``xrd_port`` 6 or 7 in either bundle (4.7): not while the pair waits at

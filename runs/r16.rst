@@ -42,8 +42,10 @@ next edge wins over any access that the accept would start (section 2.4).
 
 1.3. The same pattern elsewhere, read in release 1.6's RTL: the ports that accept a
 transfer are the two bundle ports and the register port. The bundle ports' ready
-registers already take ``rst_n`` before retiming (``dsp_inbuf``, interface 10.1), so no
-bundle is taken at the edge that first samples ``rst_n`` low. The register port's
+registers take ``rst_n`` before retiming (``dsp_inbuf``, interface 10.1), so ready is low
+after the edge that first samples ``rst_n`` low; a bundle taken at that edge is discarded
+by the retimed reset at the next edge (10.2), and no bundle is taken later in the reset.
+The register port's
 ``cfg_clk`` side (start, held registers, acknowledge) and ``clk`` side (accept) are the
 mend. The memory ports have no ready (interface 6.3) and accept nothing. The core's
 other registers load at that edge as in any cycle, and the retimed reset at the next
