@@ -134,3 +134,23 @@ include r15/r15.mk
 
 # release 1.6: the register port's reset mend on the low-power bases (REV 0x30)
 include r16/r16.mk
+
+# release 1.7: the register port's reset mend on the levels of releases 1.0 and 1.2 (REV 0x40)
+include r17/r17.mk
+
+# Levels withdrawn by release 1.7 (README, the levels' table): release 1.1's ECO levels
+# (dsp_core_*_eco1) and release 1.3's base and metal-only change (dsp_core_*_r13,
+# dsp_core_*_r13m). Their layout, sign-off, own-check and hand-off targets stay in the
+# tree, outside the build and CI; release 1.1's ECO reads release 1.0's routed databases,
+# which release 1.7 lays out again. They run at commit cfe1b2a, whose release run
+# release-1.4 rebuilt and signed off every one of them (Releases, section 5). The copies
+# of their RTL (eco1-src, r13-src, r13-change-src) stay in the build: later releases'
+# checks read them.
+WITHDRAWN_TARGETS = eco1-layout eco1-signoff eco1-signoff-levels eco1-own-checks eco1-handoff \
+	eco1-compare-views eco1-asap7 eco1-ihp r13-place r13-layout r13-signoff r13-own-checks-asap7 \
+	r13-own-checks-ihp r13-change r13m-signoff r13m-signoff-asap7 r13m-signoff-ihp \
+	r13m-own-checks-asap7 r13m-own-checks-ihp r13m-handoff-asap7 r13m-handoff-ihp \
+	r13m-compare-views-asap7 r13m-compare-views-ihp
+ifneq ($(filter $(WITHDRAWN_TARGETS),$(MAKECMDGOALS)),)
+$(error $(filter $(WITHDRAWN_TARGETS),$(MAKECMDGOALS)): a target of a level withdrawn by release 1.7; it runs at commit cfe1b2a)
+endif

@@ -43,8 +43,10 @@ signoff: eco
 	$(MAKE) handoff
 	$(MAKE) check-handoff
 
+# SIGNOFF_FLAGS: further options of each run, such as --release (the release bars) or --record
+SIGNOFF_FLAGS ?=
 signoff-asap7 signoff-ihp: signoff-%:
-	signoff run signoff/dsp_core_$*.toml -j 8
+	signoff run signoff/dsp_core_$*.toml -j 8 $(SIGNOFF_FLAGS)
 
 own-checks-final:
 	$(MAKE) scan-flush KIT=asap7 FLUSH_STAGE=eco

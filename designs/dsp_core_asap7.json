@@ -1,23 +1,23 @@
 {
   "top": "dsp_core",
   "files": [
-    "rtl/dsp_pkg.sv",
-    "rtl/asap7/dsp_clock_gate.sv",
-    "rtl/dsp_sync.sv",
-    "rtl/dsp_regfile.sv",
-    "rtl/dsp_alu.sv",
-    "rtl/dsp_shf.sv",
-    "rtl/dsp_multiplier.sv",
-    "rtl/dsp_mac.sv",
-    "rtl/dsp_load_return.sv",
-    "rtl/dsp_lsu.sv",
-    "rtl/dsp_cluster.sv",
-    "rtl/dsp_inbuf.sv",
-    "rtl/dsp_control.sv",
-    "rtl/dsp_cfg_port.sv",
-    "rtl/dsp_cfg_core.sv",
-    "rtl/dsp_passthrough.sv",
-    "rtl/dsp_core.sv"
+    "build/r17/base/src/rtl/dsp_pkg.sv",
+    "build/r17/base/src/rtl/asap7/dsp_clock_gate.sv",
+    "build/r17/base/src/rtl/dsp_sync.sv",
+    "build/r17/base/src/rtl/dsp_regfile.sv",
+    "build/r17/base/src/rtl/dsp_alu.sv",
+    "build/r17/base/src/rtl/dsp_shf.sv",
+    "build/r17/base/src/rtl/dsp_multiplier.sv",
+    "build/r17/base/src/rtl/dsp_mac.sv",
+    "build/r17/base/src/rtl/dsp_load_return.sv",
+    "build/r17/base/src/rtl/dsp_lsu.sv",
+    "build/r17/base/src/rtl/dsp_cluster.sv",
+    "build/r17/base/src/rtl/dsp_inbuf.sv",
+    "build/r17/base/src/rtl/dsp_control.sv",
+    "build/r17/base/src/rtl/dsp_cfg_port.sv",
+    "build/r17/base/src/rtl/dsp_cfg_core.sv",
+    "build/r17/base/src/rtl/dsp_passthrough.sv",
+    "build/r17/base/src/rtl/dsp_core.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,12 +47,12 @@
   "bench": {
     "top": "dsp_core_tb",
     "files": [
-      "tb/dsp_core_tb_memory.sv",
-      "tb/dsp_core_tb.sv"
+      "build/r17/base/src/tb/dsp_core_tb_memory.sv",
+      "build/r17/base/src/tb/dsp_core_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/r17/base/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -1,23 +1,23 @@
 {
   "top": "dsp_core",
   "files": [
-    "build/eco1/src/rtl/dsp_pkg.sv",
-    "build/eco1/src/rtl/asap7/dsp_clock_gate.sv",
-    "build/eco1/src/rtl/dsp_sync.sv",
-    "build/eco1/src/rtl/dsp_regfile.sv",
-    "build/eco1/src/rtl/dsp_alu.sv",
-    "build/eco1/src/rtl/dsp_shf.sv",
-    "build/eco1/src/rtl/dsp_multiplier.sv",
-    "build/eco1/src/rtl/dsp_mac.sv",
-    "build/eco1/src/rtl/dsp_load_return.sv",
-    "build/eco1/src/rtl/dsp_lsu.sv",
-    "build/eco1/src/rtl/dsp_cluster.sv",
-    "build/eco1/src/rtl/dsp_inbuf.sv",
-    "build/eco1/src/rtl/dsp_control.sv",
-    "build/eco1/src/rtl/dsp_cfg_port.sv",
-    "build/eco1/src/rtl/dsp_cfg_core.sv",
-    "build/eco1/src/rtl/dsp_passthrough.sv",
-    "build/eco1/src/rtl/dsp_core.sv"
+    "build/r17/fast/src/rtl/dsp_pkg.sv",
+    "build/r17/fast/src/rtl/asap7/dsp_clock_gate.sv",
+    "build/r17/fast/src/rtl/dsp_sync.sv",
+    "build/r17/fast/src/rtl/dsp_regfile.sv",
+    "build/r17/fast/src/rtl/dsp_alu.sv",
+    "build/r17/fast/src/rtl/dsp_shf.sv",
+    "build/r17/fast/src/rtl/dsp_multiplier.sv",
+    "build/r17/fast/src/rtl/dsp_mac.sv",
+    "build/r17/fast/src/rtl/dsp_load_return.sv",
+    "build/r17/fast/src/rtl/dsp_lsu.sv",
+    "build/r17/fast/src/rtl/dsp_cluster.sv",
+    "build/r17/fast/src/rtl/dsp_inbuf.sv",
+    "build/r17/fast/src/rtl/dsp_control.sv",
+    "build/r17/fast/src/rtl/dsp_cfg_port.sv",
+    "build/r17/fast/src/rtl/dsp_cfg_core.sv",
+    "build/r17/fast/src/rtl/dsp_passthrough.sv",
+    "build/r17/fast/src/rtl/dsp_core.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,12 +47,12 @@
   "bench": {
     "top": "dsp_core_tb",
     "files": [
-      "build/eco1/src/tb/dsp_core_tb_memory.sv",
-      "build/eco1/src/tb/dsp_core_tb.sv"
+      "build/r17/fast/src/tb/dsp_core_tb_memory.sv",
+      "build/r17/fast/src/tb/dsp_core_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases"
+      "build/r17/fast/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -1,6 +1,7 @@
 # release 1.2: the ASAP7 speed grade at 1,105.92 MHz, level dsp_core_asap7_fast, built in
-# full from synthesis to GDS with the project's flow. Its function is release 1.1's (the
-# patched copy that make eco1-src builds); its setup, floorplan, clock, ECO and Vt files
+# full from synthesis to GDS with the project's flow. Its function is release 1.1's with
+# release 1.7's register port reset mend and REV 0x40 (the patched copy build/r17/fast/src
+# that make r17-src builds, r17/r17.mk); its setup, floorplan, clock, ECO and Vt files
 # are in flow/asap7_fast and its constraints in constraints/asap7_fast. The flow's folders
 # of the grade are build/asap7_fast/<stage>, as those of the kits.
 #   make grade-place     synthesis, floorplan and placement (CI runs this)
@@ -30,7 +31,7 @@ GRADE_THREADS = 8
 
 # synthesis of the patched RTL at the grade's clock, in low Vt cells alone (the
 # release's synthesis libraries), with the grade's constraints
-grade-synth: $(ECO1_SRC)/stamp
+grade-synth: $(BUILD)/r17/fast/src/stamp
 	$(MAKE) synth KIT=asap7 SYNTH_DIR=$(GRADE_BUILD)/synth DESIGN_JSON=designs/dsp_core_$(GRADE).json \
 	  SYNTH_SDC=$(SDC_$(GRADE)) SYNTH_THREADS=$(GRADE_THREADS)
 

@@ -25,8 +25,10 @@ GRADE_CLK_NS = 0.90422
 grade-signoff: grade-layout
 	$(MAKE) -k grade-signoff-level grade-own-checks grade-handoff grade-compare-views
 
+# GRADE_SIGNOFF_FLAGS: further options of the run, such as --release or --record
+GRADE_SIGNOFF_FLAGS ?=
 grade-signoff-level:
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j 8
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j 8 $(GRADE_SIGNOFF_FLAGS)
 
 # ---- the own checks ------------------------------------------------------------------
 # each a target of its own, so that make -k runs all and reports each failure. The pass-
@@ -87,7 +89,7 @@ grade-drop:
 # timing paths. The first line fails where a super-low Vt tap, filler or decap is found
 # (grep exits 0) or the netlist cannot be read (grep exits 2)
 GRADE_SLVT_PHYSICAL = ^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_SL[[:space:]]
-grade-equivalence: $(ECO1_SRC)/stamp
+grade-equivalence: $(BUILD)/r17/fast/src/stamp
 	@status=0; grep -E "$(GRADE_SLVT_PHYSICAL)" $(GRADE_ECO)/dsp_core.v || status=$$?; \
 	  test $$status -eq 1 || (echo "grade-equivalence: super-low Vt physical cells in $(GRADE_ECO)/dsp_core.v," \
 	    "which EQ_IGNORED_asap7 does not list, or the netlist cannot be read (grep exit $$status)"; exit 1)

@@ -1,4 +1,5 @@
-# release 1.2: the ASAP7 speed grade at 1,105.92 MHz, with release 1.1's function (grade/grade.mk)
+# release 1.2: the ASAP7 speed grade at 1,105.92 MHz, with release 1.1's function (grade/grade.mk);
+# from release 1.7 with the register port's reset mend and REV 0x40 (r17/r17.mk)
 include = "signoff/dsp_core_asap7_fast.limits.toml"
 design = "designs/dsp_core_asap7_fast.json"
 

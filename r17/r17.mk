@@ -1,0 +1,34 @@
+# release 1.7: the register port's reset mend (dsp_core interface, sections 10.1 and
+# 10.4) on the levels of releases 1.0 and 1.2 that stay offered: dsp_core_asap7 and
+# dsp_core_ihp (release 1.0's function) and dsp_core_asap7_fast (release 1.1's function at
+# 1,105.92 MHz), each laid out again from its RTL with the mend and REV 0x40 (base
+# revision 4). The released RTL, bench and model are left as they are: the patches are
+# applied to copies, which the levels' design files name.
+#   build/r17/base/src   release 1.0's RTL, bench and model, then r17/rtl.patch and the
+#                        bench patches: dsp_core_asap7 and dsp_core_ihp
+#   build/r17/fast/src   release 1.1's patch chain (eco/rtl.patch, eco/tb.patch), then the
+#                        same RTL patch and the bench patches: dsp_core_asap7_fast
+# The levels' layout, sign-off and own checks are release 1.0's and 1.2's targets (make
+# signoff, make grade-signoff), which read the copies through the design files.
+#   make r17-src         both copies (their case files from the patched generator)
+
+R17 = $(BUILD)/r17
+R17_BASE_SRC = $(R17)/base/src
+R17_FAST_SRC = $(R17)/fast/src
+R17_BASE_PATCHES = r17/rtl.patch $(wildcard r17/tb_base.patch r17/reset_cut_base.patch)
+R17_FAST_PATCHES = $(ECO1_PATCHES) r17/rtl.patch $(wildcard r17/tb_fast.patch r17/reset_cut_fast.patch)
+
+.PHONY: r17-src
+
+# the same rules as release 1.3's copies (r13/function.mk)
+$(eval $(call r13_src_rules,$(R17_BASE_SRC),$(R17_BASE_PATCHES)))
+$(eval $(call r13_src_rules,$(R17_FAST_SRC),$(R17_FAST_PATCHES)))
+
+r17-src: $(R17_BASE_SRC)/stamp $(R17_FAST_SRC)/stamp
+
+# the copies' files, which the design files name, come from the copies' rules
+$(R17_BASE_SRC)/rtl/%.sv $(R17_BASE_SRC)/tb/%: $(R17_BASE_SRC)/stamp ;
+$(R17_FAST_SRC)/rtl/%.sv $(R17_FAST_SRC)/tb/%: $(R17_FAST_SRC)/stamp ;
+
+include r17/function.mk
+include r17/checks.mk
