@@ -389,13 +389,18 @@ step loop_exceptions --seconds 1 python3 checks/loop_exceptions.py constraints/a
   eco/constraints/asap7.sdc eco/constraints/ihp.sdc r13/change/asap7.sdc r13/change/ihp.sdc \
   flow/ihp_lp/crossing.sdc flow/asap7_lp/crossing.sdc
 
+# release 1.7's copies (r17/r17.mk), which the design files of dsp_core_asap7, dsp_core_ihp
+# and dsp_core_asap7_fast name: release 1.0's and release 1.1's RTL, bench and model with the
+# register port's reset mend and REV 0x40
+step r17_src --seconds 30 make r17-src
+
 # RTL lint on both kits
-step lint --seconds 3 make lint
+step lint --seconds 3 --needs r17_src make lint
 
 # sign-off's function checks on the RTL
-step function_asap7 --threads 8 --memory 2500 --seconds 55 \
+step function_asap7 --threads 8 --memory 2500 --seconds 55 --needs r17_src \
   signoff run signoff/dsp_core_asap7.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_asap7
-step function_ihp --threads 8 --memory 2000 --seconds 40 \
+step function_ihp --threads 8 --memory 2000 --seconds 40 --needs r17_src \
   signoff run signoff/dsp_core_ihp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_ihp
 
 # files that several later steps make or read, made once here so that no two steps make
@@ -405,19 +410,16 @@ step function_ihp --threads 8 --memory 2000 --seconds 40 \
 step eco1_constraints --seconds 1 make build/eco1/asap7/synth.sdc build/eco1/ihp/synth.sdc
 step function_models --seconds 1 make r13-function-models
 
-# release 1.1: the patched copy (eco/rtl.patch and eco/tb.patch applied in build/eco1/src),
-# then sign-off's lock, design and bench checks on both ECO configurations
+# release 1.1's patched copy (eco/rtl.patch and eco/tb.patch applied in build/eco1/src), whose
+# RTL release 1.4's REV check reads. Release 1.1's levels are withdrawn: their own steps are
+# not run (README, the levels' table)
 step eco1_src --seconds 15 make eco1-src
-step eco1_bench_asap7 --threads 4 --memory 1500 --seconds 17 --needs eco1_src \
-  signoff run signoff/dsp_core_asap7_eco1.toml --only lock,design,bench -j 4 --out build/ci/eco1_bench_asap7
-step eco1_bench_ihp --threads 4 --memory 1500 --seconds 13 --needs eco1_src \
-  signoff run signoff/dsp_core_ihp_eco1.toml --only lock,design,bench -j 4 --out build/ci/eco1_bench_ihp
 
 # the flow through global placement (make place), one kit a step: synthesis, floorplan,
 # placement and the picture, synthesis and layout at 4 threads (tools/tools.mk, layout.mk)
-step place_asap7 --threads 4 --memory 1000 --seconds 36 \
+step place_asap7 --threads 4 --memory 1000 --seconds 36 --needs r17_src \
   make build/asap7/place/dsp_core.odb build/asap7/place/dsp_core.png
-step place_ihp --threads 4 --memory 1500 --seconds 99 \
+step place_ihp --threads 4 --memory 1500 --seconds 99 --needs r17_src \
   make build/ihp/place/dsp_core.odb build/ihp/place/dsp_core.png
 
 # the placed designs' checks
@@ -441,13 +443,13 @@ step loop_corners_ihp --threads 4 --memory 750 --seconds 15 --needs place_ihp ma
 step equivalence_asap7 --threads 4 --memory 1500 --seconds 9 --needs place_asap7 make equivalence-place KIT=asap7
 step equivalence_ihp --threads 4 --memory 1500 --seconds 10 --needs place_ihp make equivalence-place KIT=ihp
 
-# release 1.2: the ASAP7 speed grade (grade/grade.mk), on the patched copy that eco1_src
+# release 1.2: the ASAP7 speed grade (grade/grade.mk), on release 1.7's copy that r17_src
 # built and after the ASAP7 place step, whose release 1.0 floorplan gives the grade its
 # pins and fences (grade_place: synthesis, floorplan and placement at 8 threads, and the
 # picture); grade_slvt bounds the share only, as the placed netlist holds no SLVT cell yet
-step grade_design --threads 2 --seconds 5 --needs eco1_src \
+step grade_design --threads 2 --seconds 5 --needs r17_src \
   signoff run signoff/dsp_core_asap7_fast.toml --only lock,design -j 2 --out build/ci/grade_design
-step grade_place --threads 8 --memory 1000 --seconds 40 --needs "eco1_src place_asap7" make grade-place
+step grade_place --threads 8 --memory 1000 --seconds 40 --needs "r17_src place_asap7" make grade-place
 step early_grade --threads 6 --memory 4500 --seconds 72 --needs grade_place \
   signoff run signoff/dsp_core_asap7_fast.toml --early build/asap7_fast/place/dsp_core.def -j 6 \
   --out build/ci/early_grade
@@ -457,9 +459,9 @@ step grade_equivalence --threads 4 --memory 1500 --seconds 9 --needs grade_place
   SYNTH_DIR=build/asap7_fast/synth EQ_PLACE_NETLIST=build/asap7_fast/place/dsp_core.v \
   EQ_PLACE_DIR=build/checks/asap7_fast/eqcheck_place
 
-# release 1.3: the base's and the change's steps (r13/ci_steps.sh)
+# release 1.3: the copies of the base and the change, which later releases' checks read
+# (r13/ci_steps.sh); release 1.3's levels are withdrawn and their own steps are not run
 source r13/ci_steps.sh
-r13_change_steps
 
 # release 1.4: the low-power IHP level's steps (r14/ci_steps.sh)
 source r14/ci_steps.sh
@@ -469,5 +471,9 @@ source r15/ci_steps.sh
 
 # release 1.6: the register port's reset mend, its function steps (r16/ci_steps.sh)
 source r16/ci_steps.sh
+
+# release 1.7: the register port's reset mend on the levels of releases 1.0 and 1.2, its
+# function step (r17/ci_steps.sh)
+source r17/ci_steps.sh
 
 run_steps
