@@ -32,3 +32,17 @@ $(R17_FAST_SRC)/rtl/%.sv $(R17_FAST_SRC)/tb/%: $(R17_FAST_SRC)/stamp ;
 
 include r17/function.mk
 include r17/checks.mk
+
+# release 1.7's layouts of dsp_core_asap7 and dsp_core_ihp are release 1.0's flow (make
+# layout, build/<kit>) on the mended netlist, but that the floorplan keeps release 1.0's
+# outline, rows, signal pins and pass-through fences, as release 1.3's bases do
+# (r13/flow/release_floorplan.tcl): the release's plan places them from the netlist's cell
+# areas, which the mend changes. They are read from the kit's frozen plan,
+# flow/<kit>/release10_plan.def, which r17/flow/release_plan.py wrote from release 1.0's
+# floorplan DEF (its first lines name the build).
+define r17_floorplan_rules
+$(BUILD)/$(1)/floorplan/inputs.sha256: r13/flow/release_floorplan.tcl flow/$(1)/release10_plan.def
+$(BUILD)/$(1)/floorplan/dsp_core.odb: export FLOORPLAN_SCRIPT = r13/flow/release_floorplan.tcl
+$(BUILD)/$(1)/floorplan/dsp_core.odb: export RELEASE_FLOORPLAN_DEF = flow/$(1)/release10_plan.def
+endef
+$(foreach kit,$(KITS),$(eval $(call r17_floorplan_rules,$(kit))))

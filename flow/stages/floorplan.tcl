@@ -5,6 +5,8 @@ read_verilog [flow_setting NETLIST]
 link_design dsp_core
 read_timing_setup [flow_setting SDC]
 
-source $flow_root/$kit_name/floorplan.tcl
+# the kit's floorplan file, or the one that a level names: release 1.7's bases of both
+# kits keep release 1.0's outline, pins and fences (FLOORPLAN_SCRIPT, r17/r17.mk)
+source [flow_setting FLOORPLAN_SCRIPT $flow_root/$kit_name/floorplan.tcl]
 
 save_stage $results

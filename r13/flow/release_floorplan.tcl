@@ -1,4 +1,5 @@
 # release 1.3: the base's floorplan is release 1.0's, so that the base drops into its
+# (release 1.7's bases of dsp_core_asap7 and dsp_core_ihp use this file too, r17/r17.mk)
 # place in the chip (Floorplan and clocking, section 11). The kit's release floorplan file
 # (flow/<kit>/floorplan.tcl) runs as it is, with two things held to release 1.0's, as
 # the speed grade does (flow/asap7_fast/floorplan.tcl, whose procedures for pins and
