@@ -110,18 +110,20 @@ R13_REV = $(R13)/function_rev
 R13_REV_BENCH = --bench-from $(R13_SRC) --test rev
 
 # release 1.1's copy is read, not built here: make eco1-src first (CI's step eco1_src);
-# a missing file fails the run
+# a missing file fails the run. The design files of releases 1.0 and 1.2 name release
+# 1.7's mended copies: their released RTL is read from rtl/ and release 1.1's copy
+# (--rtl-from)
 r13-rev-releases: r13-src r13-change-src r13-function-models
 	rm -rf $(R13_REV)
-	$(R13_RUN_BENCH) --design designs/dsp_core_asap7.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
+	$(R13_RUN_BENCH) --design designs/dsp_core_asap7.json --rtl-from . --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release10_asap7
-	$(R13_RUN_BENCH) --design designs/dsp_core_ihp.json --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
+	$(R13_RUN_BENCH) --design designs/dsp_core_ihp.json --rtl-from . --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release10_ihp
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_eco1.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release11_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp_eco1.json --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release11_ihp
-	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_fast.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
+	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_fast.json --rtl-from $(ECO1_SRC) --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R13_REV)/release12_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_r13.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=10 --out $(R13_REV)/base_asap7
@@ -131,7 +133,7 @@ r13-rev-releases: r13-src r13-change-src r13-function-models
 	  --plusargs +rev=11 --out $(R13_REV)/change_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_ihp_r13m.json --models $(R13_MODELS)/ihp $(R13_REV_BENCH) \
 	  --plusargs +rev=11 --out $(R13_REV)/change_ihp
-	$(R13_RUN_BENCH) --design designs/dsp_core_asap7.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
+	$(R13_RUN_BENCH) --design designs/dsp_core_asap7.json --rtl-from . --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=10 --expect fail --out $(R13_REV)/wrong_release10_asap7
 	$(R13_RUN_BENCH) --design designs/dsp_core_asap7_r13.json --models $(R13_MODELS)/asap7 $(R13_REV_BENCH) \
 	  --plusargs +rev=11 --expect fail --out $(R13_REV)/wrong_base_asap7

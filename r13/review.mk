@@ -81,12 +81,13 @@ review13_kit = $(word 3,$(REVIEW13_PAIR_$(1)))
 review13_phase = $(word 4,$(REVIEW13_PAIR_$(1)))
 
 # RTL file lists: the base's (the design file's order, in the review copy), a broken
-# copy's, release 1.0's (the repository's rtl/, only read) and release 1.1's (a copy
+# copy's, release 1.0's (the repository's rtl/, only read: the design files of release
+# 1.0 name release 1.7's copy, whose folder is taken off) and release 1.1's (a copy
 # with eco/rtl.patch); each design file is read once
 REVIEW13_RTL_BASE_asap7 := $(subst build/r13/src/,$(REVIEW13_SRC)/,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_asap7_r13.json))
 REVIEW13_RTL_BASE_ihp := $(subst build/r13/src/,$(REVIEW13_SRC)/,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp_r13.json))
-REVIEW13_RTL_REL10_asap7 := $(shell $(PYTHON) tools/design_files.py designs/dsp_core_asap7.json)
-REVIEW13_RTL_REL10_ihp := $(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp.json)
+REVIEW13_RTL_REL10_asap7 := $(subst build/r17/base/src/,,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_asap7.json))
+REVIEW13_RTL_REL10_ihp := $(subst build/r17/base/src/,,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp.json))
 REVIEW13_RTL_REL11_asap7 := $(subst build/eco1/src/,$(REVIEW13_REL11)/,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_asap7_eco1.json))
 REVIEW13_RTL_REL11_ihp := $(subst build/eco1/src/,$(REVIEW13_REL11)/,$(shell $(PYTHON) tools/design_files.py designs/dsp_core_ihp_eco1.json))
 review13_rtl_base = $(REVIEW13_RTL_BASE_$(1))

@@ -60,7 +60,9 @@ r14-bench: r14-src r13-function-models r13-change-src
 # rev.txt, whose records the bench checks against +rev when it is given): release 1.0
 # (rtl/), release 1.1 (the ECO's copy build/eco1/src), release 1.2 (the speed grade,
 # release 1.1's copy on ASAP7 only, so with the ASAP7 models), the 1.3 base and change,
-# and release 1.4 (with and without +rev). Then a wrong REV stated: those runs must fail
+# and release 1.4 (with and without +rev). Then a wrong REV stated: those runs must fail.
+# The design files of releases 1.0 and 1.2 name release 1.7's mended copies: their released
+# RTL is given by --rtl-from
 R14_REV = $(R14)/function_rev
 R14_REV_BENCH = --bench-from $(R14_SRC) --test rev
 
@@ -68,11 +70,11 @@ R14_REV_BENCH = --bench-from $(R14_SRC) --test rev
 # target alone (a fresh clone's rehearsal of release 1.4 stopped here without it)
 r14-rev-releases: r14-src r13-src r13-change-src r13-function-models eco1-src
 	rm -rf $(R14_REV)
-	$(R14_RUN_BENCH) --design designs/dsp_core_ihp.json --models $(R14_MODELS) $(R14_REV_BENCH) \
+	$(R14_RUN_BENCH) --design designs/dsp_core_ihp.json --rtl-from . --models $(R14_MODELS) $(R14_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R14_REV)/release10_ihp
 	$(R14_RUN_BENCH) --design designs/dsp_core_ihp_eco1.json --models $(R14_MODELS) $(R14_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R14_REV)/release11_ihp
-	$(R14_RUN_BENCH) --design designs/dsp_core_asap7_fast.json --models $(R13_MODELS)/asap7 $(R14_REV_BENCH) \
+	$(R14_RUN_BENCH) --design designs/dsp_core_asap7_fast.json --rtl-from $(ECO1_SRC) --models $(R13_MODELS)/asap7 $(R14_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R14_REV)/release12_asap7
 	$(R14_RUN_BENCH) --design designs/dsp_core_ihp_r13.json --models $(R14_MODELS) $(R14_REV_BENCH) \
 	  --plusargs +rev=10 --out $(R14_REV)/release13_base_ihp

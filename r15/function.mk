@@ -77,26 +77,28 @@ r15-bench: r14-src r13-change-src r13-function-models
 # rev.txt, whose records the bench checks against +rev when it is given), each release's
 # RTL with its ASAP7 wrappers: release 1.0 (rtl/), 1.1 (build/eco1/src), 1.2 (the speed
 # grade: release 1.1's copy at its own clock), the 1.3 base and change, release 1.4 (the
-# level, with and without +rev). Then a wrong REV stated: those runs must fail
+# level, with and without +rev). Then a wrong REV stated: those runs must fail. The design
+# files name later copies (release 1.7's for releases 1.0 and 1.2, release 1.6's for the
+# level): each release's own RTL is given by --rtl-from
 R15_REV = $(R15_FUNCTION)_rev
 R15_REV_BENCH = --models $(R15_FUNCTION_MODELS) --bench-from $(R14_SRC) --test rev
 
 r15-rev-releases: r14-src r13-src r13-change-src r13-function-models eco1-src
 	rm -rf $(R15_REV)
-	$(R15_RUN_BENCH) --design designs/dsp_core_asap7.json $(R15_REV_BENCH) \
+	$(R15_RUN_BENCH) --design designs/dsp_core_asap7.json --rtl-from . $(R15_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R15_REV)/release10_asap7
 	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_eco1.json $(R15_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R15_REV)/release11_asap7
-	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_fast.json $(R15_REV_BENCH) \
+	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_fast.json --rtl-from $(ECO1_SRC) $(R15_REV_BENCH) \
 	  --plusargs +rev=00 --out $(R15_REV)/release12_asap7_fast
 	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_r13.json $(R15_REV_BENCH) \
 	  --plusargs +rev=10 --out $(R15_REV)/release13_base_asap7
 	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_r13m.json $(R15_REV_BENCH) \
 	  --plusargs +rev=11 --out $(R15_REV)/release13_change_asap7
-	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) $(R15_REV_BENCH) --out $(R15_REV)/release14_asap7_lp
-	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) $(R15_REV_BENCH) \
+	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) --rtl-from $(R14_SRC) $(R15_REV_BENCH) --out $(R15_REV)/release14_asap7_lp
+	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) --rtl-from $(R14_SRC) $(R15_REV_BENCH) \
 	  --plusargs +rev=20 --out $(R15_REV)/release14_asap7_lp_stated
-	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) $(R15_REV_BENCH) \
+	$(R15_RUN_BENCH) --design $(R15_FUNCTION_DESIGN) --rtl-from $(R14_SRC) $(R15_REV_BENCH) \
 	  --plusargs +rev=11 --expect fail --out $(R15_REV)/wrong_release14_asap7_lp
 	$(R15_RUN_BENCH) --design designs/dsp_core_asap7_r13m.json $(R15_REV_BENCH) \
 	  --plusargs +rev=20 --expect fail --out $(R15_REV)/wrong_release13_change_asap7

@@ -30,8 +30,9 @@ r17-equivalence-asap7 r17-equivalence-ihp: r17-equivalence-%: $(R17_BASE_SRC)/st
 r17-reset-x-asap7 r17-reset-x-ihp: r17-reset-x-%:
 	$(MAKE) reset-x KIT=$* RESET_NETLIST=$(BUILD)/$*/eco/dsp_core.v RESET_DIR=$(BUILD)/checks/$*/reset_x_eco
 
-# the bench on the routed netlist; the kit's cell models are release 1.3's copies
-# (make r13-function-models)
+# the bench on the routed netlist, with the kit's cell models as the release's own checks
+# copy them (make check-models: ASAP7's LVT and SLVT names and its taps, fillers and
+# decaps as modules without ports; IHP's models as shipped)
 R17_GATESIM_DESIGN_asap7 = designs/dsp_core_asap7.json
 R17_GATESIM_DESIGN_ihp = designs/dsp_core_ihp.json
 R17_GATESIM_DESIGN_fast = designs/dsp_core_asap7_fast.json
@@ -42,11 +43,12 @@ R17_GATESIM_MODELS_asap7 = asap7
 R17_GATESIM_MODELS_ihp = ihp
 R17_GATESIM_MODELS_fast = asap7
 
-r17-gatesim-asap7 r17-gatesim-ihp r17-gatesim-fast: r17-gatesim-%: r17-src r13-function-models
+r17-gatesim-asap7 r17-gatesim-ihp r17-gatesim-fast: r17-gatesim-%: r17-src
 	@test -f $(R17_GATESIM_NETLIST_$*) || (echo "r17-gatesim-$*: $(R17_GATESIM_NETLIST_$*) is missing"; exit 1)
+	$(MAKE) check-models KIT=$(R17_GATESIM_MODELS_$*)
 	rm -rf $(R17)/gatesim/$*
 	$(PYTHON) r14/checks/gate_bench.py --design $(R17_GATESIM_DESIGN_$*) --netlist $(R17_GATESIM_NETLIST_$*) \
-	  --models $(R13_MODELS)/$(R17_GATESIM_MODELS_$*) --out $(R17)/gatesim/$* --test rev --test reset_cut \
+	  --models $(CHECKS_BUILD)/models/$(R17_GATESIM_MODELS_$*) --out $(R17)/gatesim/$* --test rev --test reset_cut \
 	  --threads $(R17_CHECK_THREADS) $(foreach seed,$(R17_GATESIM_SEEDS),--seed $(seed))
 
 # every own check of the three levels, each run to its end
