@@ -126,3 +126,10 @@ r16-ihp-4,2026-12-25,working,ihp_lp,eco,0.2928,,0.0574,,,,runs/r16.rst
 r16-ihp-5,2026-12-25,10fe5e9,ihp_lp,recover,0.282883,0.0,0.056953,495,0,892157,runs/r16.rst
 r16-asap7-1,2026-12-25,10fe5e9,asap7_lp,recover,0.067445,0.0,0.012221,5,0,5623.3,runs/r16.rst
 r16-clone-1,2026-12-26,3dc8ab2,both,recover,,,,,,,runs/r16.rst
+r17-function,2026-12-26,76160e5,both,function,,,,,,,runs/r17.rst
+r17-asap7-1,2026-12-26,76160e5,asap7,eco,0.072877,0.0,0.012892,18 edges 19 tracks,0,,runs/r17.rst
+r17-ihp-1,2026-12-26,76160e5,ihp,eco,0.230105,0.0,0.070484,180 edges 210 tracks,0,,runs/r17.rst
+r17-fast-1,2026-12-26,76160e5,asap7_fast,eco,0.038615,0.0,0.014945,33 edges 34 tracks,0,,runs/r17.rst
+r17-asap7-2,2026-12-26,d7d4e28,asap7,eco,0.078078,0.0,0.012304,26 edges 29 tracks,0,5437.0,runs/r17.rst
+r17-ihp-2,2026-12-26,d7d4e28,ihp,eco,0.108348,0.0,0.060096,380 edges 488 tracks,0,864631,runs/r17.rst
+r17-fast-2,2026-12-26,d7d4e28,asap7_fast,eco,0.038637,0.0,0.013962,26 edges 28 tracks,0,5558.4,runs/r17.rst

@@ -2,19 +2,19 @@ name,figure,value
 dsp_core_asap7,bench_mac_rf_latency_cycles,6
 dsp_core_asap7,bench_macs_per_cycle,4
 dsp_core_asap7,bench_xread_stall_cycles,1
-dsp_core_asap7,cell_area_um2,5451.65
+dsp_core_asap7,cell_area_um2,5437.01
 dsp_core_asap7,core_area_um2,9088.65
 dsp_core_asap7,die_area_um2,9516.18
 dsp_core_asap7,excepted_endpoints,204
 dsp_core_asap7,exceptions,12
-dsp_core_asap7,hold_slack_ns,0.0112
+dsp_core_asap7,hold_slack_ns,0.012304
 dsp_core_asap7,max_delays_ns,1.01725
 dsp_core_asap7,period_ns,1.01725
-dsp_core_asap7,power_mw,5.83665
-dsp_core_asap7,setup_slack_ns,0.064531
-dsp_core_asap7,synth_cells,28320
+dsp_core_asap7,power_mw,5.84492
+dsp_core_asap7,setup_slack_ns,0.078078
+dsp_core_asap7,synth_cells,28208
 dsp_core_asap7,timed_endpoints,22766
-dsp_core_asap7,wire_length_um,296305
+dsp_core_asap7,wire_length_um,290169
 dsp_core_asap7_eco1,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_eco1,bench_macs_per_cycle,4
 dsp_core_asap7_eco1,bench_xread_stall_cycles,1
@@ -34,19 +34,19 @@ dsp_core_asap7_eco1,wire_length_um,298742
 dsp_core_asap7_fast,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_fast,bench_macs_per_cycle,4
 dsp_core_asap7_fast,bench_xread_stall_cycles,1
-dsp_core_asap7_fast,cell_area_um2,5681.26
+dsp_core_asap7_fast,cell_area_um2,5558.36
 dsp_core_asap7_fast,core_area_um2,9088.65
 dsp_core_asap7_fast,die_area_um2,9516.18
 dsp_core_asap7_fast,excepted_endpoints,460
 dsp_core_asap7_fast,exceptions,14
-dsp_core_asap7_fast,hold_slack_ns,0.015025
+dsp_core_asap7_fast,hold_slack_ns,0.013962
 dsp_core_asap7_fast,max_delays_ns,0.90422
 dsp_core_asap7_fast,period_ns,0.90422
-dsp_core_asap7_fast,power_mw,6.50404
-dsp_core_asap7_fast,setup_slack_ns,0.043376
-dsp_core_asap7_fast,synth_cells,28963
+dsp_core_asap7_fast,power_mw,6.33047
+dsp_core_asap7_fast,setup_slack_ns,0.038637
+dsp_core_asap7_fast,synth_cells,28991
 dsp_core_asap7_fast,timed_endpoints,22882
-dsp_core_asap7_fast,wire_length_um,280609
+dsp_core_asap7_fast,wire_length_um,298853
 dsp_core_asap7_lp,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_lp,bench_macs_per_cycle,4
 dsp_core_asap7_lp,bench_xread_stall_cycles,1
@@ -98,19 +98,19 @@ dsp_core_asap7_r13m,wire_length_um,278429
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
-dsp_core_ihp,cell_area_um2,866225
+dsp_core_ihp,cell_area_um2,864631
 dsp_core_ihp,core_area_um2,1.40051e+06
 dsp_core_ihp,die_area_um2,1.43772e+06
 dsp_core_ihp,excepted_endpoints,204
 dsp_core_ihp,exceptions,12
-dsp_core_ihp,hold_slack_ns,0.059082
+dsp_core_ihp,hold_slack_ns,0.060096
 dsp_core_ihp,max_delays_ns,5.08626
 dsp_core_ihp,period_ns,5.08626
-dsp_core_ihp,power_mw,43.1007
-dsp_core_ihp,setup_slack_ns,0.276643
-dsp_core_ihp,synth_cells,44293
+dsp_core_ihp,power_mw,43.3571
+dsp_core_ihp,setup_slack_ns,0.108348
+dsp_core_ihp,synth_cells,44721
 dsp_core_ihp,timed_endpoints,22766
-dsp_core_ihp,wire_length_um,3.97577e+06
+dsp_core_ihp,wire_length_um,4.07962e+06
 dsp_core_ihp_eco1,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_eco1,bench_macs_per_cycle,4
 dsp_core_ihp_eco1,bench_xread_stall_cycles,1
