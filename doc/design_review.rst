@@ -295,8 +295,8 @@ Severity: as in sections 1 and 2; low means wording.
      - medium
      - The held registers (we, address, all 32 write data bits) have no
        reset and load only through a clock gate enabled by the port's start
-       condition, which needs the port idle on both sides and, from release
-       1.6, ``cfg_rst_n`` sampled high at that edge: the port starts no
+       condition, which needs the port idle on both sides and, in releases
+       1.6 and 1.7, ``cfg_rst_n`` sampled high at that edge: the port starts no
        access, loads no held register and raises no ``cfg_ack`` at the edge
        that first samples ``cfg_rst_n`` low, and the ``clk`` side accepts no
        access at the edge that first samples ``rst_n`` low (interface 10.1).
@@ -304,9 +304,9 @@ Severity: as in sections 1 and 2; low means wording.
        length of interface 10.5 an access in progress is performed once,
        with its own data, or not at all (interface 7.8, 10.4). Assertions
        ``no_start_in_reset`` and ``no_accept_in_reset`` state the rule in the
-       RTL. Levels before release 1.6 start the access at that edge with the
+       RTL. The withdrawn levels start the access at that edge with the
        pins as the host then drives them (*Integration of the macros*,
-       section 11).
+       sections 11.2 and 12).
      - bench ``register_port`` (release 1.1 bench), checks ``cntreset`` and
        ``cntresetcheck``: stall high, CNT_EN clear, ``cfg_rst_n`` at its
        minimum length from 0 to 90 ``clk`` cycles after the request of a
@@ -592,8 +592,9 @@ are in the rows. Release 1.3 adds the revision field (REV, ID bits 15:8;
 
 4.5. Open: ``satclear`` at the pairs of 4.12; gate-level runs of the review
 tests. The host changing its pins in the first ``cfg_clk`` cycle of
-``cfg_rst_n`` is closed from release 1.6 (ECO-R3); the levels before it keep
-the case and the host rule of *Integration of the macros*, section 11. The tests that release 1.1 left not run or run in part were
+``cfg_rst_n`` is closed on every offered level, in releases 1.6 and 1.7 (ECO-R3);
+chips built with earlier layouts keep the case and the host rule of
+*Integration of the macros*, section 11.2. The tests that release 1.1 left not run or run in part were
 run on the release 1.3 base (4.7 to 4.12).
 
 4.6. Listed weaknesses of the release 1.1 bench and of the release 1.3 review
@@ -603,10 +604,10 @@ runs:
   minimum retimed reset of 2 ``clk`` cycles with ``scan_en`` low (4.11); the
   proof covers the register port's ``clk`` side as a module with free inputs,
   on the RTL with the ASAP7 wrappers, not a netlist.
-- On levels before release 1.6, a host that changes its pins in the first
-  ``cfg_clk`` cycle of ``cfg_rst_n``, one cycle after raising its request,
+- On layouts before releases 1.6 and 1.7, a host that changes its pins in the
+  first ``cfg_clk`` cycle of ``cfg_rst_n``, one cycle after raising its request,
   starts an access with the new pins (run ``review13-r3-first`` fails at
-  delay 1 at every pair); release 1.6 mends it (ECO-R3).
+  delay 1 at every pair); releases 1.6 and 1.7 mend it (ECO-R3).
 - Release 1.6's ``clk``-side term (no accept at the edge that first samples
   ``rst_n`` low) changes no port value: the reset at the next edge wins over
   the access it would start. The bench sees its removal only through the RTL

@@ -546,8 +546,9 @@ are the place stage's ``scan_chains.txt``; section 8.4 gives run ``ci-1``'s.
 -----------------------------------
 
 10.1. The level ``dsp_core_asap7_fast`` is the ASAP7 macro at 1,105.92 MHz
-(``clk`` period 904.22 ps), with release 1.1's function: the patched copy of the
-RTL that ``make eco1-src`` builds. It is built in full from synthesis to GDS by
+(``clk`` period 904.22 ps), with release 1.1's function and, from release 1.7, the
+register port's reset mend: the patched copy of the RTL that ``make r17-src``
+builds. It is built in full from synthesis to GDS by
 ``make grade-layout`` (``grade/grade.mk``), into ``build/asap7_fast/<stage>``, with
 its own setup, floorplan, clock, ECO and Vt files (``flow/asap7_fast``) and
 constraints (``constraints/asap7_fast/flow.sdc``). Its stages are the release's,

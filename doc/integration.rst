@@ -664,15 +664,14 @@ release                                                   REV    ID (NREGS = 24)
 1.6 (``dsp_core_ihp_lp``, ``dsp_core_asap7_lp``)          0x30   0xD5C0_3018
 ========================================================= ====== ===================
 
-11.2. Levels affected by the defect that release 1.6 mends: every level before it,
-REV 0x00 to 0x20 (``dsp_core_asap7``, ``dsp_core_ihp``, their ``_eco1`` levels,
-``dsp_core_asap7_fast``, the ``_r13`` and ``_r13m`` levels, and the low-power levels
-of releases 1.4 and 1.5). On them, an access whose request the port samples at a
+11.2. The defect that releases 1.6 and 1.7 mend is in every layout before them, REV
+0x00 to 0x20. On those layouts, an access whose request the port samples at a
 ``cfg_clk`` edge, followed in the same cycle by ``cfg_rst_n`` low and other values on
 ``cfg_we``, ``cfg_addr`` or ``cfg_wdata``, is started at the next edge from those
 values and performed with them (on release 1.0, a cut ID write becomes a MODE write).
-Host rule for those levels: hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` through
-the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low.
+Host rule for chips built with those layouts: hold ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` through the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low.
+Section 12 gives the levels that release 1.7 lays out again and those it withdraws.
 
 11.3. Figures of release 1.6's levels, ASAP7 | IHP (sign-off at TT for power, SS | slow
 for setup and latency, FF | fast for hold; runs r16-asap7-1 | r16-ihp-5, run record
@@ -691,3 +690,51 @@ SLVT cells                                none (LVT only)         single Vt
 
 The figures of sections 9 and 10 belong to the layouts of releases 1.4 and 1.5; the
 spare plans and the metal-only use of a spare flop (9.4, 10.4) are unchanged.
+
+12. Release 1.7 views: the levels of releases 1.0 and 1.2 with the mend; withdrawn levels
+-------------------------------------------------------------------------------------------
+
+12.1. Release 1.7 lays out ``dsp_core_asap7``, ``dsp_core_ihp`` and
+``dsp_core_asap7_fast`` again with the register port's reset mend and REV 0x40
+(*dsp_core interface*, sections 10.1 and 15). Each keeps release 1.0's outline, rows,
+signal and supply pins, pin order and pass-through fences, read from each kit's frozen
+plan ``flow/<kit>/release10_plan.def`` (run record *Release 1.7*, section 3), so each
+drops into the place of the layout that it replaces. ``make handoff`` and ``make
+grade-handoff`` write the views as sections 1 and 7 say, from the new ECO stages; the
+figures that sections 1 to 5 and 7 name belong to the earlier layouts of these levels
+(runs closure-3 and grade-2), and the tables of sections 1.8, 2.3, 4.4 and 7.7 are
+those layouts' tables.
+
+12.2. The views against release 1.0's (run record *Release 1.7*, 5.3): the abstracts
+are equal (size, origin, pins, pin order and obstructions; ``compare views asap7:
+PASS``, ``compare views ihp: PASS``, ``compare views asap7_fast: PASS``); the timing
+models moved, as a new layout moves them (1467 | 1424 of 1530 arcs at the slow
+corner). The chip times each macro with its release 1.7 models.
+
+12.3. Figures of release 1.7's levels (sign-off at TT for power, SS | slow for setup and
+latency, FF | fast for hold; runs r17-asap7-2, r17-ihp-2 and r17-fast-2, run record
+*Release 1.7*, section 4.2):
+
+========================================= ====================== ====================== ========================
+figure                                    ``dsp_core_asap7``     ``dsp_core_ihp``       ``dsp_core_asap7_fast``
+========================================= ====================== ====================== ========================
+power, workload run                       5.845 mW               43.357 mW              6.330 mW
+energy, workload run                      91.01 nJ               1,816.5 nJ             96.03 nJ
+drop, worse rail                          1.173% (VSS)           0.616% (VDD)           1.234% (VSS)
+clock latency (mean arrival)              180 ps                 1.338 ns               180 ps
+setup, hold                               +78.1, +12.3 ps        +108.3, +60.1 ps       +38.6, +14.0 ps
+========================================= ====================== ====================== ========================
+
+12.4. The project's check of the timing models against the block (1.3.1) passes on
+``dsp_core_ihp`` and fails on two figures of each ASAP7 level: ``bnd0_valid``'s falling
+setup to ``clk`` on ``dsp_core_asap7`` (slow model 109.25 ps, block 101.02 ps) and
+``bnd1_data[104]``'s falling hold on ``dsp_core_asap7_fast`` (75.46 against 69.77 ps).
+In both the model asks for more than the block needs.
+
+12.5. Withdrawn because of the register port's reset defect (11.2):
+``dsp_core_asap7_eco1`` and ``dsp_core_ihp_eco1`` (release 1.1, section 6) and
+``dsp_core_asap7_r13``, ``dsp_core_ihp_r13``, ``dsp_core_asap7_r13m`` and
+``dsp_core_ihp_r13m`` (release 1.3, section 8). ``dsp_core_asap7_lp`` replaces the
+ASAP7 levels among them and ``dsp_core_ihp_lp`` the IHP levels; each is a drop-in
+(11.1).
+

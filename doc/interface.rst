@@ -345,10 +345,11 @@ a write. ``cfg_rst_n`` does not touch them (10.4).
   before raising ``stall``.
 - Release probe. Read REV, ID bits 15:8 (section 8.9): it needs no access
   but the read and changes nothing. REV 0x00 stands for releases 1.0 to 1.2,
-  which ID does not tell apart. Only there is the counter probe needed: with
-  CNT_EN clear, read CYCLES (value V), write CYCLES with V XOR 0xFFFF_FFFF,
-  and read it again: releases 1.1 and 1.2 return the written value, release
-  1.0 returns V. That probe changes CYCLES, so it is made before the start of
+  and REV 0x40 for release 1.7's levels, which have release 1.0's or 1.1's
+  function. Only there is the counter probe needed: with CNT_EN clear, read
+  CYCLES (value V), write CYCLES with V XOR 0xFFFF_FFFF, and read it again:
+  release 1.1's function (releases 1.1 and 1.2, ``dsp_core_asap7_fast`` of
+  release 1.7) returns the written value, release 1.0's function returns V. That probe changes CYCLES, so it is made before the start of
   a profile.
 
 8.8. Writes to ID, RF0, RF1 and unmapped addresses are ignored and do not set
@@ -367,12 +368,16 @@ release                                   REV    ID (NREGS = 24)
 1.3 change (levels ``dsp_core_*_r13m``)   0x11   0xD5C0_1118
 1.4 and 1.5 (levels ``dsp_core_*_lp``)    0x20   0xD5C0_2018
 1.6 (levels ``dsp_core_*_lp``)            0x30   0xD5C0_3018
+1.7 (levels ``dsp_core_asap7``,           0x40   0xD5C0_4018
+``dsp_core_ihp``,
+``dsp_core_asap7_fast``)
 ========================================= ====== ==================
 
-8.10. Each REV bit is driven by one of a pair of tie cells of its own, one
-tie-high and one tie-low, placed beside the register port's read multiplexer
-(*Floorplan and clocking*, section 11.7), so that a metal-only change sets any
-REV value. REV is read only: a write to ID is ignored and sets no ERR (8.8);
+8.10. In the low-power levels each REV bit is driven by one of a pair of tie
+cells of its own, one tie-high and one tie-low, placed beside the register
+port's read multiplexer (*Floorplan and clocking*, section 11.7), so that a
+metal-only change sets any REV value. In release 1.7's levels REV is a
+constant of the read multiplexer, with no tie pairs. REV is read only: a write to ID is ignored and sets no ERR (8.8);
 neither reset changes it.
 
 9. Requests that meet
@@ -626,7 +631,8 @@ stage is added; MODE, CYCLES, MACS and the register-file reads; SAT0, SAT1,
 ERR and FROZEN; the reset values, with XERR 0.
 
 13.5. Software. Read REV to tell the releases apart (8.7, 8.9); REV 0x00 means
-release 1.0, 1.1 or 1.2, and only then is the counter probe of 8.7 needed.
+release 1.0, 1.1 or 1.2, and REV 0x40 release 1.7 with release 1.0's or 1.1's
+function; only then is the counter probe of 8.7 needed.
 Software written for releases 1.0 to 1.2 that compares ID with 0xD5C0_0018
 must mask bits 15:8 to run on release 1.3. Software that writes 0xFFFF_FFFF to
 STATUS to clear every flag also clears XERR from release 1.3's change on;
@@ -647,5 +653,22 @@ side's accept at the edge that first samples ``rst_n`` low (10.1). Sections
 pins and the pin order; the access time bound of 7.6 and the reset lengths of
 10.5; the register map and every register's value outside the resets.
 
-14.3. The levels of earlier releases keep their RTL; *Integration of the
-macros*, section 11 names them and gives the host rule that avoids the case.
+14.3. Release 1.7 makes the same change to the levels of releases 1.0 and
+1.2 (section 15).
+
+15. Changes in release 1.7
+--------------------------
+
+15.1. Release 1.7 lays out ``dsp_core_asap7`` and ``dsp_core_ihp`` (release
+1.0's function) and ``dsp_core_asap7_fast`` (release 1.1's function at
+1,105.92 MHz) again, with REV 0x40 (8.9), each from its release's RTL with
+release 1.6's change to the register port (14.1): no start, held-register load
+or ``cfg_ack`` at the edge that first samples ``cfg_rst_n`` low, and no
+``clk``-side accept at the edge that first samples ``rst_n`` low (10.1).
+Sections 8.1, 8.9, 8.10, 10.1 to 10.4.
+
+15.2. Unchanged: the ports, their widths and budgets, the LEF outline, the
+pins and the pin order; the access time bound of 7.6 and the reset lengths of
+10.5; the register map and every register's value outside the resets, but ID
+bits 15:8, which read 0x40 where releases 1.0 to 1.2 read 0x00.
+

@@ -33,7 +33,16 @@ release levels                                  commit   release run      workin
 1.6     ``dsp_core_ihp_lp``,                    see 7.3  none             "Release 1.6: the register
         ``dsp_core_asap7_lp``                                             port's reset mend on the
                                                                           low-power bases"
+1.7     ``dsp_core_asap7``, ``dsp_core_ihp``,   see 8.3  see 8.3          "Release 1.7: the register
+        ``dsp_core_asap7_fast``                                           port's reset mend on the
+                                                                          levels of releases 1.0 and
+                                                                          1.2"
 ======= ======================================= ======== ================ ===============================
+
+Offered levels, each free of the register port's reset defect (integration notes,
+section 11.2): ``dsp_core_asap7``, ``dsp_core_ihp`` and ``dsp_core_asap7_fast`` as
+release 1.7 lays them out, and ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` as release
+1.6 does. The levels of releases 1.1 and 1.3 are withdrawn (8.4).
 
 The release run of each release also rebuilt and signed off every earlier
 release with the figures of its own release run. The newest, run release-1.4,
@@ -1055,8 +1064,9 @@ c7dca18's files and its sign-off with ``--record``, not at the release bars):
 release 1.4's RTL with one change to the register port, REV 0x30 (*dsp_core
 interface*, sections 10.1 and 14; run record "Release 1.6: the register port's reset
 mend on the low-power bases"; integration notes, section 11; *Design review*,
-ECO-R3). Releases 1.0 to 1.5 keep their RTL; the integration notes name them as
-affected and give the host rule. No ECO or metal-only change was made for the mend.
+ECO-R3). No ECO or metal-only change was made for the mend. Release 1.7 makes the
+same change to the levels of releases 1.0 and 1.2 and withdraws those of releases 1.1
+and 1.3 (section 8).
 
 7.2. Build and sign-off:
 
@@ -1131,3 +1141,94 @@ commit 10fe5e9's files; each signed off first with ``--record``, then with
   ``r15_global_route_overflow``).
 - ASAP7 power 5.340 mW against release 1.5's layout's 5.127 mW, with no flow change;
   the cause was not studied.
+
+8. Release 1.7: the register port's reset mend on the levels of releases 1.0 and 1.2
+------------------------------------------------------------------------------------
+
+.. image:: images/ihp_r17.png
+   :alt: dsp_core_ihp of release 1.7 after routing and ECO, registers coloured by unit (run r17-ihp-2); the ASAP7 levels are images/asap7_r17.png and images/asap7_fast_r17.png
+
+8.1. Release 1.7 lays out ``dsp_core_asap7`` and ``dsp_core_ihp`` (release 1.0's
+function) and ``dsp_core_asap7_fast`` (release 1.1's function at 1,105.92 MHz) again,
+each from its release's RTL with release 1.6's change to the register port and REV 0x40
+(*dsp_core interface*, section 15; run record "Release 1.7: the register port's reset
+mend on the levels of releases 1.0 and 1.2"). Each keeps release 1.0's outline, pins,
+pin order and pass-through fences (``flow/<kit>/release10_plan.def``) and drops into the
+place of the layout it replaces (integration notes, section 12). No ECO or metal-only
+change was made for the mend.
+
+8.2. Build and sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make r17-function``
+     - the copies ``build/r17/base/src`` and ``build/r17/fast/src``; each level's
+       bench with the REV and reset-cut cases; the reset cut on the RTL before the
+       mend, which must fail in the issue's cases; REV 0x40; the mutants of the
+       changed lines
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - both base levels from synthesis to GDS, ``signoff run --release`` on each,
+       release 1.0's own checks, the hand-off views and their checks
+   * - ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release``
+     - the grade from synthesis to GDS, ``signoff run --release``, its own checks,
+       its hand-off views compared with release 1.0's
+   * - ``make -k r17-own-checks``
+     - equivalence, four-state reset and gate simulation (the design's runs, REV and
+       the reset cut, two seeds) of each routed level, with release 1.0's and 1.2's
+       own checks
+
+8.3. Results in the working build (layouts r17-asap7-2, r17-ihp-2 and r17-fast-2 of
+commit d7d4e28's files, signed off with ``--record``; figures ASAP7 | IHP | grade):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - target
+     - ASAP7 | IHP | grade
+     - check
+   * - sign-off
+     - ``SIGNOFF PASS``, 27 | 28 | 27 passed
+     - ``signoff run --record``
+   * - setup, hold
+     - +78.1, +12.3 ps | +108.3, +60.1 ps | +38.6, +14.0 ps
+     - slack
+   * - power and energy on the workload
+     - 5.845 mW, 91.01 nJ | 43.357 mW, 1,816.5 nJ | 6.330 mW, 96.03 nJ
+     - power
+   * - drop, worse rail
+     - VSS 1.173% | VDD 0.616% | VSS 1.234%
+     - ir
+   * - function: the reset cut at every offset, REV 0x40, mutants
+     - ``reset_cut`` passes on each level's wrappers and fails at k = 1 on the RTL
+       before the mend; 22 of 23 mutants killed, one listed
+     - ``make r17-function``
+   * - own checks
+     - pass; gate simulations 28 of 28 on each level; timing models: see 8.5
+     - ``make r17-own-checks``, hand-off targets
+
+8.4. Withdrawn: ``dsp_core_asap7_eco1`` and ``dsp_core_ihp_eco1`` (release 1.1),
+``dsp_core_asap7_r13``, ``dsp_core_ihp_r13``, ``dsp_core_asap7_r13m`` and
+``dsp_core_ihp_r13m`` (release 1.3), because they keep the register port's reset
+defect. ``dsp_core_asap7_lp`` replaces the ASAP7 levels among them and
+``dsp_core_ihp_lp`` the IHP levels (release 1.6, section 7). Their make targets stop
+with a message; they run at commit cfe1b2a. Sections 2 and 4 describe them as they
+were released.
+
+8.5. Open in release 1.7:
+
+- The project's check of the timing models against the block fails on two figures of
+  each ASAP7 level: ``bnd0_valid``'s falling setup on ``dsp_core_asap7`` (model 109.25
+  ps, block 101.02 ps, limit 5 ps) and ``bnd1_data[104]``'s falling hold on
+  ``dsp_core_asap7_fast`` (75.46 against 69.77 ps); each model asks for more than the
+  block needs (run record, 5.2).
+- The mutant ``core_connection_zero`` survives, as in release 1.6.
+- ``reset_cut`` is not among the levels' design runs, which sign-off caps at twelve.
+- ``dsp_core_ihp``'s setup fell from +276.6 ps to +108.3 ps and its global-route
+  overflow rose from 128 to 380 gcell edges against release 1.0's layout; the cause
+  was not studied.
+

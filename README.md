@@ -11,18 +11,28 @@ hardened as two macros: ASAP7 at 983.04 MHz and IHP SG13G2 at 196.608 MHz.
 Later releases add an ASAP7 speed grade at 1,105.92 MHz, ECO-ready bases with
 spare cells and a revision field, and low-power IHP and ASAP7 bases, each in
 release 1.0's outline and pins. Release 1.6 lays the low-power bases out again
-with a mend of the register port's reset (REV 0x30).
+with a mend of the register port's reset (REV 0x30), and release 1.7 does the same
+for release 1.0's two macros and the speed grade (REV 0x40) and withdraws the
+levels of releases 1.1 and 1.3.
 
 ![dsp_core_ihp_lp of release 1.6 after routing and power recovery, registers coloured by unit (run r16-ihp-5); the ASAP7 level is doc/images/asap7_lp.png (run r16-asap7-1)](doc/images/ihp_lp.png)
 
-**State: releases 1.0 to 1.4 signed off in their release runs. Release 1.6 (the register port's reset mend, REV 0x30) on `dsp_core_ihp_lp` and `dsp_core_asap7_lp`: `SIGNOFF PASS` at the release bars, 29 | 28 passed, in the working build (layouts of commit 10fe5e9's files, runs r16-ihp-5 and r16-asap7-1) and again from a fresh clone of its targets (rehearsal r16-clone-1, commit 3dc8ab2, the same layouts byte for byte); no release run with releases 1.0 to 1.4 rebuilt beside it yet. Release 1.5's layout (REV 0x20) was never released. Figures below from commit 10fe5e9's files unless a row names another run.**
+**State (figures from commit d7d4e28's layout files unless a row names another run):
+five levels are offered, each free of the register port's reset defect and each with
+`SIGNOFF PASS` in the working build. Release 1.7: `dsp_core_asap7`, `dsp_core_ihp` and
+`dsp_core_asap7_fast`, laid out again with the mend (REV 0x40), signed off with
+`--record`, 27 | 28 | 27 passed (runs r17-asap7-2, r17-ihp-2, r17-fast-2); release
+1.6: `dsp_core_asap7_lp` and `dsp_core_ihp_lp` at the release bars, 28 | 29 passed.
+The levels of releases 1.1 and 1.3 are withdrawn. No release run of releases 1.6 and
+1.7 yet.**
 
 ## Targets and results
 
-The Requirements' targets against release 1.6's two levels, the newest layout of
-each kit: ASAP7 `dsp_core_asap7_lp` (run r16-asap7-1) | IHP `dsp_core_ihp_lp` (run
-r16-ihp-5), both from commit 10fe5e9's files in the working build
-([run record "Release 1.6"](runs/r16.rst), excerpts `runs/excerpts/r16_*`).
+The Requirements' targets against release 1.6's two low-power levels: ASAP7
+`dsp_core_asap7_lp` (run r16-asap7-1) | IHP `dsp_core_ihp_lp` (run r16-ihp-5), both
+from commit 10fe5e9's files in the working build
+([run record "Release 1.6"](runs/r16.rst), excerpts `runs/excerpts/r16_*`). Release
+1.7's levels follow in the next table.
 
 | target (Requirements, section) | ASAP7 `dsp_core_asap7_lp` | IHP `dsp_core_ihp_lp` |
 |---|---|---|
@@ -44,74 +54,96 @@ r16-ihp-5), both from commit 10fe5e9's files in the working build
 | GDS, LEF, Liberty, netlist, SPEF and SDC (exit criteria) | `handoff lef`, `handoff gds`, `timing views`: PASS | the same three PASS |
 | power on the workload (level goals 5.53 \| 39.7 mW) | 5.340 mW, 83.15 nJ | 37.021 mW, 1,551.0 nJ |
 
-Earlier levels' figures are in [Releases](doc/releases.rst), each with its release run.
+Release 1.7's levels in the working build, layouts of commit d7d4e28's files
+([run record "Release 1.7"](runs/r17.rst), excerpts `runs/excerpts/r17_*`):
+
+| target | `dsp_core_asap7` (r17-asap7-2) | `dsp_core_ihp` (r17-ihp-2) | `dsp_core_asap7_fast` (r17-fast-2) |
+|---|---|---|---|
+| signed off | `SIGNOFF PASS`, 27 passed, `--record` | `SIGNOFF PASS`, 28 passed, `--record` | `SIGNOFF PASS`, 27 passed, `--record` |
+| clock | 983.04 MHz | 196.608 MHz | 1,105.92 MHz |
+| setup, hold | +78.1 ps, +12.3 ps | +108.3 ps, +60.1 ps | +38.6 ps, +14.0 ps |
+| loops L1, L2 at every corner | met, worst L2 +115.9 ps at SS | met, worst L1 +0.443 ns at slow | met |
+| power on the workload | 5.845 mW, 91.01 nJ | 43.357 mW, 1,816.5 nJ | 6.330 mW, 96.03 nJ |
+| drop, worse rail (limit 3% \| 2%) | VSS 1.173% | VDD 0.616% | VSS 1.234% |
+| outline, pins, pin order | release 1.0's (all 797 pins equal) | release 1.0's | release 1.0's |
+| register port reset cut | `reset_cut` passes in RTL and gate simulation; fails on the RTL and the routed netlist before the mend | the same | the same |
+| hand-off views | LEF, GDS pass; timing models fail on 2 figures (open) | LEF, GDS, timing models pass | LEF, GDS pass; timing models fail on 2 figures (open) |
+
+Earlier layouts' figures are in [Releases](doc/releases.rst), each with its release run.
 
 No exception on the loops: the CI step `loop_exceptions` (`checks/loop_exceptions.py`)
 reads `constraints/KIT/flow.sdc`, which both levels read (see the open items).
 
 ## Levels
 
-Figures as ASAP7 | IHP, each from the run named; run release-1.4 rebuilt
-releases 1.0 to 1.3 with the same figures. The levels of releases 1.4 and 1.5 are
-laid out again by release 1.6 under the same names; their rows give the earlier
-layouts (REV 0x20), which the commits named rebuild.
-[Releases](doc/releases.rst) describes each release, its make targets and its
-open items.
+Figures as ASAP7 | IHP, each from the run named. [Releases](doc/releases.rst) describes
+each release, its make targets and its open items.
 
-| release | level | commit | run | verdict | figures that differ |
+Offered levels, each free of the register port's reset defect:
+
+| level | release | commit | run | verdict | figures |
 |---|---|---|---|---|---|
-| 1.0 | `dsp_core_asap7`, `dsp_core_ihp` | 7f4a6e8 | release-1.0 | `SIGNOFF PASS`, 28 \| 29 passed | setup +64.5 \| +276.6 ps, hold +11.2 \| +59.1 ps, power 5.84 \| 43.1 mW |
-| 1.1 | `dsp_core_asap7_eco1`, `dsp_core_ihp_eco1` | e566c77 | release-1.1-r2 | `SIGNOFF PASS`, 30 \| 31 passed | writable, saturating CYCLES and MACS by ECO; setup +64.551 \| +276.899 ps, hold +11.234 \| +58.046 ps |
-| 1.2 | `dsp_core_asap7_fast` | a1573e7 | release-1.2 | `SIGNOFF PASS`, 28 passed | ASAP7 at 1,105.92 MHz; setup +43.376 ps, hold +15.025 ps, power 6.504 mW |
-| 1.3 | `dsp_core_asap7_r13`, `dsp_core_ihp_r13` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 28 \| 29 passed | spare islands, REV 0x10; setup +80.177 \| +316.783 ps, hold +14.586 \| +60.480 ps, power 6.154 \| 44.157 mW |
-| 1.3 | `dsp_core_asap7_r13m`, `dsp_core_ihp_r13m` | 3a271f7 | release-1.3 | `SIGNOFF PASS`, 29 \| 30 passed | metal-only change (XERR, REV 0x11), no cell changed, 29 \| 32 nets rerouted; power 6.154 \| 44.158 mW |
-| 1.4 | `dsp_core_ihp_lp` | cfe1b2a | release-1.4 | `SIGNOFF PASS`, 29 passed | REV 0x20; power 37.014 mW, energy 1,550.7 nJ on the workload; setup +369.7 ps, hold +65.6 ps, drop 0.391% |
-| 1.5 | `dsp_core_asap7_lp` | c7dca18 (layout files); 6aff603 (rehearsal) | r15-3 (working build), r15-clone-1 (fresh clone, `--release`); not released | `SIGNOFF PASS`, 27 passed; 28 passed at the release bars in r15-clone-1 | low-power ASAP7 base, REV 0x20, island clock gates; power 5.127 mW, energy 79.83 nJ on the workload (goals 5.53, 86.2); setup +74.0 ps, hold +12.4 ps, drop VSS 0.947% (goal 1.0%) |
-| 1.6 | `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 10fe5e9 (layout files); 3dc8ab2 (rehearsal) | r16-asap7-1, r16-ihp-5 (working build), r16-clone-1 (fresh clone); no release run yet | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | register port's reset mend, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
+| `dsp_core_asap7`, `dsp_core_ihp` | 1.7 | d7d4e28 (layout files) | r17-asap7-2, r17-ihp-2 (working build) | `SIGNOFF PASS`, 27 \| 28 passed, `--record` | REV 0x40, release 1.0's function; setup +78.1 \| +108.3 ps, hold +12.3 \| +60.1 ps, power 5.845 \| 43.357 mW |
+| `dsp_core_asap7_fast` | 1.7 | d7d4e28 (layout files) | r17-fast-2 (working build) | `SIGNOFF PASS`, 27 passed, `--record` | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
+| `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 1.6 | 10fe5e9 (layout files); 3dc8ab2 (rehearsal) | r16-asap7-1, r16-ihp-5 (working build), r16-clone-1 (fresh clone) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | low-power bases, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
+
+Withdrawn: `dsp_core_asap7_eco1` and `dsp_core_ihp_eco1` (release 1.1) and
+`dsp_core_asap7_r13`, `dsp_core_ihp_r13`, `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m`
+(release 1.3) are withdrawn because they keep the register port's reset defect
+(integration notes, 11.2). `dsp_core_asap7_lp` replaces the ASAP7 levels among them and
+`dsp_core_ihp_lp` the IHP levels, each a drop-in (integration notes, 11.1). Their make
+targets stop with a message and run at commit cfe1b2a; chips already built with them
+keep the host rule of integration notes 11.2.
+
+Earlier layouts of the offered names, each signed off in its release run:
+release 1.0's `dsp_core_asap7` and `dsp_core_ihp` (commit 7f4a6e8, run release-1.0,
+28 | 29 passed), release 1.2's `dsp_core_asap7_fast` (a1573e7, release-1.2, 28 passed),
+release 1.4's `dsp_core_ihp_lp` (cfe1b2a, release-1.4, 29 passed) and release 1.5's
+`dsp_core_asap7_lp` (c7dca18, working build and fresh-clone rehearsal r15-clone-1, not
+released); run release-1.4 rebuilt releases 1.0 to 1.3 with the same figures.
 
 ## What is closed and what is open
 
 Closed:
-- Releases 1.0 to 1.4: every level gives `SIGNOFF PASS` at the release bars
-  from a fresh clone with the lock judged; run release-1.4 rebuilt them all.
-- The register port's reset defect (a write cut by `cfg_rst_n` one cycle after its
-  request was performed with the pins driven during the reset) is mended in
-  release 1.6's RTL (interface, sections 10.1 and 14). The bench case
-  `reset_cut` fails at that offset on release 1.4's RTL and passes on release
-  1.6's on both kits' wrappers at the functional clocks and at equal periods;
-  release 1.3's review test of the case passes at all eight clock pairs; both
-  routed levels pass it in gate simulation. Both levels give `SIGNOFF PASS` at the
-  release bars in the working build. Earlier levels keep their RTL: the
-  integration notes (section 11) name them and give the host rule.
-- Eight statements of the interface, the specification and the integration notes
-  made exact (interface 4.7, 7.6, 8.5, 9.1, 10.3, 10.4; specification 3.3;
-  integration notes 7.3: `rst_n` at least 38 `clk` cycles at the speed grade).
-- CI (`.ci/run`) on clean clones with an empty HOME, run side by side within 15
-  threads: 72 of 72 steps passed on 643917f in 13 min 46 s and on 307fc1b in
-  13 min 42 s, release 1.6's three steps (`r16_src`, `r16_function`,
-  `r16_review`) among them; the later commits change records only.
+- Issue 35: every offered level is free of the register port's reset defect (a write
+  cut by `cfg_rst_n` one cycle after its request was performed with the pins driven
+  during the reset). Releases 1.6 and 1.7 carry the mend (interface, sections 10.1,
+  14 and 15). The bench case `reset_cut` fails at that offset on the RTL before the
+  mend and passes on the mended RTL of every offered level, at the functional clocks
+  and at equal periods; each routed level passes it in gate simulation, and release
+  1.0's routed ASAP7 netlist fails it. The levels that keep the defect are withdrawn
+  (Levels, above).
+- Release 1.7's three layouts keep release 1.0's outline, pins, pin order and fences,
+  and each gives `SIGNOFF PASS` with `--record` in the working build; release 1.6's
+  two give it at the release bars.
+- Issue 36: interface 8.5 gives the saturation flags' edges as E4, E5 and E6, and the
+  run record of release 1.6 (1.3) says what the bundle ports do at the reset's first
+  edge.
+- Releases 1.0 to 1.4: every level gave `SIGNOFF PASS` at the release bars from a
+  fresh clone with the lock judged; run release-1.4 rebuilt them all.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
-- Release 1.6: signed off at the release bars in the working build and in a
-  fresh-clone rehearsal of its own targets (r16-clone-1); no release run with
-  releases 1.0 to 1.4 rebuilt beside it. One mutant of the mend
-  (`core_connection_zero`, the `clk`-side term's input tied low) survives: it
-  changes no port value, and its equivalence at the ports was left undecided. The `reset_cut` case is not among the levels' design
-  runs, which sign-off caps at twelve. ([run record "Release 1.6"](runs/r16.rst))
-- Release 1.5's layout (REV 0x20) was signed off in the working build and in a
-  fresh-clone rehearsal (r15-clone-1), but never released; release 1.6 replaces it.
+- No release run of releases 1.6 and 1.7: release 1.7's levels are signed off with
+  `--record` in the working build, not yet at the release bars.
+- The project's check of the timing models against the block fails on two figures of
+  each ASAP7 level of release 1.7 (`bnd0_valid` setup on `dsp_core_asap7`, 8.2 ps over
+  the 5 ps limit; `bnd1_data[104]` hold on `dsp_core_asap7_fast`, 0.7 ps over); the
+  models ask for more than the blocks need; cause not mended
+  ([run record "Release 1.7"](runs/r17.rst), 5.2).
+- The mutant `core_connection_zero` of the mend (the `clk`-side term's input tied
+  low) survives in releases 1.6 and 1.7: it changes no port value; its equivalence at
+  the ports was left undecided in release 1.6 and not run in release 1.7. `reset_cut`
+  is not among the levels' design runs, which sign-off caps at twelve.
+- `dsp_core_ihp` of release 1.7: setup +108.3 ps against release 1.0's +276.6 ps and
+  global-route overflow 380 against 128 gcell edges; cause not studied.
 - Global routing ends with gcell edges over the adjusted capacity on every
-  all-layer level, all within raw capacity, with 0 violations after detailed routing
-  (`global_route_overflow`, `grade_`, `r13_`, `r14_` and `r15_global_route_overflow`).
-- The static drop is within the limit but over the block's share on the ASAP7
-  levels before release 1.5 and on the IHP levels before release 1.4 (`ir_drop_share`,
-  `grade_ir_drop_share`, `r13_ir_drop_share`).
-- The four-state reset check reads outputs only. (The loop check now reads each
-  corner's own extraction, release 1.3's drop check each level's limit, and the
-  gate simulations of releases 1.4 and 1.5 run two seeds: run record "Release
-  1.5", section 7; each rerun in the working build, not yet in a release run.)
+  all-layer level, with 0 violations after detailed routing
+  (`global_route_overflow`, `grade_`, `r14_` and `r15_global_route_overflow`).
+- The static drop is within the limit but over the block's share on release 1.7's
+  ASAP7 levels (`ir_drop_share`, `grade_ir_drop_share`).
+- The four-state reset check reads outputs only.
 - 26 of release 1.4's 88 mutants survive the bench, each listed with its reason,
   on the IHP and on the ASAP7 wrappers alike.
 - Each release's other open items: [Releases](doc/releases.rst), the last item
@@ -132,11 +164,14 @@ prints `SIGNOFF PASS` for it, at the release bars (`--release`) for a release.
 | command | result |
 |---|---|
 | `make ci` | **the test command**, run by CI's `.ci/run`: model and check tests, lint, sign-off's function checks, the flow through placement on both kits with its checks, early sign-off, scan flush, reset and loop checks, equivalence of the placed netlists, and further steps for each later release's levels |
-| `make layout` | both release 1.0 macros to the ECO stage's database and GDS |
-| `make signoff` | release 1.0: both kits to GDS from a clean checkout, `signoff run` on each level, the own checks on the routed netlists, the hand-off views and their checks |
+| `make layout` | `dsp_core_asap7` and `dsp_core_ihp` to the ECO stage's database and GDS |
+| `make signoff` | `dsp_core_asap7` and `dsp_core_ihp` (release 1.7's layouts): both kits to GDS from a clean checkout, `signoff run` on each level, the own checks on the routed netlists, the hand-off views and their checks |
 | `make handoff` | the hand-off views of each kit (integration notes) |
-| `make eco1-signoff`, `grade-signoff`, `r13-signoff`, `r13m-signoff`, `r14-signoff`, `r15-signoff` | releases 1.1 to 1.5, built and signed off as [Releases](doc/releases.rst) describes; `r14-signoff` and `r15-signoff` now build release 1.6's layouts of their levels |
+| `make grade-signoff`, `r14-signoff`, `r15-signoff` | `dsp_core_asap7_fast` (release 1.7's layout), `dsp_core_ihp_lp` and `dsp_core_asap7_lp` (release 1.6's), built and signed off as [Releases](doc/releases.rst) describes |
+| `make signoff SIGNOFF_FLAGS=--release`, `make grade-signoff GRADE_SIGNOFF_FLAGS=--release`, `make r14-signoff R14_SIGNOFF_FLAGS=--release`, `make r15-signoff R15_SIGNOFF_FLAGS=--release` | the same at the release bars |
+| `make r17-function`, `make -k r17-own-checks` | release 1.7's function checks of the mend, and the own checks of its routed levels |
 | `make r16-function`, `make -j4 r16-review` | release 1.6's function checks and review tests of the register port's reset mend |
+| `make eco1-signoff`, `r13-signoff`, `r13m-signoff` | withdrawn levels: they stop with a message; they run at commit cfe1b2a |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain folder.
@@ -155,4 +190,5 @@ builds into a plain folder.
   [release-1.1-r2](runs/release11_r2.rst), [release-1.2](runs/release12.rst),
   [release-1.3](runs/release13.rst) and [release-1.4](runs/release14.rst); the working builds of
   [release 1.1](runs/eco1.rst), [release 1.2](runs/grade.rst), [release 1.3](runs/r13.rst),
-  [release 1.4](runs/r14.rst), [release 1.5](runs/r15.rst) and [release 1.6](runs/r16.rst).
+  [release 1.4](runs/r14.rst), [release 1.5](runs/r15.rst), [release 1.6](runs/r16.rst) and
+  [release 1.7](runs/r17.rst).
