@@ -1182,7 +1182,8 @@ change was made for the mend.
        own checks
 
 8.3. Results in the working build (layouts r17-asap7-2, r17-ihp-2 and r17-fast-2 of
-commit d7d4e28's files, signed off with ``--record``; figures ASAP7 | IHP | grade):
+commit d7d4e28's files, each signed off first with ``--record``, then with
+``--release``; figures ASAP7 | IHP | grade):
 
 .. list-table::
    :header-rows: 1
@@ -1191,9 +1192,11 @@ commit d7d4e28's files, signed off with ``--record``; figures ASAP7 | IHP | grad
    * - target
      - ASAP7 | IHP | grade
      - check
-   * - sign-off
-     - ``SIGNOFF PASS``, 27 | 28 | 27 passed
-     - ``signoff run --record``
+   * - sign-off at the release bars
+     - ``SIGNOFF PASS dsp_core_asap7: 28 passed`` | ``SIGNOFF PASS dsp_core_ihp: 29
+       passed`` | ``SIGNOFF PASS dsp_core_asap7_fast: 28 passed`` (working build; no
+       release run)
+     - ``signoff run --release``
    * - setup, hold
      - +78.1, +12.3 ps | +108.3, +60.1 ps | +38.6, +14.0 ps
      - slack

@@ -142,11 +142,26 @@ Not applicable on each: frozen, macros, rebuilt, levels, faults, record, and ant
 ASAP7. Router violations 0 and DRC 0 on each. The 16 figures of each level are in
 ``runs/signoff.csv``.
 
+4.4. The release bars, ``signoff run signoff/<level>.toml -j 8 --release`` on the same
+layouts in the working build (the lock judged against the locked files beside the
+checkout), one at a time: ``SIGNOFF PASS dsp_core_asap7: 28 passed`` (04:40 to 04:53),
+``SIGNOFF PASS dsp_core_ihp: 29 passed`` (04:53 to 05:02), ``SIGNOFF PASS
+dsp_core_asap7_fast: 28 passed`` (05:02 to 05:17); not applicable: frozen, macros,
+rebuilt, levels, faults, and antenna on ASAP7. Each run's ``record`` check compared its
+figures with the rows of the ``--record`` run, 18 of 18 items passed on each
+(``runs/excerpts/r17_signoff_*.txt``).
+
 4.3. The IHP level's setup fell from release 1.0's +276.6 ps to +108.3 ps, and its
-global-route overflow rose from 128 to 380 edges; the worst path runs from the input
-buffer's head (``u_buf0.head[19]``) to a cluster-0 operand register, through a
-``sg13g2_nand4_1`` with a 1 ns output slew. The cause of the difference was not studied;
-the level meets its limits at every corner.
+global-route overflow rose from 128 to 380 edges. What was read: the stages' setup
+(flow, slow corner) was +322 | +47 | +320 | +72 ps at placement, tree, global route and
+final stage, against release 1.0's +212 | +129 | +408 | +277 ps (its working build of
+commit 0d33c36); the ECO stage repairs setup up to its margin of 0.1 ns
+(``flow/ihp/eco.tcl``) and took the final +72 ps to +108.6 ps, where release 1.0's had
+nothing to repair. The worst path runs from the input buffer's head
+(``u_buf0.head[19]``) to a cluster-0 operand register, through a ``sg13g2_nand4_1``
+with a 1 ns output slew. Whether the larger overflow's detours cause the larger loss
+from global to detailed routing was not studied; the level meets its limits at every
+corner.
 
 5. Own checks, views and the release bars
 -----------------------------------------
@@ -173,8 +188,10 @@ passes on ``dsp_core_ihp`` and fails on two figures of each ASAP7 level. On
 slow model against 101.02 ps in the block's own timing (limit 5 ps); the block's worst
 endpoint for it is the enable of a clock gate (``u_buf0.u_head_gate``), a clock-gating
 check. On ``dsp_core_asap7_fast``, ``bnd1_data[104]``'s falling hold reads 75.46 ps
-against 69.77 ps; its endpoint was not read. Both models ask for more than the block
-needs. The model writer's treatment of the clock-gating check was not studied; the
+against 69.77 ps; the block's endpoint for it is ``u_buf1.tail[104]``, a flop clocked
+through the clock gate ``u_buf1.u_tail_gate`` (read with OpenSTA on the hand-off
+netlist). Both figures involve a clock gate, and both models ask for more than the block
+needs. How the model writer times paths through clock gates was not studied; the
 failure is listed open.
 
 5.3. The views against release 1.0's (``checks/compare_views.py``, release 1.0's views

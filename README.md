@@ -20,9 +20,9 @@ levels of releases 1.1 and 1.3.
 **State (figures from commit d7d4e28's layout files unless a row names another run):
 five levels are offered, each free of the register port's reset defect and each with
 `SIGNOFF PASS` in the working build. Release 1.7: `dsp_core_asap7`, `dsp_core_ihp` and
-`dsp_core_asap7_fast`, laid out again with the mend (REV 0x40), signed off with
-`--record`, 27 | 28 | 27 passed (runs r17-asap7-2, r17-ihp-2, r17-fast-2); release
-1.6: `dsp_core_asap7_lp` and `dsp_core_ihp_lp` at the release bars, 28 | 29 passed.
+`dsp_core_asap7_fast`, laid out again with the mend (REV 0x40), at the release bars,
+28 | 29 | 28 passed (runs r17-asap7-2, r17-ihp-2, r17-fast-2); release 1.6:
+`dsp_core_asap7_lp` and `dsp_core_ihp_lp` at the release bars, 28 | 29 passed.
 The levels of releases 1.1 and 1.3 are withdrawn. No release run of releases 1.6 and
 1.7 yet.**
 
@@ -55,11 +55,12 @@ from commit 10fe5e9's files in the working build
 | power on the workload (level goals 5.53 \| 39.7 mW) | 5.340 mW, 83.15 nJ | 37.021 mW, 1,551.0 nJ |
 
 Release 1.7's levels in the working build, layouts of commit d7d4e28's files
-([run record "Release 1.7"](runs/r17.rst), excerpts `runs/excerpts/r17_*`):
+([run record "Release 1.7"](runs/r17.rst), excerpts `runs/excerpts/r17_*`; pictures
+`doc/images/asap7_r17.png`, `ihp_r17.png` and `asap7_fast_r17.png`):
 
 | target | `dsp_core_asap7` (r17-asap7-2) | `dsp_core_ihp` (r17-ihp-2) | `dsp_core_asap7_fast` (r17-fast-2) |
 |---|---|---|---|
-| signed off | `SIGNOFF PASS`, 27 passed, `--record` | `SIGNOFF PASS`, 28 passed, `--record` | `SIGNOFF PASS`, 27 passed, `--record` |
+| signed off | `SIGNOFF PASS dsp_core_asap7: 28 passed` with `--release` | `SIGNOFF PASS dsp_core_ihp: 29 passed` with `--release` | `SIGNOFF PASS dsp_core_asap7_fast: 28 passed` with `--release` |
 | clock | 983.04 MHz | 196.608 MHz | 1,105.92 MHz |
 | setup, hold | +78.1 ps, +12.3 ps | +108.3 ps, +60.1 ps | +38.6 ps, +14.0 ps |
 | loops L1, L2 at every corner | met, worst L2 +115.9 ps at SS | met, worst L1 +0.443 ns at slow | met |
@@ -83,8 +84,8 @@ Offered levels, each free of the register port's reset defect:
 
 | level | release | commit | run | verdict | figures |
 |---|---|---|---|---|---|
-| `dsp_core_asap7`, `dsp_core_ihp` | 1.7 | d7d4e28 (layout files) | r17-asap7-2, r17-ihp-2 (working build) | `SIGNOFF PASS`, 27 \| 28 passed, `--record` | REV 0x40, release 1.0's function; setup +78.1 \| +108.3 ps, hold +12.3 \| +60.1 ps, power 5.845 \| 43.357 mW |
-| `dsp_core_asap7_fast` | 1.7 | d7d4e28 (layout files) | r17-fast-2 (working build) | `SIGNOFF PASS`, 27 passed, `--record` | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
+| `dsp_core_asap7`, `dsp_core_ihp` | 1.7 | d7d4e28 (layout files) | r17-asap7-2, r17-ihp-2 (working build) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | REV 0x40, release 1.0's function; setup +78.1 \| +108.3 ps, hold +12.3 \| +60.1 ps, power 5.845 \| 43.357 mW |
+| `dsp_core_asap7_fast` | 1.7 | d7d4e28 (layout files) | r17-fast-2 (working build) | `SIGNOFF PASS` with `--release`, 28 passed | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
 | `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 1.6 | 10fe5e9 (layout files); 3dc8ab2 (rehearsal) | r16-asap7-1, r16-ihp-5 (working build), r16-clone-1 (fresh clone) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | low-power bases, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
 
 Withdrawn: `dsp_core_asap7_eco1` and `dsp_core_ihp_eco1` (release 1.1) and
@@ -114,8 +115,8 @@ Closed:
   1.0's routed ASAP7 netlist fails it. The levels that keep the defect are withdrawn
   (Levels, above).
 - Release 1.7's three layouts keep release 1.0's outline, pins, pin order and fences,
-  and each gives `SIGNOFF PASS` with `--record` in the working build; release 1.6's
-  two give it at the release bars.
+  and each gives `SIGNOFF PASS` at the release bars in the working build, as release
+  1.6's two do.
 - Issue 36: interface 8.5 gives the saturation flags' edges as E4, E5 and E6, and the
   run record of release 1.6 (1.3) says what the bundle ports do at the reset's first
   edge.
@@ -125,8 +126,9 @@ Closed:
   exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
-- No release run of releases 1.6 and 1.7: release 1.7's levels are signed off with
-  `--record` in the working build, not yet at the release bars.
+- No release run of releases 1.6 and 1.7 (a fresh clone of the release commit with
+  every offered level rebuilt): all five levels are signed off at the release bars in
+  the working build.
 - The project's check of the timing models against the block fails on two figures of
   each ASAP7 level of release 1.7 (`bnd0_valid` setup on `dsp_core_asap7`, 8.2 ps over
   the 5 ps limit; `bnd1_data[104]` hold on `dsp_core_asap7_fast`, 0.7 ps over); the
