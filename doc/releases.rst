@@ -30,10 +30,10 @@ release levels                                  commit   release run      workin
                                                                           base"
 1.5     ``dsp_core_asap7_lp``                   c7dca18  none             "Release 1.5: low-power ASAP7
                                                                           base"
-1.6     ``dsp_core_ihp_lp``,                    see 7.3  none             "Release 1.6: the register
+1.6     ``dsp_core_ihp_lp``,                    see 7.3  release-1.7      "Release 1.6: the register
         ``dsp_core_asap7_lp``                                             port's reset mend on the
                                                                           low-power bases"
-1.7     ``dsp_core_asap7``, ``dsp_core_ihp``,   see 8.3  see 8.3          "Release 1.7: the register
+1.7     ``dsp_core_asap7``, ``dsp_core_ihp``,   3fa46c4  release-1.7      "Release 1.7: the register
         ``dsp_core_asap7_fast``                                           port's reset mend on the
                                                                           levels of releases 1.0 and
                                                                           1.2"
@@ -45,8 +45,11 @@ release 1.7 lays them out, and ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` as 
 1.6 does. The levels of releases 1.1 and 1.3 are withdrawn (8.4).
 
 The release run of each release also rebuilt and signed off every earlier
-release with the figures of its own release run. The newest, run release-1.4,
-did so for releases 1.0 to 1.3 (run record "Run release-1.4", sections 2 and 3).
+release with the figures of its own release run. Run release-1.4 did so for releases
+1.0 to 1.3 (run record "Run release-1.4", sections 2 and 3). The newest, run
+release-1.7, rebuilt every offered level, those of releases 1.6 and 1.7, with the same
+layouts byte for byte as their working builds (run record "Release 1.7", section 7);
+the withdrawn levels were not rebuilt.
 
 1. Release 1.0
 --------------
@@ -1104,8 +1107,8 @@ commit 10fe5e9's files; each signed off first with ``--record``, then with
      - check
    * - sign-off at the release bars
      - ``SIGNOFF PASS dsp_core_asap7_lp: 28 passed`` | ``SIGNOFF PASS
-       dsp_core_ihp_lp: 29 passed`` (working build, and again in the fresh-clone
-       rehearsal r16-clone-1; no release run)
+       dsp_core_ihp_lp: 29 passed`` (working build, the fresh-clone rehearsal
+       r16-clone-1 and run release-1.7)
      - ``signoff run --release``
    * - power and energy on the workload, at most 5.53 mW and 86.2 nJ | 39.7 mW
        and 1,663 nJ
@@ -1126,12 +1129,11 @@ commit 10fe5e9's files; each signed off first with ``--record``, then with
        equal to release 1.0's
      - ``make r14-own-checks``, ``r15-own-checks``, hand-off targets
 
+Run release-1.7 (section 8) released both levels: it rebuilt them with the same
+layouts byte for byte and gave ``SIGNOFF PASS`` at the release bars, 28 | 29 passed.
+
 7.4. Open in release 1.6:
 
-- No release run with the earlier releases rebuilt beside it; the fresh-clone
-  rehearsal of the release's own targets (r16-clone-1, commit 3dc8ab2) gave the
-  same layouts byte for byte and ``SIGNOFF PASS`` at the release bars, 28 | 29
-  passed (run record, 5.2).
 - The mutant ``core_connection_zero`` survives; its equivalence at the ports is
   undecided (run record *Release 1.6*, 2.4).
 - ``reset_cut`` is not among the levels' design runs, which sign-off caps at twelve;
@@ -1194,8 +1196,9 @@ commit d7d4e28's files, each signed off first with ``--record``, then with
      - check
    * - sign-off at the release bars
      - ``SIGNOFF PASS dsp_core_asap7: 28 passed`` | ``SIGNOFF PASS dsp_core_ihp: 29
-       passed`` | ``SIGNOFF PASS dsp_core_asap7_fast: 28 passed`` (working build; no
-       release run)
+       passed`` | ``SIGNOFF PASS dsp_core_asap7_fast: 28 passed``, in the working build
+       and again in run release-1.7 (a fresh clone of commit 3fa46c4, the same layouts
+       byte for byte)
      - ``signoff run --release``
    * - setup, hold
      - +78.1, +12.3 ps | +108.3, +60.1 ps | +38.6, +14.0 ps

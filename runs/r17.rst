@@ -213,3 +213,32 @@ run release-1.4 rebuilt them; release 1.1's ECO would now read release 1.7's dat
 CI no longer runs their steps (release 1.1's two bench steps, release 1.3's 18 placement,
 sign-off and check steps); the copies of their RTL, which later checks read, are still
 made.
+
+7. Release run release-1.7
+--------------------------
+
+7.1. A fresh clone of commit 3fa46c4 at ``/work/rel17`` beside the checkout (the lock
+judged), build under ``/var/cache``, 26 December 05:17 to 07:06, every offered level
+rebuilt from synthesis and signed off at the release bars, one sign-off at a time
+(``runs/excerpts/r17_release_run.txt``):
+
+- ``make r17-function``: exit 0, 2 min;
+- ``make signoff SIGNOFF_FLAGS=--release``, 34 min: ``SIGNOFF PASS dsp_core_asap7: 28
+  passed``, ``SIGNOFF PASS dsp_core_ihp: 29 passed``, release 1.0's own checks pass,
+  then ``make check-handoff`` fails on the ASAP7 timing models (5.2; exit 2);
+  ``make check-handoff-ihp`` passes;
+- ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release``, 21 min: ``SIGNOFF PASS
+  dsp_core_asap7_fast: 28 passed``, its own checks and view comparison pass, its
+  timing-model check fails (5.2; exit 2);
+- ``make -k r17-own-checks``: exit 0 (equivalence, four-state reset, gate simulation 28
+  of 28 on each level, release 1.0's and the grade's own checks);
+- ``make r16-function`` and ``make -j4 r16-review``: exit 0 (56 of 56 review runs);
+- ``make r14-signoff R14_SIGNOFF_FLAGS=--release``, 20 min: ``SIGNOFF PASS
+  dsp_core_ihp_lp: 29 passed``, own checks, hand-off and views pass;
+- ``make r15-signoff R15_SIGNOFF_FLAGS=--release``, 22 min: ``SIGNOFF PASS
+  dsp_core_asap7_lp: 28 passed``, own checks, hand-off and views pass.
+
+7.2. Each level's last-stage DEF equals the working build's byte for byte: release 1.7's
+three (r17-asap7-2, r17-ihp-2, r17-fast-2) and release 1.6's two (r16-ihp-5,
+r16-asap7-1). The withdrawn levels were not rebuilt; run release-1.4 last did so.
+

@@ -133,3 +133,8 @@ r17-fast-1,2026-12-26,76160e5,asap7_fast,eco,0.038615,0.0,0.014945,33 edges 34 t
 r17-asap7-2,2026-12-26,d7d4e28,asap7,eco,0.078078,0.0,0.012304,26 edges 29 tracks,0,5437.0,runs/r17.rst
 r17-ihp-2,2026-12-26,d7d4e28,ihp,eco,0.108348,0.0,0.060096,380 edges 488 tracks,0,864631,runs/r17.rst
 r17-fast-2,2026-12-26,d7d4e28,asap7_fast,eco,0.038637,0.0,0.013962,26 edges 28 tracks,0,5558.4,runs/r17.rst
+release-1.7,2026-12-26,3fa46c4,asap7,eco,0.078078,0.0,0.012304,,0,5437.0,runs/r17.rst
+release-1.7,2026-12-26,3fa46c4,ihp,eco,0.108348,0.0,0.060096,,0,864631,runs/r17.rst
+release-1.7,2026-12-26,3fa46c4,asap7_fast,eco,0.038637,0.0,0.013962,,0,5558.4,runs/r17.rst
+release-1.7,2026-12-26,3fa46c4,ihp_lp,recover,0.282883,0.0,0.056953,,0,892157,runs/r17.rst
+release-1.7,2026-12-26,3fa46c4,asap7_lp,recover,0.067445,0.0,0.012221,,0,5623.3,runs/r17.rst

@@ -17,14 +17,15 @@ levels of releases 1.1 and 1.3.
 
 ![dsp_core_ihp_lp of release 1.6 after routing and power recovery, registers coloured by unit (run r16-ihp-5); the ASAP7 level is doc/images/asap7_lp.png (run r16-asap7-1)](doc/images/ihp_lp.png)
 
-**State (figures from commit d7d4e28's layout files unless a row names another run):
-five levels are offered, each free of the register port's reset defect and each with
-`SIGNOFF PASS` in the working build. Release 1.7: `dsp_core_asap7`, `dsp_core_ihp` and
-`dsp_core_asap7_fast`, laid out again with the mend (REV 0x40), at the release bars,
-28 | 29 | 28 passed (runs r17-asap7-2, r17-ihp-2, r17-fast-2); release 1.6:
-`dsp_core_asap7_lp` and `dsp_core_ihp_lp` at the release bars, 28 | 29 passed.
-The levels of releases 1.1 and 1.3 are withdrawn. No release run of releases 1.6 and
-1.7 yet.**
+**State: five levels are offered, each free of the register port's reset defect, and
+release run release-1.7 (a fresh clone of commit 3fa46c4) rebuilt all five and gave
+`SIGNOFF PASS` at the release bars: release 1.7's `dsp_core_asap7`, `dsp_core_ihp` and
+`dsp_core_asap7_fast` (laid out again with the mend, REV 0x40), 28 | 29 | 28 passed, and
+release 1.6's `dsp_core_asap7_lp` and `dsp_core_ihp_lp`, 28 | 29 passed, each layout
+equal byte for byte to its working build's (runs r17-asap7-2, r17-ihp-2, r17-fast-2,
+r16-asap7-1, r16-ihp-5, whose figures are given below). The levels of releases 1.1 and
+1.3 are withdrawn. Figures from commit d7d4e28's layout files (release 1.7) and 10fe5e9's
+(release 1.6).**
 
 ## Targets and results
 
@@ -84,9 +85,9 @@ Offered levels, each free of the register port's reset defect:
 
 | level | release | commit | run | verdict | figures |
 |---|---|---|---|---|---|
-| `dsp_core_asap7`, `dsp_core_ihp` | 1.7 | d7d4e28 (layout files) | r17-asap7-2, r17-ihp-2 (working build) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | REV 0x40, release 1.0's function; setup +78.1 \| +108.3 ps, hold +12.3 \| +60.1 ps, power 5.845 \| 43.357 mW |
-| `dsp_core_asap7_fast` | 1.7 | d7d4e28 (layout files) | r17-fast-2 (working build) | `SIGNOFF PASS` with `--release`, 28 passed | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
-| `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 1.6 | 10fe5e9 (layout files); 3dc8ab2 (rehearsal) | r16-asap7-1, r16-ihp-5 (working build), r16-clone-1 (fresh clone) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | low-power bases, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
+| `dsp_core_asap7`, `dsp_core_ihp` | 1.7 | 3fa46c4 (release); d7d4e28 (layout files) | release-1.7; r17-asap7-2, r17-ihp-2 (working build) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | REV 0x40, release 1.0's function; setup +78.1 \| +108.3 ps, hold +12.3 \| +60.1 ps, power 5.845 \| 43.357 mW |
+| `dsp_core_asap7_fast` | 1.7 | 3fa46c4 (release); d7d4e28 (layout files) | release-1.7; r17-fast-2 (working build) | `SIGNOFF PASS` with `--release`, 28 passed | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
+| `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 1.6 | 3fa46c4 (release); 10fe5e9 (layout files) | release-1.7; r16-asap7-1, r16-ihp-5 (working build) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | low-power bases, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
 
 Withdrawn: `dsp_core_asap7_eco1` and `dsp_core_ihp_eco1` (release 1.1) and
 `dsp_core_asap7_r13`, `dsp_core_ihp_r13`, `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m`
@@ -114,9 +115,12 @@ Closed:
   and at equal periods; each routed level passes it in gate simulation, and release
   1.0's routed ASAP7 netlist fails it. The levels that keep the defect are withdrawn
   (Levels, above).
-- Release 1.7's three layouts keep release 1.0's outline, pins, pin order and fences,
-  and each gives `SIGNOFF PASS` at the release bars in the working build, as release
-  1.6's two do.
+- Releases 1.6 and 1.7: run release-1.7, a fresh clone of commit 3fa46c4 with the lock
+  judged, rebuilt all five offered levels from synthesis, each layout equal byte for
+  byte to its working build's, and gave `SIGNOFF PASS` at the release bars on each;
+  the function checks, review tests, own checks (but the timing-model check, below)
+  and view comparisons passed ([run record "Release 1.7"](runs/r17.rst), section 7).
+  Release 1.7's three layouts keep release 1.0's outline, pins, pin order and fences.
 - Issue 36: interface 8.5 gives the saturation flags' edges as E4, E5 and E6, and the
   run record of release 1.6 (1.3) says what the bundle ports do at the reset's first
   edge.
@@ -126,9 +130,6 @@ Closed:
   exception, the later levels' crossing constraints included.
 
 Open (each figure with its row in `signoff/pending`):
-- No release run of releases 1.6 and 1.7 (a fresh clone of the release commit with
-  every offered level rebuilt): all five levels are signed off at the release bars in
-  the working build.
 - The project's check of the timing models against the block fails on two figures of
   each ASAP7 level of release 1.7 (`bnd0_valid` setup on `dsp_core_asap7`, 8.2 ps over
   the 5 ps limit; `bnd1_data[104]` hold on `dsp_core_asap7_fast`, 0.7 ps over); the
@@ -190,7 +191,8 @@ builds into a plain folder.
 - Run records in `runs/`, with the table of runs in `runs/runs.csv`: the release runs
   [release-1.0](runs/release.rst), [release-1.1](runs/release11.rst) (the first ECO),
   [release-1.1-r2](runs/release11_r2.rst), [release-1.2](runs/release12.rst),
-  [release-1.3](runs/release13.rst) and [release-1.4](runs/release14.rst); the working builds of
+  [release-1.3](runs/release13.rst), [release-1.4](runs/release14.rst) and release-1.7
+  ([run record "Release 1.7"](runs/r17.rst), section 7); the working builds of
   [release 1.1](runs/eco1.rst), [release 1.2](runs/grade.rst), [release 1.3](runs/r13.rst),
   [release 1.4](runs/r14.rst), [release 1.5](runs/r15.rst), [release 1.6](runs/r16.rst) and
   [release 1.7](runs/r17.rst).
