@@ -89,7 +89,7 @@ Offered levels, each free of the register port's reset defect:
 | `dsp_core_asap7_fast` | 1.7 | 3fa46c4 (release); d7d4e28 (layout files) | release-1.7; r17-fast-2 (working build) | `SIGNOFF PASS` with `--release`, 28 passed | ASAP7 at 1,105.92 MHz, REV 0x40, release 1.1's function; setup +38.6 ps, hold +14.0 ps, power 6.330 mW |
 | `dsp_core_asap7_lp`, `dsp_core_ihp_lp` | 1.6 | 3fa46c4 (release); 10fe5e9 (layout files) | release-1.7; r16-asap7-1, r16-ihp-5 (working build) | `SIGNOFF PASS` with `--release`, 28 \| 29 passed | low-power bases, REV 0x30; power 5.340 \| 37.021 mW; setup +67.4 \| +282.9 ps, hold +12.2 \| +57.0 ps, drop 0.581% \| 0.367% |
 
-Withdrawn: `dsp_core_asap7_eco1` and `dsp_core_ihp_eco1` (release 1.1) and
+Withdrawn levels: `dsp_core_asap7_eco1` and `dsp_core_ihp_eco1` (release 1.1) and
 `dsp_core_asap7_r13`, `dsp_core_ihp_r13`, `dsp_core_asap7_r13m` and `dsp_core_ihp_r13m`
 (release 1.3) are withdrawn because they keep the register port's reset defect
 (integration notes, 11.2). `dsp_core_asap7_lp` replaces the ASAP7 levels among them and
@@ -107,7 +107,7 @@ released); run release-1.4 rebuilt releases 1.0 to 1.3 with the same figures.
 ## What is closed and what is open
 
 Closed:
-- Issue 35: every offered level is free of the register port's reset defect (a write
+- Every offered level is free of the register port's reset defect (a write
   cut by `cfg_rst_n` one cycle after its request was performed with the pins driven
   during the reset). Releases 1.6 and 1.7 carry the mend (interface, sections 10.1,
   14 and 15). The bench case `reset_cut` fails at that offset on the RTL before the
@@ -121,15 +121,19 @@ Closed:
   the function checks, review tests, own checks (but the timing-model check, below)
   and view comparisons passed ([run record "Release 1.7"](runs/r17.rst), section 7).
   Release 1.7's three layouts keep release 1.0's outline, pins, pin order and fences.
-- Issue 36: interface 8.5 gives the saturation flags' edges as E4, E5 and E6, and the
-  run record of release 1.6 (1.3) says what the bundle ports do at the reset's first
-  edge.
+- Interface 8.5 gives the saturation flags' edges as E4, E5 and E6 (specification
+  3.1), and the run record of release 1.6 (1.3) says what the bundle ports do at the
+  reset's first edge.
 - Releases 1.0 to 1.4: every level gave `SIGNOFF PASS` at the release bars from a
   fresh clone with the lock judged; run release-1.4 rebuilt them all.
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
+- CI (`.ci/run`) on a clean clone with an empty HOME: 54 of 54 steps passed on
+  dc97721 in 11 min 50 s (and on 43a4ad6 at 6 threads). Release 1.7 adds the steps
+  `r17_src` and `r17_function`; the withdrawn levels' 20 steps are no longer run. The
+  later commits change the README only.
 
-Open (each figure with its row in `signoff/pending`):
+Open (the overflow and drop figures each with its row in `signoff/pending`):
 - The project's check of the timing models against the block fails on two figures of
   each ASAP7 level of release 1.7 (`bnd0_valid` setup on `dsp_core_asap7`, 8.2 ps over
   the 5 ps limit; `bnd1_data[104]` hold on `dsp_core_asap7_fast`, 0.7 ps over); the
@@ -140,7 +144,12 @@ Open (each figure with its row in `signoff/pending`):
   the ports was left undecided in release 1.6 and not run in release 1.7. `reset_cut`
   is not among the levels' design runs, which sign-off caps at twelve.
 - `dsp_core_ihp` of release 1.7: setup +108.3 ps against release 1.0's +276.6 ps and
-  global-route overflow 380 against 128 gcell edges; cause not studied.
+  global-route overflow 380 against 128 gcell edges; its routed layout loses more setup
+  from global to detailed routing, and the ECO stage repairs to its 0.1 ns margin; the
+  cause of the loss was not studied (run record "Release 1.7", 4.3).
+- Weaknesses of release 1.7's bench patches, listed in the run record (2.2): a cut
+  counter write leaves no trace on release 1.0's function, the two copies' case files
+  share one release record, and the mutants ran on the IHP base copy only.
 - Global routing ends with gcell edges over the adjusted capacity on every
   all-layer level, with 0 violations after detailed routing
   (`global_route_overflow`, `grade_`, `r14_` and `r15_global_route_overflow`).
