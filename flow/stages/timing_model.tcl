@@ -51,6 +51,13 @@ set model_sdc $reports/timing_model_$corner.sdc
 constraints_without_drivers [flow_setting SDC] $model_sdc
 read_timing_setup $model_sdc 1
 
+# inputs of one gate that carry one signal are timed one by one, as sign-off's timer and
+# OpenSTA time them. laypnr's default times them as switching together and adds a delay
+# for it: 7.5 ps on the falling arc of an OA332x1 whose A2 and A3 both take bnd0_valid,
+# which made dsp_core_asap7's slow model ask 8.2 ps more setup at that port than the
+# block needs (runs/r18.rst, section 2). The ASAP7 netlists have some 6,000 such gates
+set_joint_inputs 0
+
 # the model as the writer gives it, and the derates of this session beside it. The writer
 # puts the session's derates into the setup, hold and pulse-width arcs but not into the
 # clock-to-output and clock-tree arcs, with no option for it; flow/stages/derate_model.py,
