@@ -57,5 +57,9 @@ set kit(hold_margin) 0.0
 
 # padding of the cells where the first placement's global routes are over capacity:
 # gcells of halo around each crowded one, empty sites on each side of a cell, and
-# rounds, each judged on the placement that the round before left (runs/congestion.rst)
-set kit(congestion_padding) {1 2 3}
+# rounds, each judged on the placement that the round before left, the least crowded
+# placement kept (runs/congestion.rst; flow/lib/design.tcl). Four sites, not two: the
+# tree and repairs of the later stages fill the room that the padding made in the
+# register files' bands, and with two sites the first global route of both IHP levels
+# of releases 1.6 and 1.7 went over 1,100 gcell edges (runs/r18.rst, section 3)
+set kit(congestion_padding) {1 4 3}

@@ -150,6 +150,51 @@ proc pad_congested_cells {report_file halo sites} {
   return [pad_cells_in_report $report_file $halo $sites]
 }
 
+# gcells over capacity in a congestion report of the global router
+proc congestion_count {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set channel [open $report_file r]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {violation type:} $text]
+}
+
+# placement against congestion, in rounds: each placement is routed globally and judged by
+# the gcells over capacity; the cells in and around those gcells get padding and the placer
+# spreads them again. The last placement is judged too, and the least crowded placement of
+# all stays: a round can leave more crowding than the one before (IHP base, release 1.7:
+# 53 gcell edges over after the second round, 172 after the third, which no round judged;
+# runs/r18.rst). The placer runs at the given density
+proc spread_congested_cells {reports halo sites rounds density} {
+  if {$rounds <= 0} {
+    return
+  }
+  set best_count ""
+  set best_placement 0
+  for {set placement 0} {$placement <= $rounds} {incr placement} {
+    set report $reports/congestion_placed_[expr {$placement + 1}].rpt
+    global_route -allow_congestion -congestion_report_file $report
+    set count [congestion_count $report]
+    puts "congestion: placement $placement, $count gcells over capacity"
+    if {$best_count eq "" || $count < $best_count} {
+      set best_count $count
+      set best_placement $placement
+      save_snapshot -replace least_crowded
+    }
+    if {$placement == $rounds || $count == 0} {
+      break
+    }
+    pad_cells_in_report $report $halo $sites
+    global_placement -skip_initial_place -timing_driven -density $density
+  }
+  if {$best_placement != $placement} {
+    restore_snapshot least_crowded
+  }
+  puts "congestion: placement $best_placement of 0 to $placement kept, $best_count gcells over capacity"
+}
+
 # the same padding from the report of a global route that has been made; the cells
 # move at the next legalisation or placement
 proc pad_cells_in_report {report_file halo sites} {

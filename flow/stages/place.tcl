@@ -18,14 +18,10 @@ global_placement -skip_initial_place -timing_driven -density 0.65
 # room for wires where the global routes of that placement are over capacity: the
 # cells in and around those gcells get empty sites beside them, and the placer spreads
 # them again; the register files' read muxes are where the routes crowd
-# in rounds, each judged on the placement that the one before left
+# in rounds, each judged on the placement that the one before left; the least crowded
+# placement stays (flow/lib/design.tcl)
 lassign $kit(congestion_padding) halo sites rounds
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {[pad_congested_cells $reports/congestion_placed_$round.rpt $halo $sites] == 0} {
-    break
-  }
-  global_placement -skip_initial_place -timing_driven -density 0.65
-}
+spread_congested_cells $reports $halo $sites $rounds 0.65
 estimate_parasitics -placement
 file mkdir $reports/global
 report_stage_timing $reports/global $loops

@@ -33,14 +33,9 @@ stitch_scan_chains 16 $reports/scan_chains.txt
 global_placement -skip_initial_place -timing_driven -density 0.65
 
 # room for wires where the global routes of that placement are over capacity, as in the
-# release (no rounds on either kit)
+# release: rounds of padding, the least crowded placement kept (flow/lib/design.tcl)
 lassign $kit(congestion_padding) halo sites rounds
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {[pad_congested_cells $reports/congestion_placed_$round.rpt $halo $sites] == 0} {
-    break
-  }
-  global_placement -skip_initial_place -timing_driven -density 0.65
-}
+spread_congested_cells $reports $halo $sites $rounds 0.65
 
 # the revision ties beside the read mux, before legalisation
 place_revision_ties $reports/revision_ties.txt
