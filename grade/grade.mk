@@ -66,7 +66,7 @@ $(eval $(call congestion_rules,$(GRADE)))
 # and fences from its floorplan stage, whose DEF it names
 $(foreach stage,$(GRADE_STAGES),$(eval $(GRADE_BUILD)/$(stage)/inputs.sha256: flow/$(GRADE)/vt.tcl))
 $(GRADE_BUILD)/vt/inputs.sha256: flow/stages/vt.tcl
-$(GRADE_BUILD)/floorplan/inputs.sha256: flow/asap7/floorplan.tcl $(BUILD)/asap7/floorplan/dsp_core.def
+$(GRADE_BUILD)/floorplan/inputs.sha256: flow/asap7/floorplan.tcl r14/flow/pass_grid.tcl $(BUILD)/asap7/floorplan/dsp_core.def
 $(GRADE_BUILD)/floorplan/dsp_core.odb: export RELEASE_FLOORPLAN_DEF = $(BUILD)/asap7/floorplan/dsp_core.def
 $(BUILD)/asap7/floorplan/dsp_core.def: $(BUILD)/asap7/floorplan/dsp_core.odb
 

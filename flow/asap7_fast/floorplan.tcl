@@ -7,8 +7,9 @@
 #   2. every signal pin and the pass-through fences: the release's plan places them from
 #      the units' areas; here they are taken back from release 1.0's floorplan DEF, whose
 #      pins are those of the release's abstract (pins do not move after the floorplan).
-# The supply grid, taps, bands and the rest are the release's commands, so the supply
-# pins come out the same; the hand-off comparison checks all pins against release 1.0's.
+# The taps, bands and the rest are the release's commands, and so is the supply grid but in
+# the pass-through columns (below), so the supply pins come out the same; the hand-off
+# comparison checks all pins against release 1.0's.
 
 # release 1.0's outline, as its floorplan report gives it (die and core in um)
 set release_outline [dict create \
@@ -28,8 +29,6 @@ proc outline_for_area {cell_area utilisation aspect margin_rows} {
   puts [format "floorplan: release 1.0's outline, %.2f%% starting utilisation of the core" [expr {100.0 * $achieved}]]
   return $outline
 }
-
-source $flow_root/asap7/floorplan.tcl
 
 # the signal pins and fences of a DEF: pins as {name layer x0 y0 x1 y1} in database
 # units, the box placed at the pin's origin (every pin of the release has orientation N),
@@ -143,6 +142,19 @@ proc restore_fences {fences} {
   }
 }
 
+# the supply grid of the pass-through columns: every rail there joins every M9 strap of its
+# net that crosses the column, as on the low-power levels (r14/flow/pass_grid.tcl, whose
+# thin_via_stacks takes the place of the library's). The sample bus's flops and their hold
+# buffers switch in every cycle at the die's west and east edges, where thinned rails run
+# on to their second strap: the grade's worst VSS point in release 1.7, 1.2336%, was a hold
+# buffer of the west column on such a rail (runs/r18.rst). The kept boxes are release 1.0's
+# fences, from the DEF that the grade takes its pins and fences from, widened by 3.24 um
+set pass_grid_stacks 1
+set pass_grid_halo 3.24
+source [file join [file dirname $flow_root] r14 flow pass_grid.tcl]
+
+# the release's floorplan, then release 1.0's pins and fences
+source $flow_root/asap7/floorplan.tcl
 lassign [release_pins_and_fences [flow_setting RELEASE_FLOORPLAN_DEF]] release_pins release_fences
 restore_pins $release_pins
 restore_fences $release_fences
