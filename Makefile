@@ -138,6 +138,10 @@ include r16/r16.mk
 # release 1.7: the register port's reset mend on the levels of releases 1.0 and 1.2 (REV 0x40)
 include r17/r17.mk
 
+# release 1.8: the levels of releases 1.6 and 1.7 laid out again, with checks of their
+# figures against those stated before (issue 39)
+include r18/r18.mk
+
 # Levels withdrawn by release 1.7 (README, the levels' table): release 1.1's ECO levels
 # (dsp_core_*_eco1) and release 1.3's base and metal-only change (dsp_core_*_r13,
 # dsp_core_*_r13m). Their layout, sign-off, own-check and hand-off targets stay in the

@@ -54,6 +54,7 @@ own-checks-final:
 	$(MAKE) loop-corners KIT=asap7 LOOP_STAGE=eco
 	$(MAKE) loop-corners KIT=ihp LOOP_STAGE=eco
 	$(PYTHON) checks/slvt_share.py build/asap7/eco/dsp_core.v
+	$(MAKE) -k r18-overflow-asap7 r18-overflow-ihp
 
 # small copies of the layout pictures for the README and the documents
 .PHONY: doc-images

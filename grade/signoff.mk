@@ -35,7 +35,7 @@ grade-signoff-level:
 # through in exactly two cycles and the locked bench on the gate netlist are sign-off's
 # gatesim check, and are not repeated here
 GRADE_OWN_CHECKS = grade-flush grade-reset grade-loops grade-slvt grade-slvt-units grade-drop \
-	grade-equivalence grade-pins-equal
+	grade-equivalence grade-pins-equal r18-overflow-asap7-fast r18-drop-asap7-fast
 .PHONY: grade-own-checks $(GRADE_OWN_CHECKS)
 grade-own-checks: $(GRADE_OWN_CHECKS)
 

@@ -29,6 +29,8 @@
 #                             seeds (r14/checks/gate_bench.py)
 #   make r14-pins-equal       outline, pins and pin order equal to release 1.0's routed
 #                             DEF (r14/checks/pins_equal.py)
+#   make r18-overflow-ihp-lp  the global-route overflow within the figure stated before
+#                             (r18/r18.mk)
 #   make r14-own-checks       all of the above, each run to its end (make -k)
 #   make r14-check-faults     each check above seen to fail on a bad input (r14/checks/faults.mk)
 #
@@ -84,7 +86,7 @@ R14_SIGNOFF_REPORT ?= $(BUILD)/signoff/dsp_core_ihp_lp/report.json
 R14_CHECK_THREADS ?= 4
 
 R14_OWN_CHECKS = r14-spare-check r14-rev-check r14-scan-chains r14-flush r14-reset r14-loops \
-	r14-pass-through r14-drop r14-equivalence r14-gatesim r14-pins-equal
+	r14-pass-through r14-drop r14-equivalence r14-gatesim r14-pins-equal r18-overflow-ihp-lp
 .PHONY: r14-own-checks r14-check-inputs $(R14_OWN_CHECKS)
 
 r14-own-checks:
