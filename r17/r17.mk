@@ -39,13 +39,17 @@ include r17/checks.mk
 # (r13/flow/release_floorplan.tcl): the release's plan places them from the netlist's cell
 # areas, which the mend changes. They are read from the kit's frozen plan,
 # flow/<kit>/release10_plan.def, which r17/flow/release_plan.py wrote from release 1.0's
-# floorplan DEF (its first lines name the build). Since release 1.8 the floorplan script
-# is r18/flow/base_floorplan.tcl, which runs release 1.3's with the low-power levels'
-# supply grid in the pass-through columns (r14/flow/pass_grid.tcl).
+# floorplan DEF (its first lines name the build). Since release 1.8 the IHP base's
+# floorplan script is r18/flow/base_floorplan.tcl, which runs release 1.3's with the
+# low-power levels' supply grid in the pass-through columns (r14/flow/pass_grid.tcl);
+# the ASAP7 base keeps release 1.7's (the reason is in that file).
+R17_FLOORPLAN_SCRIPT_asap7 = r13/flow/release_floorplan.tcl
+R17_FLOORPLAN_SCRIPT_ihp = r18/flow/base_floorplan.tcl
+R17_FLOORPLAN_INPUTS_asap7 = r13/flow/release_floorplan.tcl
+R17_FLOORPLAN_INPUTS_ihp = r18/flow/base_floorplan.tcl r14/flow/pass_grid.tcl r13/flow/release_floorplan.tcl
 define r17_floorplan_rules
-$(BUILD)/$(1)/floorplan/inputs.sha256: r18/flow/base_floorplan.tcl r14/flow/pass_grid.tcl r13/flow/release_floorplan.tcl \
-	flow/$(1)/release10_plan.def
-$(BUILD)/$(1)/floorplan/dsp_core.odb: export FLOORPLAN_SCRIPT = r18/flow/base_floorplan.tcl
+$(BUILD)/$(1)/floorplan/inputs.sha256: $(R17_FLOORPLAN_INPUTS_$(1)) flow/$(1)/release10_plan.def
+$(BUILD)/$(1)/floorplan/dsp_core.odb: export FLOORPLAN_SCRIPT = $(R17_FLOORPLAN_SCRIPT_$(1))
 $(BUILD)/$(1)/floorplan/dsp_core.odb: export RELEASE_FLOORPLAN_DEF = flow/$(1)/release10_plan.def
 endef
 $(foreach kit,$(KITS),$(eval $(call r17_floorplan_rules,$(kit))))
