@@ -48,3 +48,15 @@ r18-drop-asap7-fast:
 	@test -f $(R18_SIGNOFF_REPORT_asap7_fast) && test $(R18_SIGNOFF_REPORT_asap7_fast) -nt $(BUILD)/asap7_fast/eco/dsp_core.def \
 	  || (echo "$@: $(R18_SIGNOFF_REPORT_asap7_fast) is missing or older than $(BUILD)/asap7_fast/eco/dsp_core.def"; exit 1)
 	$(PYTHON) checks/drop_per_rail.py $(R18_SIGNOFF_REPORT_asap7_fast) $(foreach bound,$(R18_DROP_asap7_fast),--bound $(bound))
+
+# small copies of the pictures of release 1.8's new layouts (the ECO stage, drawn by the
+# layout's make) for the documents; dsp_core_ihp_lp's are written by make r14-doc-images
+# (doc/images/ihp_lp.png) and dsp_core_asap7's layout is release 1.7's (asap7_r17.png)
+.PHONY: r18-doc-images
+r18-doc-images:
+	mkdir -p doc/images
+	for level in ihp asap7_fast; do \
+	  picture=$(BUILD)/$$level/eco/dsp_core.png; \
+	  if [ ! -f $$picture ]; then echo "r18-doc-images: $$picture is missing"; exit 1; fi; \
+	  convert $$picture -resize $(DOC_IMAGE_WIDTH)x -colors 16 -strip doc/images/$${level}_r18.png || exit 1; \
+	done

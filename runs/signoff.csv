@@ -34,19 +34,19 @@ dsp_core_asap7_eco1,wire_length_um,298742
 dsp_core_asap7_fast,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_fast,bench_macs_per_cycle,4
 dsp_core_asap7_fast,bench_xread_stall_cycles,1
-dsp_core_asap7_fast,cell_area_um2,5558.36
+dsp_core_asap7_fast,cell_area_um2,5635.75
 dsp_core_asap7_fast,core_area_um2,9088.65
 dsp_core_asap7_fast,die_area_um2,9516.18
 dsp_core_asap7_fast,excepted_endpoints,460
 dsp_core_asap7_fast,exceptions,14
-dsp_core_asap7_fast,hold_slack_ns,0.013962
+dsp_core_asap7_fast,hold_slack_ns,0.014996
 dsp_core_asap7_fast,max_delays_ns,0.90422
 dsp_core_asap7_fast,period_ns,0.90422
-dsp_core_asap7_fast,power_mw,6.33047
-dsp_core_asap7_fast,setup_slack_ns,0.038637
+dsp_core_asap7_fast,power_mw,6.44278
+dsp_core_asap7_fast,setup_slack_ns,0.053811
 dsp_core_asap7_fast,synth_cells,28991
 dsp_core_asap7_fast,timed_endpoints,22882
-dsp_core_asap7_fast,wire_length_um,298853
+dsp_core_asap7_fast,wire_length_um,282280
 dsp_core_asap7_lp,bench_mac_rf_latency_cycles,6
 dsp_core_asap7_lp,bench_macs_per_cycle,4
 dsp_core_asap7_lp,bench_xread_stall_cycles,1
@@ -98,19 +98,19 @@ dsp_core_asap7_r13m,wire_length_um,278429
 dsp_core_ihp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp,bench_macs_per_cycle,4
 dsp_core_ihp,bench_xread_stall_cycles,1
-dsp_core_ihp,cell_area_um2,864631
+dsp_core_ihp,cell_area_um2,864184
 dsp_core_ihp,core_area_um2,1.40051e+06
 dsp_core_ihp,die_area_um2,1.43772e+06
 dsp_core_ihp,excepted_endpoints,204
 dsp_core_ihp,exceptions,12
-dsp_core_ihp,hold_slack_ns,0.060096
+dsp_core_ihp,hold_slack_ns,0.060146
 dsp_core_ihp,max_delays_ns,5.08626
 dsp_core_ihp,period_ns,5.08626
-dsp_core_ihp,power_mw,43.3571
-dsp_core_ihp,setup_slack_ns,0.108348
+dsp_core_ihp,power_mw,43.1624
+dsp_core_ihp,setup_slack_ns,0.302304
 dsp_core_ihp,synth_cells,44721
 dsp_core_ihp,timed_endpoints,22766
-dsp_core_ihp,wire_length_um,4.07962e+06
+dsp_core_ihp,wire_length_um,4.31403e+06
 dsp_core_ihp_eco1,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_eco1,bench_macs_per_cycle,4
 dsp_core_ihp_eco1,bench_xread_stall_cycles,1
@@ -130,19 +130,19 @@ dsp_core_ihp_eco1,wire_length_um,4.0138e+06
 dsp_core_ihp_lp,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_lp,bench_macs_per_cycle,4
 dsp_core_ihp_lp,bench_xread_stall_cycles,1
-dsp_core_ihp_lp,cell_area_um2,892157
+dsp_core_ihp_lp,cell_area_um2,886949
 dsp_core_ihp_lp,core_area_um2,1.40051e+06
 dsp_core_ihp_lp,die_area_um2,1.43772e+06
 dsp_core_ihp_lp,excepted_endpoints,464
 dsp_core_ihp_lp,exceptions,16
-dsp_core_ihp_lp,hold_slack_ns,0.056953
+dsp_core_ihp_lp,hold_slack_ns,0.063316
 dsp_core_ihp_lp,max_delays_ns,5.08626
 dsp_core_ihp_lp,period_ns,5.08626
-dsp_core_ihp_lp,power_mw,37.0206
-dsp_core_ihp_lp,setup_slack_ns,0.282883
+dsp_core_ihp_lp,power_mw,37.2947
+dsp_core_ihp_lp,setup_slack_ns,0.311308
 dsp_core_ihp_lp,synth_cells,45788
 dsp_core_ihp_lp,timed_endpoints,23246
-dsp_core_ihp_lp,wire_length_um,4.24007e+06
+dsp_core_ihp_lp,wire_length_um,4.26659e+06
 dsp_core_ihp_r13,bench_mac_rf_latency_cycles,6
 dsp_core_ihp_r13,bench_macs_per_cycle,4
 dsp_core_ihp_r13,bench_xread_stall_cycles,1
