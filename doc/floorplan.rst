@@ -176,7 +176,8 @@ second strap of its net, the rails of a net taking turns, and one strap of each
 net nearest the middle of the die keeps the stacks of all its rails, which joins
 the two sets of rails and straps into one network (``thin_via_stacks``,
 ``flow/lib/grid.tcl``). On ASAP7 the M8 strap over each rail still meets every
-M9 strap of its net, by a V8 alone where the stack was taken out.
+M9 strap of its net, by a V8 alone where the stack was taken out. In the
+pass-through columns every rail keeps every stack (section 14.2).
 
 5.2.2. The price is in the rails: a rail's stacks are two pitches apart, so by
 5.6 its drop is four times and each stack's current twice that of a stack at
@@ -327,9 +328,8 @@ and VSS 8.30 mV, 1.19%, at a hold buffer by the west edge | VDD 8.01 mV, 0.668%,
 and VSS 6.90 mV, 0.575%, at repair buffers by the west edge. Within the limit
 of 3% | 2%, but ASAP7's VSS and IHP's VDD lie over the block's share of 5.4
 (1% | 0.667%): the price of 5.2.2, at the rails' ends by the edges where a rail
-is farthest from its kept stacks. This stands open; a stack from M8 to the rail
-midway between straps (5.10), or keeping every stack in the edge columns, are the
-next steps.
+is farthest from its kept stacks. Every level since release 1.8 keeps every stack
+in the edge columns (section 14.2).
 
 6. Tracks and taps
 ------------------
@@ -952,3 +952,49 @@ overflow 6 by 7 gcell edges by tracks (base 24 by 24).
 12 W/mm2 (``make r15-density-maps``, ``r14/power/density_map.py``): the pass-through's
 columns at the west and east edges hold the densest bins on both; on the level the
 hottest single bins are the clock tree's leaf buffers.
+
+14. Release 1.8: placement against congestion and the grid of the edge columns
+--------------------------------------------------------------------------------
+
+14.1. Placement against congestion (IHP; ``spread_congested_cells``,
+``flow/lib/design.tcl``; ``kit(congestion_padding)`` of ``flow/ihp/setup.tcl``): each
+placement is routed globally; the cells in and around each gcell over capacity get four
+empty sites on each side, and the placer spreads them again, three rounds at most. The
+last placement is routed and judged too, and the least crowded placement of all stays.
+ASAP7 has no rounds.
+
+14.1.1. Why four sites and the judged last placement: the tree and the repairs of the
+tree and global-route stages add clock buffers, hold buffers and 3 to 4% of cell area in
+the register-file bands and fill the room that the padding made. With two sites the
+first global route of release 1.7's IHP base went from 186 gcell edges over at the end of
+placement to 1,138 after the tree stage, and the global-route stage ended with 412 edges
+over by 488 tracks; its third round's placement, judged in a trial, had 172 edges over
+against 53 for the second's (run record *Release 1.8*, section 3). With four sites the placements kept have 1 | 16
+gcells over (``dsp_core_ihp``, whose third round again left more, 20, than its second,
+and ``dsp_core_ihp_lp``), and their global-route stages end within the figures of
+releases 1.0 and 1.4 (14.3).
+
+14.2. The grid of the pass-through columns (``r14/flow/pass_grid.tcl``): every rail in a
+pass-through column joins every strap of its net that crosses the column, within release
+1.0's fences widened by 3.24 um | 7.56 um, so that the first strap of the other net
+beyond each fence keeps its stacks too. ``dsp_core_ihp`` takes it through
+``r18/flow/base_floorplan.tcl`` and ``dsp_core_asap7_fast`` in
+``flow/asap7_fast/floorplan.tcl``; the low-power levels have had it since releases 1.4
+and 1.5 (12.6, 13.9). The straps, the supply pins and the layers are unchanged. On
+release 1.7's layouts the worst drop points lay in those columns (ASAP7 base VSS 1.1727%
+and grade VSS 1.2336% at hold buffers of the west column, IHP base VDD 0.616% at a stage
+1 flop of it).
+
+14.2.1. ``dsp_core_asap7`` keeps release 1.7's grid and layout. With this grid its drop
+fell to VDD 0.964% and VSS 0.816%, within the share, but its new layout (run
+r18-asap7-1) read setup +62.1 ps and 5.866 mW in sign-off, against release 1.7's +78.1
+ps and 5.845 mW and release 1.0's +64.5 ps, and no figure may fall under one stated
+before. Its worse rail stays VSS 1.173%, over the share.
+
+14.3. Results (sign-off at the workload's power; runs r18-ihp-1, r18-fast-1 and
+r18-ihplp-1, run record *Release 1.8*, section 5): the worse rail is VDD 0.532% on
+``dsp_core_ihp`` and VSS 0.748% on the grade, each within the block's share (5.4;
+release 1.7: 0.616% and 1.234%), the worst points now at port buffers of the east column
+and a clock leaf buffer in the core. Global routing ends with 27 gcell edges over the
+adjusted capacity by 27 tracks on ``dsp_core_ihp``, 15 by 15 on the grade and 39 by 40 on
+``dsp_core_ihp_lp`` (releases 1.0, 1.2 and 1.4: 128 by 139, 22 by 22, 185 by 207).

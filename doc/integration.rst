@@ -136,6 +136,15 @@ held write registers and have setup and hold arcs to ``cfg_clk``, section 6.3);
 ``mem0_addr[0..1]`` and ``mem1_addr[0..1]``, outputs held at 0 (word addresses).
 Their capacitance is compared all the same.
 
+1.3.3. The session that writes a model times the inputs of one gate that carry one
+signal one by one (``set_joint_inputs 0``, ``flow/stages/timing_model.tcl``), as
+sign-off's timer and OpenSTA time them. laypnr's default times them as switching
+together and adds a delay for it (7.5 ps on the falling arc of an ``OA332x1`` whose A2
+and A3 both take ``bnd0_valid``); about 6,000 of the 28,000 cells of each ASAP7 netlist
+have one net on two inputs. Release 1.7's ASAP7 models, written with the default, failed
+the check of 1.3.1 on two figures (section 12.4); every model since release 1.8 is
+written with this setting (section 13).
+
 1.4. The models are written from a copy of the block's constraints without the
 ``set_driving_cell`` line. The copy is made at run time into
 ``build/<kit>/handoff/logs/``. The timing model counts the driving cell of the
@@ -702,14 +711,14 @@ plan ``flow/<kit>/release10_plan.def`` (run record *Release 1.7*, section 3), so
 drops into the place of the layout that it replaces. ``make handoff`` and ``make
 grade-handoff`` write the views as sections 1 and 7 say, from the new ECO stages; the
 figures that sections 1 to 5 and 7 name belong to the earlier layouts of these levels
-(runs closure-3 and grade-2), and the tables of sections 1.8, 2.3, 4.4 and 7.7 are
-those layouts' tables.
+(runs closure-3 and grade-2); the tables of sections 1.8, 2.3, 4.4 and 7.7 are those of
+release 1.8's layouts (section 13.1).
 
 12.2. The views against release 1.0's (run record *Release 1.7*, 5.3): the abstracts
 are equal (size, origin, pins, pin order and obstructions; ``compare views asap7:
 PASS``, ``compare views ihp: PASS``, ``compare views asap7_fast: PASS``); the timing
 models moved, as a new layout moves them (1467 | 1424 of 1530 arcs at the slow
-corner). The chip times each macro with its release 1.7 models.
+corner). The chip times each macro with the models that release 1.8 writes (section 13).
 
 12.3. Figures of release 1.7's levels (sign-off at TT for power, SS | slow for setup and
 latency, FF | fast for hold; runs r17-asap7-2, r17-ihp-2 and r17-fast-2, run record
@@ -729,7 +738,8 @@ setup, hold                               +78.1, +12.3 ps        +108.3, +60.1 p
 ``dsp_core_ihp`` and fails on two figures of each ASAP7 level: ``bnd0_valid``'s falling
 setup to ``clk`` on ``dsp_core_asap7`` (slow model 109.25 ps, block 101.02 ps) and
 ``bnd1_data[104]``'s falling hold on ``dsp_core_asap7_fast`` (75.46 against 69.77 ps).
-In both the model asks for more than the block needs.
+In both the model asks for more than the block needs: the writer's timer added a delay
+for two inputs of one gate on the port's net (1.3.3). Release 1.8's models pass (13.2).
 
 12.5. Withdrawn because of the register port's reset defect (11.2):
 ``dsp_core_asap7_eco1`` and ``dsp_core_ihp_eco1`` (release 1.1, section 6) and
@@ -738,3 +748,54 @@ In both the model asks for more than the block needs.
 ASAP7 levels among them and ``dsp_core_ihp_lp`` the IHP levels; each is a drop-in
 (11.1).
 
+
+13. Release 1.8 views: new layouts of three levels and new models of all five
+-----------------------------------------------------------------------------
+
+13.1. Release 1.8 lays out ``dsp_core_ihp``, ``dsp_core_asap7_fast`` and
+``dsp_core_ihp_lp`` again, function and REV unchanged (*Floorplan and clocking*, section
+14; run record *Release 1.8*). ``dsp_core_asap7`` and ``dsp_core_asap7_lp`` keep their
+layouts of releases 1.7 and 1.6. Each level keeps release 1.0's outline, rows, signal
+and supply pins, pin order and pass-through fences, so each drops into the place of the
+layout that it replaces. The tables of sections 1.8, 2.3, 4.4 and 7.7 and the low-power
+level's pin table are written from the layouts that release 1.8 offers (runs
+r17-asap7-2, r18-ihp-1, r18-fast-1 and r18-ihplp-1).
+
+13.2. Every level's timing models are written anew with the setting of 1.3.3, and the
+check of 1.3.1 passes on each at the slow and fast corners. Worst differences, model
+less block, at the slow corner (``make check-handoff``, ``make grade-handoff``, ``make
+r14-handoff``; working build of commit 7c07a2b):
+
+=========================== ====================== ====================== ============================
+level                       setup, worst           hold, worst            release 1.7's or 1.6's views
+=========================== ====================== ====================== ============================
+``dsp_core_asap7``          +0.12 ps               -0.15 ps               +8.23 ps (setup), FAIL
+``dsp_core_ihp``            +1.09 ps               -0.84 ps               pass
+``dsp_core_asap7_fast``     -0.13 ps               +0.14 ps               +5.69 ps (hold), FAIL
+``dsp_core_ihp_lp``         +1.29 ps               +0.84 ps               pass
+=========================== ====================== ====================== ============================
+
+``dsp_core_asap7_lp``'s models are written and checked in the release run (run record
+*Release 1.8*, section 7).
+
+13.3. Figures of release 1.8's levels (sign-off at TT for power, SS | slow for setup and
+latency, FF | fast for hold; run record *Release 1.8*, section 5):
+
+========================================= ====================== ======================== ========================
+figure                                    ``dsp_core_ihp``       ``dsp_core_asap7_fast``  ``dsp_core_ihp_lp``
+========================================= ====================== ======================== ========================
+run                                       r18-ihp-1              r18-fast-1               r18-ihplp-1
+power, workload run                       43.162 mW              6.443 mW                 37.295 mW
+energy, workload run                      1,808.3 nJ             97.73 nJ                 1,562.5 nJ
+drop, worse rail                          0.532% (VDD)           0.748% (VSS)             0.373% (VSS)
+clock latency (mean arrival)              1.356 ns               169 ps                   1.566 ns
+setup, hold                               +302.3, +60.1 ps       +53.8, +15.0 ps          +311.3, +63.3 ps
+========================================= ====================== ======================== ========================
+
+``dsp_core_asap7``'s figures are those of release 1.7 (12.3).
+
+13.4. The views against release 1.0's: the abstracts are equal (``compare views``:
+size, origin, pins, pin order and obstructions; ``compare views ihp: PASS``
+against release 1.0's layout rebuilt from commit cfe1b2a, ``compare views asap7_fast:
+PASS`` and ``compare views ihp_lp: PASS`` against the base of their kit). The chip times each macro
+with its release 1.8 models.

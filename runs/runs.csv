@@ -138,3 +138,7 @@ release-1.7,2026-12-26,3fa46c4,ihp,eco,0.108348,0.0,0.060096,,0,864631,runs/r17.
 release-1.7,2026-12-26,3fa46c4,asap7_fast,eco,0.038637,0.0,0.013962,,0,5558.4,runs/r17.rst
 release-1.7,2026-12-26,3fa46c4,ihp_lp,recover,0.282883,0.0,0.056953,,0,892157,runs/r17.rst
 release-1.7,2026-12-26,3fa46c4,asap7_lp,recover,0.067445,0.0,0.012221,,0,5623.3,runs/r17.rst
+r18-asap7-1,2026-12-26,8e30270,asap7,eco,0.062061,0.0,0.014405,17 edges 17 tracks,0,5508.2,runs/r18.rst
+r18-ihp-1,2026-12-26,7c07a2b,ihp,eco,0.302304,0.0,0.060146,27 edges 27 tracks,0,864184,runs/r18.rst
+r18-fast-1,2026-12-26,7c07a2b,asap7_fast,eco,0.053811,0.0,0.014996,15 edges 15 tracks,0,5635.8,runs/r18.rst
+r18-ihplp-1,2026-12-26,7c07a2b,ihp_lp,recover,0.311308,0.0,0.063316,39 edges 40 tracks,0,886949,runs/r18.rst
