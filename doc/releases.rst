@@ -37,19 +37,25 @@ release levels                                  commit   release run      workin
         ``dsp_core_asap7_fast``                                           port's reset mend on the
                                                                           levels of releases 1.0 and
                                                                           1.2"
+1.8     ``dsp_core_ihp``,                       39cb995  release-1.8      "Release 1.8: the levels of
+        ``dsp_core_asap7_fast``,                                          releases 1.6 and 1.7 laid out
+        ``dsp_core_ihp_lp`` (new layouts); the                            again"
+        five offered levels' timing models
 ======= ======================================= ======== ================ ===============================
 
 Offered levels, each free of the register port's reset defect (integration notes,
-section 11.2): ``dsp_core_asap7``, ``dsp_core_ihp`` and ``dsp_core_asap7_fast`` as
-release 1.7 lays them out, and ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` as release
-1.6 does. The levels of releases 1.1 and 1.3 are withdrawn (8.4).
+section 11.2): ``dsp_core_ihp``, ``dsp_core_asap7_fast`` and ``dsp_core_ihp_lp`` as
+release 1.8 lays them out, ``dsp_core_asap7`` as release 1.7 does and
+``dsp_core_asap7_lp`` as release 1.6 does, each with release 1.8's timing models. The
+levels of releases 1.1 and 1.3 are withdrawn (8.4).
 
 The release run of each release also rebuilt and signed off every earlier
 release with the figures of its own release run. Run release-1.4 did so for releases
 1.0 to 1.3 (run record "Run release-1.4", sections 2 and 3). The newest, run
-release-1.7, rebuilt every offered level, those of releases 1.6 and 1.7, with the same
-layouts byte for byte as their working builds (run record "Release 1.7", section 7);
-the withdrawn levels were not rebuilt.
+release-1.8, rebuilt every offered level, those of releases 1.6, 1.7 and 1.8, with the
+same layouts byte for byte as their working builds, and gave ``SIGNOFF PASS`` at the
+release bars on each (run record "Release 1.8", section 7); the withdrawn levels were
+not rebuilt.
 
 1. Release 1.0
 --------------
@@ -564,7 +570,8 @@ placement.
   tracks (release 1.0: 37 by 38), all under grid straps. Detailed routing has
   0 violations (``grade_global_route_overflow``).
 - The drop is over the block's share of 1% on VSS, 1.08% (release 1.0:
-  1.19%), within the limit of 3% (``grade_ir_drop_share``).
+  1.19%), within the limit of 3% (``grade_ir_drop_share``); release 1.8's layout is
+  within the share (9.4).
 - Weaknesses of the Vt plan, seen in the trial and not mended, since the grade
   swaps no cell. The tree stage's repairs kept 31 of the placement pass's 145
   swaps (a repair that resizes an SLVT cell takes an LVT size, SLVT being
@@ -1231,10 +1238,95 @@ were released.
   each ASAP7 level: ``bnd0_valid``'s falling setup on ``dsp_core_asap7`` (model 109.25
   ps, block 101.02 ps, limit 5 ps) and ``bnd1_data[104]``'s falling hold on
   ``dsp_core_asap7_fast`` (75.46 against 69.77 ps); each model asks for more than the
-  block needs (run record, 5.2).
+  block needs (run record, 5.2). Release 1.8 mends the cause (9.2).
 - The mutant ``core_connection_zero`` survives, as in release 1.6.
 - ``reset_cut`` is not among the levels' design runs, which sign-off caps at twelve.
 - ``dsp_core_ihp``'s setup fell from +276.6 ps to +108.3 ps and its global-route
   overflow rose from 128 to 380 gcell edges against release 1.0's layout; the cause
-  was not studied.
+  was not studied in release 1.7. Release 1.8 finds and mends both (9.2).
 
+
+9. Release 1.8: the levels of releases 1.6 and 1.7 laid out again
+------------------------------------------------------------------
+
+.. image:: images/ihp_r18.png
+   :alt: dsp_core_ihp of release 1.8 after routing and ECO, registers coloured by unit (run r18-ihp-1); the grade is images/asap7_fast_r18.png (run r18-fast-1) and dsp_core_ihp_lp images/ihp_lp.png (run r18-ihplp-1)
+
+9.1. Release 1.8 lays out ``dsp_core_ihp``, ``dsp_core_asap7_fast`` and
+``dsp_core_ihp_lp`` again and writes the hand-off timing models of every level anew,
+so that each level is at least as good as the figures that the project stated for it
+before (issue 39; run record "Release 1.8"). Function, RTL and REV are unchanged:
+``dsp_core_asap7``, ``dsp_core_ihp`` and ``dsp_core_asap7_fast`` are release 1.7's
+function with REV 0x40, ``dsp_core_ihp_lp`` and ``dsp_core_asap7_lp`` release 1.6's with
+REV 0x30. ``dsp_core_asap7`` and ``dsp_core_asap7_lp`` keep their layouts, which the
+release run rebuilds byte for byte. Each level keeps release 1.0's outline, pins, pin
+order and fences. No ECO or metal-only change was made.
+
+9.2. What changed, each for a cause read in the runs:
+
+- The models' session times the inputs of one gate that carry one signal one by one,
+  as sign-off's timer does (integration notes, 1.3.3): release 1.7's ASAP7 models had
+  failed the project's check by the delay that laypnr adds for such inputs.
+- IHP placement pads the cells of crowded gcells by four sites and keeps the least
+  crowded placement of the rounds (*Floorplan and clocking*, 14.1): the later stages had
+  filled the room that two sites made, and the global router's figure then turned on
+  small changes.
+- The IHP ECO round on extracted wires repairs setup to 0.3 ns (``flow/ihp/eco.tcl``):
+  long nets from the register files' read muxes lost up to 0.44 ns from global to
+  detailed routing.
+- ``dsp_core_ihp`` and the grade take the low-power levels' grid in the pass-through
+  columns (*Floorplan and clocking*, 14.2): the worst drop points lay there.
+
+9.3. Build and sign-off: the targets of the levels' releases (``make signoff``, ``make
+grade-signoff``, ``make r14-signoff``, ``make r15-signoff``, each with its flags for
+``--release``) build and sign off release 1.8's levels; each level's own checks include
+``make r18-overflow-<level>`` and, for the grade, ``make r18-drop-asap7-fast``
+(``r18/r18.mk``), which compare its global-route overflow and drop with the figures
+stated before.
+
+9.4. Results in the working build (runs r18-ihp-1, r18-fast-1 and r18-ihplp-1;
+``dsp_core_asap7`` is release 1.7's layout r17-asap7-2), each signed off with
+``--record`` in the working build and at the release bars in run release-1.8; beside
+them, the layouts of releases 1.7 and 1.6 that they replace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - ``dsp_core_ihp`` | grade | ``dsp_core_ihp_lp``, release 1.8
+     - release 1.7 | 1.7 | 1.6
+   * - sign-off at the release bars
+     - 29 | 28 | 29 passed (run release-1.8)
+     - 29 | 28 | 29 passed (run release-1.7)
+   * - global-route overflow, gcell edges by tracks (stated before: 128 by 139 | 22 by
+       22 | 185 by 207)
+     - 27 by 27 | 15 by 15 | 39 by 40
+     - 412 by 488 | 28 by 28 | 550 by 690
+   * - drop VDD, VSS
+     - 0.532%, 0.362% | 0.685%, 0.748% | 0.370%, 0.373%
+     - 0.616%, 0.521% | 1.123%, 1.234% | 0.367%, 0.309%
+   * - setup, hold
+     - +302.3, +60.1 ps | +53.8, +15.0 ps | +311.3, +63.3 ps
+     - +108.3, +60.1 ps | +38.6, +14.0 ps | +282.9, +57.0 ps
+   * - power on the workload
+     - 43.162 mW | 6.443 mW | 37.295 mW
+     - 43.357 mW | 6.330 mW | 37.021 mW
+   * - timing models against the block
+     - pass | pass | pass (``dsp_core_asap7``: pass, and release 1.7's failed)
+     - pass | fail | pass
+
+``dsp_core_asap7`` is release 1.7's layout (8.3) with release 1.8's models; ``dsp_core_asap7_lp``
+release 1.6's (7.3). Own checks, hand-off checks and view comparisons pass on every
+level (run record, section 6).
+
+9.5. Open in release 1.8:
+
+- ``dsp_core_asap7`` keeps release 1.7's layout, whose worse rail (VSS 1.173%) lies
+  over the block's share: with the grid of the pass-through columns its setup and power
+  fell under the figures stated before (run record, 5.3).
+- ``dsp_core_ihp_lp`` draws 37.295 mW against release 1.6's 37.021 mW (+0.7%) and its
+  setup stays under release 1.4's +369.7 ps; ``dsp_core_ihp`` draws 43.162 mW against
+  release 1.0's 43.101 mW (run record, 5.4.1).
+- Each flow setting was judged on one layout per level; the global router's figure turns
+  on small changes near its limit (run record, 3.2).

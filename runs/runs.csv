@@ -142,3 +142,8 @@ r18-asap7-1,2026-12-26,8e30270,asap7,eco,0.062061,0.0,0.014405,17 edges 17 track
 r18-ihp-1,2026-12-26,7c07a2b,ihp,eco,0.302304,0.0,0.060146,27 edges 27 tracks,0,864184,runs/r18.rst
 r18-fast-1,2026-12-26,7c07a2b,asap7_fast,eco,0.053811,0.0,0.014996,15 edges 15 tracks,0,5635.8,runs/r18.rst
 r18-ihplp-1,2026-12-26,7c07a2b,ihp_lp,recover,0.311308,0.0,0.063316,39 edges 40 tracks,0,886949,runs/r18.rst
+release-1.8,2026-12-26,39cb995,asap7,eco,0.078078,0.0,0.012304,29 edges 29 tracks,0,5437.0,runs/r18.rst
+release-1.8,2026-12-26,39cb995,ihp,eco,0.302304,0.0,0.060146,27 edges 27 tracks,0,864184,runs/r18.rst
+release-1.8,2026-12-26,39cb995,asap7_fast,eco,0.053811,0.0,0.014996,15 edges 15 tracks,0,5635.8,runs/r18.rst
+release-1.8,2026-12-26,39cb995,ihp_lp,recover,0.311308,0.0,0.063316,39 edges 40 tracks,0,886949,runs/r18.rst
+release-1.8,2026-12-26,39cb995,asap7_lp,recover,0.067445,0.0,0.012221,5 edges 5 tracks,0,5623.3,runs/r18.rst
