@@ -157,8 +157,8 @@ Closed:
 - The loop-exception check of CI reads every committed SDC with a timing
   exception, the later levels' crossing constraints included.
 - CI (`.ci/run`) on a clean clone with an empty HOME: 54 of 54 steps passed on
-  39cb995 in 30 min 33 s at 6 threads, beside the release run. The later commits change
-  documents and records only.
+  b244c28 in 12 min 12 s at 15 threads, and on the release commit 39cb995 in 30 min 33 s
+  at 6 threads, beside the release run. The later commit changes the README only.
 
 Open (each overflow and drop figure also has its row in `signoff/pending`):
 - `dsp_core_asap7` keeps release 1.7's layout, whose worse rail, VSS 1.173%, lies over
